@@ -408,7 +408,9 @@ synchronizer back, so that no stale request survives the reset.
    * - rst_core_n alone
      - The burst in process ends without a report. ex0_valid, ex1_valid and sts_valid fall, CONTROL, STATE
        and the counters return to their reset values, and every buffer that the core had taken is released. A
-       buffer that is still full is taken again after the reset and processed from the start.
+       buffer that is still full is taken again after the reset and processed from the start. A control write
+       or readback request in flight is lost unless its response has already left the status port, so the
+       host repeats it.
    * - both
      - everything returns to its reset state
    * - either, during reset

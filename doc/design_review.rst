@@ -1,0 +1,135 @@
+Mardan-MUD design review
+========================
+
+Before design work the plan was worked through with concrete cases: traffic, limits and resets, area and
+pins against the floorplan, and the timing budgets. Each fault below has a failing case, and the plan was
+changed as stated. The last column names the testbench run (``+test=NAME``) or flow run that exercises
+the fix. A row does not say that the run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - Stream cfg(n), burst n, cfg(n+1), burst n+1. The second write reached live core registers while
+       burst n was waiting or running. With P = 4 and D = 12 for n and D = 28 for n+1, pass 2 of n waited
+       for 448 a priori beats while the decoders sent 384, and the block hung.
+     - critical
+     - GEOMETRY and DEMOD live in the input unit. Each burst's descriptor is copied at its first sample,
+       held beside ``full`` and copied by the core when it raises ``taken``.
+     - geometry (the P = 4 pair sent back to back with the write between them)
+   * - R2
+     - Core in pass 3 on buffer 0 (taken high, full low) when rst_fe_n pulses. The input unit's copy of
+       ``taken`` reset to 0, so it saw the buffer free and overwrote it under passes 3 and 4.
+     - critical
+     - The input unit's synchronized copies of ``taken`` and of the acknowledge reset to 1. The first
+       clk_fe edge at which chn_ready can rise after release is specified.
+     - reset_fe
+   * - R3
+     - full1 high with length 384 when rst_fe_n falls 0.2 ns before the core's capturing edge. The length
+       was cleared inside the capture window, so the core could read 128 or 256 and process a truncated
+       burst as good.
+     - major
+     - Descriptor and request payload registers have no reset. A request caught by a reset of clk_fe is
+       carried out whole or dropped.
+     - reset_fe
+   * - R4
+     - A rejected 500-symbol burst with P + D = 8. The core dropped ``taken`` two cycles after raising it.
+       The clk_fe synchronizer could miss the pulse, so the buffer was taken and reported again and again,
+       or taken a second time while the next burst was being written.
+     - major
+     - Full four-phase handoff. ``taken`` falls only when the core has finished with the buffer and sees
+       ``full`` low, and the core takes a buffer only while its own ``taken`` is low.
+     - reject
+   * - R5
+     - ex0_ready held low for 1,100 cycles from the start of burst n's final pass. Pass 1 of burst n+1
+       started when its estimation ended and overwrote word 0 of burst n before it was sent.
+     - major
+     - Pass 1 starts when estimation has ended and both extrinsic buffers are drained.
+     - backpressure
+   * - R6
+     - A link unit that accepts an a priori beat every second cycle, or raises ap0_ready 200 cycles late,
+       added 200 to 510 cycles of block time a gap while the throughput figure stayed near 2,630.
+     - minor (major for verification)
+     - Between passes only the cycles until the stand-in raises ap_valid, plus one cycle a beat, are
+       decoder time. A cycle with ap_valid high and ap_ready low is block time.
+     - workload (FIGURE burst_cycles, every a priori beat taken in the cycle it is offered)
+   * - R7
+     - Without a full-adder cell a plain 14-bit lane costs 1,700 to 2,600 cells, so 16 lanes come to 39,000
+       to 53,000 cells and the sizing rule picks 8 lanes. Three passes at 8 lanes take about 3,630 cycles,
+       over the one bound of 2,700.
+     - major
+     - Differences saturate to 7 bits before a folded squarer, so 16 lanes fit the planned size. The bound
+       of 2,700 holds for 16 lanes and four passes. At LANES 8 the bound for three passes replaces it in the
+       limits before any run relies on it.
+     - first synthesis at LANES 16 and 8 (runs/), and workload
+   * - R8
+     - A control-register clock leaf with 8 sinks gets a ninth from the ECO flop, which breaks the kit's
+       clock fanout limit of 8, and the frozen tree cannot gain a buffer.
+     - major
+     - The base revision builds that leaf with at most seven sinks. A check after clock tree synthesis
+       confirms the free sink and the slow-corner clock slew with one more load. The ECO script finds the
+       leaf by query.
+     - post-tree leaf check in the base flow, and the electrical check of the ECO revision
+   * - R9
+     - Two estimate and two sample buffers in the north row need 3,179.94 um with 40 um halos against a
+       3,269.7 um core at 500,000 um2 of cells, so the row does not fit below about 432,000 um2. Moving
+       both estimate buffers south needed 3,579 um.
+     - major
+     - One estimate buffer at the far end of each row (north 2,315.46 um, south 2,714.92 um with halos).
+       The floorplan script derives the row widths from the LEFs.
+     - CI floorplan check, with a deliberately narrow core that fails it
+   * - R10
+     - Scan turns about 4,600 sg13g2_dfrbp_1 (52.6 um2) into sg13g2_sdfrbp_1 (68.9 um2), and the tree and
+       repair add 15 to 20%, so the utilisation reads about 49.8% once placed and 53.5% on the final
+       layout. A check at 47% on either would fail.
+     - minor
+     - 47% is CORE_UTILIZATION on the synthesized netlist before scan, tree and repair. The final figure is
+       recorded against its expected value.
+     - CI floorplan check (utilisation at floorplan), and the first routed run for the final figure
+   * - R11
+     - The plan took SRAM hold from the ADDR tables at 8 ps slew (0.85 and 0.34 ns). At a 150 ps clock
+       slew the slow corner needs 0.93 ns on ADDR and 1.03 to 1.05 ns on DIN and BM, and the fast corner
+       0.41 ns. About 370 switching macro inputs need 400 to 750 hold cells that the estimate left out.
+     - minor
+     - Hold into the macros is budgeted from the Liberty tables at the tree's measured clock slew plus
+       50 ps, and the hold cells are counted in the cell estimate.
+     - first routed run (hold slack at both corners, hold cell count)
+   * - C1
+     - The decoders could not tell the final pass from the others, so their reply to pass 4 was taken as the
+       a priori of the next burst's pass 2.
+     - critical
+     - ex0_final and ex1_final mark every beat of the final pass, and the decoders return nothing for it.
+     - apriori
+   * - C2
+     - After a reset of clk_core alone, a priori beats of the interrupted pass still on the link shifted
+       every later pass by their count.
+     - critical
+     - None in the block, which cannot tell an old beat from a new one. The interface requires each
+       decoder to drop ap_valid and discard the burst's LLRs before rst_core_n is released.
+     - reset_core (the decoder stand-in obeys the rule)
+   * - C3
+     - A control write sent between bursts changed a burst that was still being demodulated, because the
+       core runs behind the stream.
+     - major
+     - Pipeline fields of CONTROL are written only with RUN clear and after the last burst's report, and
+       every burst that the core takes is reported. GEOMETRY and DEMOD travel in the descriptor.
+     - registers
+   * - C4
+     - After a reset of clk_fe alone, the rest of the interrupted burst was processed as a new burst.
+     - major
+     - chn_kind widened to 3 bits with a first-sample mark. Samples that arrive with no open burst are
+       discarded.
+     - reset_fe
+   * - C5
+     - Synthesis could remove the request payload flop that the ECO's spare bit needs, which leaves the ECO
+       without a data input for its new flop.
+     - major
+     - The spare bit sits at payload bit 1, which the PILOT_CODE readback also uses. The netlist is checked
+       for that flop before freeze.
+     - payload flop check in the flow's synthesis stage

@@ -1,0 +1,754 @@
+Mardan-MUD specification
+========================
+
+Mardan-MUD is one slice of the gateway receiver. Two terminals share one return-link carrier, and the block
+separates them. It estimates both users' channels from their superimposed pilots, demodulates every data
+symbol jointly over the 16 points of the two-user QPSK constellation, and sends 6-bit extrinsic LLRs to each
+user's decoder. The decoders return a priori LLRs, so a burst is demodulated up to four times. The block is
+one flat level, ``mardan_mud``, in IHP SG13G2 with clk_core at 120 MHz, about 32,000 placed cells and eight
+SRAM macros.
+
+What is seen at the ports and registers is given in the Mardan-MUD interface. This note is the plan inside
+that boundary: the arithmetic, the units, the pipeline, the memories, the crossings, the floorplan and the
+budgets.
+
+Design overview
+---------------
+
+A burst arrives on the channelizer stream at 10 MBd and is written into one of two ping-pong sample buffers
+in the clk_fe domain. When its last sample is written, the buffer and a descriptor of the burst are handed
+to clk_core. The core first runs an estimation pass, which correlates each segment's pilots and stores one
+estimate a segment for each user. It then runs the demodulation passes. In every cycle of a pass one joint
+symbol (at LANES 16) moves through the metric array and the max-log unit, and two extrinsic words are
+written, one for each user. Between passes each decoder returns its a priori LLRs, which the next pass
+reads beside the samples.
+
+Every macro input is driven from a register and every macro output goes straight into one. The array has
+no stall, and every output of the block comes from a register.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - input unit
+     - mud_input_unit
+     - clk_fe
+     - skid buffer on the channelizer stream, packet decode, GEOMETRY and DEMOD, sample writes, buffer
+       handoff with its descriptor, control and readback requests to the core
+   * - pass sequencer
+     - mud_sequencer
+     - clk_core
+     - takes a buffer, checks the burst, runs the estimation and demodulation passes, A0 addresses, A1 read
+       registers, clock-gate enables
+   * - channel estimator
+     - mud_estimator
+     - clk_core, gated
+     - Walsh correlation of each segment's pilots, one estimate word a segment for each user
+   * - hypothesis generator
+     - mud_hypothesis_gen
+     - clk_core, gated
+     - the 16 joint points of the current segment, held in the A2 point registers
+   * - metric array
+     - mud_array, mud_lane
+     - clk_core, gated
+     - LANES lanes of scaled squared distance plus the a priori penalties
+   * - max-log unit
+     - mud_maxlog
+     - clk_core, gated
+     - eight min trees, APP difference, subtraction of the a priori LLR, saturation
+   * - LLR link units
+     - mud_llr_link (two)
+     - clk_core
+     - a priori link into the a priori buffer, extrinsic buffer onto the extrinsic link
+   * - control and status
+     - mud_control_status
+     - clk_core
+     - request synchronizer and acknowledge, CONTROL, STATE, counters, readback and burst reports
+
+Arithmetic
+----------
+
+Signal model
+~~~~~~~~~~~~
+
+A user's QPSK symbol carries bit 0 in the sign of I and bit 1 in the sign of Q, x = (1 - 2 b0) + j (1 - 2 b1),
+with no normalisation. The sample is y = h0 x0 + h1 x1 + n, with 12-bit two's complement I and Q.
+
+Pilots
+~~~~~~
+
+Each segment starts with P pilot symbols. At pilot position k (0 to P - 1) user u sends w_u[k] (1 + j), with
+the Walsh covers w_0[k] = 1 and w_1[k] = (-1)^k. The covers are orthogonal for every even P.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+For each segment and user, with the sums over the segment's P pilots:
+
+- e_I = sum of w_u[k] (yI_k + yQ_k), e_Q = sum of w_u[k] (yQ_k - yI_k), which is y (1 - j) under the cover
+- hI = e_I >>> log2(P), hQ = e_Q >>> log2(P), arithmetic shifts (floor)
+- u = hI - hQ, v = hI + hQ
+
+Without noise and with one user, e = 2 P h, so hI and hQ hold h in units of half a sample. e lies in -32768 to
+32760, which fits 16 bits. hI and hQ fit 13 bits, u and v 14 bits.
+
+The estimate word has four 16-bit two's complement fields: [15:0] u, [31:16] v, [47:32] hI, [63:48] hQ.
+
+Joint points
+~~~~~~~~~~~~
+
+Hypothesis k (0 to 15) has bits c0 = k[0] and c1 = k[1] for user 0's bit 0 and bit 1, and c2 = k[2] and
+c3 = k[3] for user 1's. A user's point h x, in half samples, is
+
+.. list-table::
+   :header-rows: 1
+
+   * - b0 b1
+     - x
+     - I
+     - Q
+   * - 0 0
+     - 1 + j
+     - u
+     - v
+   * - 1 1
+     - -1 - j
+     - -u
+     - -v
+   * - 0 1
+     - 1 - j
+     - v
+     - -u
+   * - 1 0
+     - -1 + j
+     - -v
+     - u
+
+The joint point is s_k = h0 x0 + h1 x1, 15-bit I and Q.
+
+Lane metric
+~~~~~~~~~~~
+
+With S (0 to 7) and K (0 to 15) from the burst's DEMOD register, lane k computes:
+
+- dI = 2 yI - sI, dQ = 2 yQ - sQ (16 bits)
+- dI' = sat(dI >>> S, -63, 63), dQ' likewise
+- q = dI'^2 + dQ'^2 (at most 7938, 13 bits)
+- m = min(127, (q x K) >> 4)
+
+The saturation of dI' and dQ' never changes m. \|dI'\| of 63 gives q of at least 3969, and (3969 x K) >> 4 is
+above 127 for every K from 1. With K of 0 every metric is zero. The metric stands for
+\|y - s\|^2 / (2 sigma^2), which K / 4^(S + 1) sets to 1 / (2 sigma^2).
+
+A priori term
+~~~~~~~~~~~~~
+
+LA_i is the 6-bit two's complement a priori LLR of bit i: user 0's word gives LA_0 in [5:0] and LA_1 in
+[11:6], user 1's gives LA_2 and LA_3. In pass 1 every LA_i is zero. The penalty of bit i is
+pen_i(c) = \|LA_i\| when c differs from the sign bit of LA_i, else 0, so pen_i(1) - pen_i(0) = LA_i. The cost of
+hypothesis k is
+
+- cost_k = m_k + pen_0(c0) + pen_1(c1) + pen_2(c2) + pen_3(c3), at most 255 (8 bits)
+
+Max-log
+~~~~~~~
+
+For each bit i:
+
+- M1_i = min of cost_k over the eight k with c_i = 1, M0_i over the eight with c_i = 0
+- APP_i = M1_i - M0_i
+- LE_i = sat(APP_i - LA_i, -31, 31)
+
+User 0's extrinsic word is {LE_1, LE_0} and user 1's {LE_3, LE_2}, each LE in 6 bits.
+
+Widths
+------
+
+The widths follow from the 12-bit sample and the rules above. Every field is two's complement unless it is
+marked unsigned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - range
+     - bits
+     - derivation
+   * - yI, yQ
+     - -2048 to 2047
+     - 12
+     - sample port
+   * - e_I, e_Q
+     - -32768 to 32760
+     - 16
+     - at most eight terms of yI + yQ (-4096 to 4094) or yQ - yI (-4095 to 4095)
+   * - hI, hQ
+     - -4096 to 4095
+     - 13
+     - e shifted right by log2(P)
+   * - u, v
+     - -8191 to 8191
+     - 14
+     - sum or difference of hI and hQ, stored in 16-bit fields
+   * - sI, sQ
+     - -16382 to 16382
+     - 15
+     - sum of one user's u or v and the other's
+   * - dI, dQ
+     - -20478 to 20478
+     - 16
+     - 2 y (13 bits) less s (15 bits)
+   * - dI', dQ'
+     - -63 to 63
+     - 7
+     - the folded squarer takes \|d'\| in 6 bits unsigned
+   * - q
+     - 0 to 7938
+     - 13 unsigned
+     - two squares of at most 3969
+   * - q x K
+     - 0 to 119070
+     - 17 unsigned
+     - K of at most 15, m is bits [10:4], or 127 when any of bits [16:11] is set
+   * - m
+     - 0 to 127
+     - 7 unsigned
+     - cap
+   * - pen_i
+     - 0 to 32
+     - 6 unsigned
+     - \|LA\| with LA of -32 allowed
+   * - cost_k, M0_i, M1_i
+     - 0 to 255
+     - 8 unsigned
+     - 127 + 4 x 32
+   * - APP_i - LA_i
+     - -286 to 287
+     - 10
+     - APP within ±255, LA within -32 to 31
+   * - LE_i
+     - -31 to 31
+     - 6
+     - saturation
+
+Pass schedule and throughput
+----------------------------
+
+A burst takes the sample buffer, runs one estimation pass and then PASSES_M1 + 1 demodulation passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clk_core cycles at LANES 16
+     - starts when
+   * - handoff
+     - at most 8
+     - the input unit has written the burst's last sample
+   * - estimation pass
+     - at most 512
+     - the buffer is taken and the burst check has accepted it
+   * - demodulation pass 1
+     - N + at most 16
+     - estimation has written its last segment and both extrinsic buffers are drained (a priori zero)
+   * - passes 2 to 4
+     - N + at most 16 each
+     - both users' a priori sets are complete and both extrinsic links have sent the previous pass
+
+At LANES 8 a pass takes 2 N + at most 16. The 16 cycles cover the pipeline from A0 to the extrinsic write
+at A10, the two cycles by which the extrinsic reader trails the writer, and the start condition. A
+decoder's work and its a priori beats are decoder time, within the 6,144 cycles that a 512-symbol burst
+lasts on the air.
+
+The block's own time for a burst is therefore at most 8 + 512 + passes x (C x N + 16), where C is 1 at LANES
+16 and 2 at LANES 8. The largest N is 510 (P = 2, D = 510), which gives 2,624 cycles at LANES 16 with four
+passes, and 3,628 at LANES 8 with three. The workload geometry (P = 8, D = 56, N = 448) gives 2,376 at
+LANES 16.
+
+The workload run of the testbench prints ``FIGURE burst_cycles N``, which sign-off reads as
+bench_burst_cycles. N is the largest, over the run's bursts, of the clk_core cycles from the edge after the
+burst's last channelizer handshake to the last extrinsic beat of its final pass, less decoder time. Decoder
+time is counted between passes only. It is the cycles from the last extrinsic beat of a pass until the
+decoder stand-in raises ap0_valid and ap1_valid, plus one cycle for each a priori beat (the two links carry
+their N beats side by side, so that is N cycles). A cycle with ap0_valid or ap1_valid high and its ready low
+is block time. The stand-in keeps ex0_ready and ex1_ready high and answers as soon as a pass is drained.
+
+The bound is 2,700 cycles at LANES 16 and four passes. If the first synthesis sets LANES to 8, the bound for
+three passes at two cycles a symbol (about 3,650, from the 3,628 above) replaces it in the limits before
+any run relies on it.
+
+Pipeline
+--------
+
+The array never stalls. A pass starts only when all of its inputs are stored and its outputs have room, and
+a valid bit travels with the data from A1 to A9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers at the end of the stage
+     - module
+   * - A0
+     - sample, a priori and estimate buffer addresses and read enables
+     - mud_sequencer
+   * - A1
+     - read registers on DOUT, with no logic in front of them, and the token (valid, index, last, new
+       segment, phase, zero a priori)
+     - mud_sequencer
+   * - A2
+     - sample and four a priori LLRs broadcast to every lane, with the pass-1 zero, and the joint points
+       when the symbol opens a segment
+     - mud_array, mud_hypothesis_gen
+   * - A3
+     - differences of each lane, a priori penalty sum of each hypothesis
+     - mud_lane
+   * - A4
+     - squares
+     - mud_lane
+   * - A5
+     - q
+     - mud_lane
+   * - A6
+     - cost_k (m plus the penalty sum)
+     - mud_lane
+   * - A7, A8
+     - eight min trees of three levels, each over eight costs, in two stages
+     - mud_maxlog
+   * - A9
+     - LE of the four bits, the two extrinsic words
+     - mud_maxlog
+   * - A10
+     - write into both extrinsic buffers
+     - mud_sram_llr
+
+From the a priori read at A0 to the extrinsic write at A10 is 10 cycles, within the limit of 12, which
+leaves two stages for timing repair in the RTL. From A1 to A9 is 8 cycles.
+
+- Estimates are read together with the first data symbol of each segment. A0 drives the segment's address
+  into both estimate buffers in the cycle in which it reads that symbol's sample, and A1 marks the symbol as
+  opening a segment. The hypothesis generator forms the 16 points from the two estimate words and loads them
+  into the A2 point registers with that symbol, and holds them for the rest of the segment. The symbol
+  before it, one stage ahead, still sees the previous segment's points, so one set of point registers is
+  enough.
+- The a priori words take only wire and the pass-1 zero from A1 to A2. The max-log unit subtracts the A2
+  copy of LA, delayed to A9, so that every stage sees one a priori value.
+- At LANES 8 each symbol takes two cycles (phase 0, then phase 1). Lane j computes hypothesis j + 8 x phase,
+  so phase 0 holds the hypotheses with c3 = 0. The min trees keep the phase-0 minima and combine them with
+  phase 1, and A9 is valid once a symbol.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - port A
+     - port B
+     - word
+   * - u_sample0, u_sample1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - write, clk_fe
+     - read, clk_core
+     - [11:0] I, [23:12] Q of symbol n at address n
+   * - u_estimate0, u_estimate1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - read and write, clk_core
+     -
+     - the estimate word of user 0 or 1 for segment s at address s
+   * - u_apriori0, u_apriori1
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - write from the a priori link, clk_core
+     - read at A0, clk_core
+     - [5:0] LA of bit 0, [11:6] LA of bit 1 of data symbol n at address n
+   * - u_extrinsic0, u_extrinsic1
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - write at A10, clk_core
+     - read by the extrinsic link, clk_core
+     - [5:0] LE of bit 0, [11:6] LE of bit 1 of data symbol n at address n
+
+Index 0 or 1 is the user for the estimate, a priori and extrinsic buffers, and the ping-pong side for the
+sample buffers. Each macro sits in a wrapper (mud_sram_sample, mud_sram_estimate, mud_sram_llr) with the
+instance name u_macro. DLY is tied to 1 and every BIST input to 0. Unused data bits are written as zero with
+BM low and never read.
+
+The macros have no collision logic. The protocol keeps the two ports of one macro off one word in one
+cycle:
+
+- A sample buffer is written only while the input unit owns it (full and taken both low) and read only
+  while the core has taken it.
+- An a priori buffer takes link beats only between passes, and ap0_ready and ap1_ready are low while a pass
+  runs.
+- The extrinsic reader trails the pass writer by at least two cycles, and the next pass starts only after
+  the reader has sent every word of the previous one.
+- An estimate buffer is written only in the estimation pass and read in the demodulation passes and for an
+  ESTIMATE readback. A readback waits for a cycle in which the sequencer drives no access to the buffer.
+  With D of 1 every cycle of a pass reads it, so the wait can last until the pass ends.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - clk_core
+     - 8.333 ns (120 MHz, twelve times the symbol rate)
+     - chip clock
+     - sequencer, estimator, array, LLR links, control and status
+   * - clk_fe
+     - 16.667 ns (60 MHz)
+     - channelizer, asynchronous to clk_core
+     - input unit and the write port of both sample buffers
+   * - both in shift mode
+     - 40 ns (25 MHz)
+     - tester
+     - scan chains
+
+Two clock gates (mud_clock_gate, a sg13g2_slgcp_1) derive the array clock and the estimator clock from
+clk_core. The array gate is enabled from the cycle before a demodulation pass starts until its last write at
+A10, and the estimator gate during the estimation pass.
+
+Crossings
+~~~~~~~~~
+
+Every signal that crosses between the clocks is either a level into a two-stage synchronizer (mud_sync2)
+or the payload of a four-phase handshake, held stable from the request until the acknowledge. There are
+four crossings.
+
+- Buffer handoff, one for each sample buffer. At a burst's first sample the input unit copies GEOMETRY and
+  DEMOD into that buffer's descriptor. At the last sample it adds the length (1 to 513, where 513 stands for
+  any burst above 512) and the sequence number and raises ``full``. The core raises ``taken`` when it starts
+  the burst and copies the descriptor at that edge. It drops ``taken`` only when it has finished with the
+  buffer (burst reported, or rejected and reported) and sees ``full`` low, and it takes a buffer only while
+  its own ``taken`` for that buffer is low. The input unit drops ``full`` on seeing ``taken``, and writes
+  the buffer again only when it sees both low. A rejected burst completes the same handshake.
+- Control writes and readback requests, clk_fe to clk_core, one in flight. The request carries a kind bit,
+  the address and 16 data bits. For a readback of GEOMETRY or DEMOD the data field carries the register's
+  value at the time of the request, so the core answers it without reading back across the crossing. For a
+  core register it carries the request's argument. The next packet waits with chn_ready low once the skid
+  buffer is full, until the acknowledge has returned low.
+- Peer-in-reset levels, one each way.
+- Each reset port into its own reset synchronizer (mud_reset_sync), which asserts asynchronously and
+  releases on the second edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing payload
+     - bits
+     - layout
+   * - descriptor (one for each buffer)
+     - 38
+     - [37:30] sequence, [29:20] length, [19:18] PILOT_CODE, [17:9] DATA_LEN, [8:6] SHIFT, [5:2] GAIN,
+       [1:0] PASSES_M1
+   * - request
+     - 25
+     - [24] kind (0 write, 1 readback), [23:16] address, [15:0] data
+
+Descriptor and request payload registers have no reset, because they are read only while their request or
+``full`` is high. A reset that strikes while they are sampled would otherwise change them inside the capture
+window. The input unit's synchronized copies of ``taken`` and of the acknowledge, and its copy of the core's
+peer-in-reset level, reset to 1. After a reset of clk_fe it therefore waits for the core's true levels and
+never frees a buffer that the core is still reading.
+
+Buffer order and the sequence number
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input unit fills the buffers strictly in turn, 0, 1, 0, 1, and starts again at 0 after its own reset.
+The sequence number counts the bursts that it hands over, modulo 256, and restarts at zero with it. Both
+buffers can be full at once, while RUN is clear, while a burst report is waiting, or after a reset of
+clk_core alone has released a buffer that was still shown full. In that case the core takes the older one,
+which is the buffer whose sequence number plus one equals the other's, modulo 256. Two full buffers always
+hold consecutive hand-overs, because a reset of clk_fe clears both ``full`` registers.
+
+Resets
+~~~~~~
+
+rst_core_n and rst_fe_n each clear their own domain. The interface note gives what each reset does at the
+ports (the Mardan-MUD interface, section Resets). Inside the block:
+
+- A reset of clk_fe clears ``full`` and the request at once. A burst whose buffer the core took before its
+  synchronizer showed the clear is processed whole. Otherwise the burst is dropped.
+- A reset of clk_core clears ``taken`` and the acknowledge. Seeing the core's peer-in-reset level, the input
+  unit drops a request in flight, so a control write or readback caught by a reset of clk_core is lost
+  unless its response left the status port before the reset. The host repeats it, and it must rewrite
+  CONTROL after such a reset anyway.
+- While the core's peer-in-reset level is high, the input unit keeps chn_ready low and raises no request.
+
+The minimum length of both resets is 133.4 ns, which is 8 cycles of clk_fe and 16 of clk_core. It is set by
+the longest chain that must finish inside a reset. That chain follows a reset of clk_core while a request is
+in flight: the peer-in-reset level reaches the input unit through its synchronizer within 3 cycles of clk_fe
+(50 ns), the input unit drops the request at the next edge (16.7 ns), and the low request passes the core's
+synchronizer in 3 cycles of clk_core (25 ns), 91.7 ns in all. For a reset of clk_fe the chain is the dropped
+request into the core (25 ns), the acknowledge falling (8.3 ns) and its way back through the input unit's
+synchronizer (50 ns), 83.3 ns in all. The minimum leaves 41.7 ns of margin over the longer chain.
+
+After release the reset synchronizer takes two edges, and the synchronized copies that reset to 1 take two
+more to show the peer's true levels. chn_ready therefore stays low on the first four edges of clk_fe after
+rst_fe_n rises, and ap0_ready and ap1_ready on the first four edges of clk_core after rst_core_n rises.
+
+Floorplan
+---------
+
+The die is a strip between the channelizer on the north and the decoders on the south. Its core area is the
+synthesized standard-cell area, before scan, clock tree and repair, plus the 756,206 um2 of the eight
+macros, over 0.47. That is the flow's CORE_UTILIZATION of 47 on the synthesized netlist. Scan, the tree and
+repair then add about a fifth to the cell area, so the utilisation of the final layout reads near 53%, which
+we record and do not hold to 47.
+
+The macro sizes come from their LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - width (um)
+     - height (um)
+     - count
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49
+     - 219.77
+     - 2
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48
+     - 64.36
+     - 2
+   * - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 402.61
+     - 219.77
+     - 4
+
+Every macro has its signal pins on one long edge and blocks Metal1 to Metal4. Macros stand in two rows, one
+along each long edge, with their pins facing the logic at mid-strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros, west to east
+     - orientation
+     - row width with halos
+   * - north
+     - u_sample0, channelizer channel, u_sample1, u_estimate0
+     - R0, pins face south
+     - 2,315.46 um
+   * - south
+     - u_estimate1, u_extrinsic0, u_apriori0, clk_core channel, u_apriori1, u_extrinsic1
+     - MX, pins face north
+     - 2,714.92 um
+
+A row width is the sum of its macro widths plus 80 um for each pair of neighbours (a 40 um halo on each
+side). The outer halos of the end macros fall on the core edge. The channels take what the core width
+leaves. The sample and a priori buffers, which are read in every cycle of a pass, stand nearest mid-strip,
+and the estimate buffers, read once a segment, stand at the far ends, one in each row. Both estimate buffers
+in one row would need 3,179.94 um, which does not leave a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesized cell area (um2)
+     - core (um)
+     - channelizer channel (um)
+     - clk_core channel (um)
+     - band between rows (um)
+   * - 400,000
+     - 3,136.9 x 784.2
+     - 821
+     - 422
+     - 265
+   * - 500,000
+     - 3,269.7 x 817.4
+     - 954
+     - 555
+     - 298
+
+The core width is 2 x sqrt((cell area + 756,206) / 0.47), and its height a quarter of that. The band between
+the rows is the core height less both rows' 219.77 um and their inner halos. The cell area is an estimate
+until the first synthesis, and so is every figure in this table. The floorplan script derives the row widths
+from the LEFs, and the CI floorplan check compares them with the core width.
+
+- The channelizer pins (chn_* with clk_fe and rst_fe_n) are placed on the north edge in the channelizer
+  channel. The input unit sits below them and the estimator beside it.
+- The decoder link pins are placed on the south edge in the clk_core channel, user 0's west of clk_core and
+  rst_core_n and user 1's east of them. Each LLR link unit sits above its user's two macros.
+- The status pins are on the east edge and the scan and test pins on the west edge, both in the band
+  between the rows. The status unit sits at the east end.
+- The array, the hypothesis generator and the max-log unit form one compact block at mid-strip. The A1 read
+  registers stand within about 50 um of their DOUT pins, and data bits are assigned to the pins nearest
+  the logic that uses them. About 150 cells of room stay free near the A2 registers.
+- The channels carry soft placement blockages, so that the placer leaves them to the buses. After global
+  routing no gcell edge beside a macro is above 90% use and every SRAM pin is routed.
+- Signals use Metal2 to Metal5, and only Metal5 crosses a macro. The grid has Metal1 followpins, Metal5
+  straps over the macros to their Metal4 supply pins, and TopMetal1 straps over the whole block, which carry
+  the block's supply pins. TopMetal2 stays empty for the chip. The static drop of each rail stays within 3%.
+
+Timing budgets
+--------------
+
+The read path from a macro to its A1 register sets the period. At the slow corner (1.08 V, 125 C) with 5%
+OCV and a 150 ps clock slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - CLK to DOUT (ns, 10 fF)
+     - with 5% OCV (ns)
+     - left for wire and setup (ns)
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 6.63
+     - 6.96
+     - 0.92
+   * - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 6.43
+     - 6.75
+     - 1.13
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 5.23
+     - 5.49
+     - 2.39
+
+The last column is 8.333 ns less the derated delay, 0.25 ns of setup uncertainty and 0.2 ns for OCV on a
+clock latency of about 2 ns, with the macro and its read registers at equal latency. A1 therefore has no
+logic and sits at the pins, and each macro's clock must arrive no later than its read registers' clock.
+
+Hold into the macros is budgeted from the Liberty tables at the tree's measured clock slew, plus 50 ps of
+uncertainty. At a 150 ps clock slew and 62 ps data slew the tables give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - slow corner (ns)
+     - fast corner (ns)
+   * - ADDR
+     - 0.93
+     - 0.41
+   * - DIN and BM, 512x32 and 64x64
+     - 1.03 to 1.04
+     - 0.38 to 0.39
+   * - DIN and BM, 512x16
+     - 0.81
+     - 0.30
+   * - MEN, WEN, REN
+     - 0.46 to 0.49
+     - 0.25 to 0.26
+
+About 370 macro inputs switch, and each needs one or two delay cells, so 400 to 750 hold cells belong in the
+cell estimate. Address and data paths into the macros have several nanoseconds of setup slack for them.
+
+The port budgets leave, inside the block, 4.8 ns on the decoder links (8.333 - 3.3 - 0.25), 3.5 ns on the
+status port (8.333 - 4.6 - 0.25) and 9.5 ns on the channelizer port (16.667 - 6.7 - 0.5). The first and
+last registers of the decoder links and the status port stand near their pins. Test ports have 40% of the
+period of their clock.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in, must come within
+0.4 ns (about 5% of the period) before routing starts. Long paths are cut by pipelining in the RTL while that
+is cheap.
+
+Test
+----
+
+The modes are ``func`` and ``shift``. The flow inserts scan into every flop and stitches eight chains:
+chain 0 holds the clk_fe flops and chains 1 to 7 the clk_core flops, in chains of nearly equal length. No chain
+crosses a clock, so none needs a lockup latch. No chain ends on the first stage of a synchronizer. The
+scan ports stand in the RTL with scan_out tied low until the flow stitches the chains.
+
+- Each clock gate has its test enable (SCE) on test_mode, so the gated clocks run in shift.
+- With test_mode high the reset synchronizers pass their raw reset port, so every reset is controllable
+  from rst_core_n and rst_fe_n.
+- In shift both clocks run at 25 MHz. A scan shift simulation drives a pattern through every chain.
+
+Functional ECO provision
+------------------------
+
+The ECO scales each of the four a priori LLRs by three quarters, rounded toward zero, between A1 and A2,
+under one new configuration bit that resets to off. The base revision provides for it:
+
+- The spare bit is CONTROL bit 1. It reads zero and is carried by the existing decode in request payload
+  bit 1, so the new flop needs one enable and one readback input. A check in the flow's synthesis stage
+  confirms that the payload flop of bit 1 is in the netlist before freeze.
+- The A1 to A2 stage of the a priori words carries only wire and the pass-1 zero, and keeps at least 2 ns of
+  slack at the slow corner in every run.
+- The control register's clock leaf is built with at most seven sinks, so that the ECO flop can join it
+  without a new buffer (the kit's fanout limit on clock nets is 8). A check after clock tree synthesis
+  confirms the free sink and the clock slew limit at the slow corner with one more load. The flop also joins
+  the control register's scan chain.
+- The ECO stays within 250 added and 400 moved cells, and the macros and the clock tree are frozen.
+
+Reference model and test cases
+------------------------------
+
+The Python model (model/mud_model.py) follows the Arithmetic section bit for bit, with the burst check and a
+whole burst: the estimation pass, then the demodulation passes with a decoder stand-in. After every pass but
+the final one the stand-in returns LA = sat(2 x LE, -32, 31) for the same user, symbol and bit, and the next
+pass is computed from that reply. Its tests (tests/test_model.py) run under pytest in a few seconds.
+
+model/make_cases.py writes the test cases in tests/cases from fixed seeds, so they rebuild byte for byte.
+Each burst has its own random complex h0 and h1, user 1 at 0.45 to 0.7 of user 0's amplitude, QPSK data,
+the pilots above, Gaussian noise, and samples rounded and clipped to 12 bits. For a noise sigma the
+generator takes the smallest S whose K = round(4^(S + 1) / (2 sigma^2)) is at least 4, which keeps K within
+12.5% of its ideal value. A few bursts set S and K by hand to reach the saturations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bursts
+   * - workload.hex
+     - four accepted bursts of 512 symbols, P = 8, D = 56, four passes, 12 dB on the weaker user
+   * - geometry.hex
+     - nine accepted bursts: P of 2, 4 and 8, D = 510 at L = 512, D = 1 at L = 504, one segment of eight
+       symbols, pass counts 1 to 3, K of 0, S of 0 and S of 7 with saturated differences, metrics capped at
+       127, and the pair P = 4, D = 12, L = 384 then P = 4, D = 28, L = 384
+   * - reject.hex
+     - seven rejected bursts, each followed by an accepted one of 32 symbols: 520 samples, PILOT_CODE 3,
+       D = 0, P + D below 8, 500 symbols at P + D = 8, and for the order of the checks 520 samples with
+       PILOT_CODE 3 (result 3) and 50 symbols at P = 2, D = 4 (result 1)
+   * - short.hex
+     - twelve accepted bursts of 8 to 64 symbols with mixed geometry and 2 to 4 passes
+
+A case file holds one 32-bit hexadecimal word a line, after a first comment line that $readmemh skips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 1
+     - number of bursts B
+   * - 5, for each burst
+     - GEOMETRY, DEMOD, number of samples L, data symbols N, passes (0 for a rejected burst)
+   * - L
+     - samples {8'h00, Q[11:0], I[11:0]}, in the order sent
+   * - passes x N
+     - extrinsic words {8'h00, user 1 word, user 0 word}, pass by pass, each in data symbol order
+   * - 2 for each segment of an accepted burst
+     - user 0 estimate {hQ, hI}, then user 1 estimate {hQ, hI}, 16 bits each
+
+A rejected burst has N and passes of 0 and no extrinsic or estimate words. Its burst report shows the lesser
+of L and 513 as the length, with the result code of the Mardan-MUD interface, section Burst check.
+
+Sizing and levels
+-----------------
+
+LANES is 16 or 8. It is set after the first synthesis to whichever comes nearer 32,000 placed cells, and that
+count is not known yet. The lane is kept small because the library has no full-adder cell: each difference
+is saturated to 7 bits before a folded squarer, and the metric is capped at 7 bits. At LANES 8 the pass count
+resets to 3 and the bound of the throughput figure changes as given above.
+
+The block is built as one flat level. At 32,000 cells that is an ordinary size for one run, and a partition
+boundary would cut the broadcast from A2 and the min trees, which are the block's densest wiring. With one
+level, timing across a hierarchy has nothing to cover.
