@@ -178,8 +178,9 @@ A burst is the samples from a first-marked sample up to and including the next l
   length of 513, which the core rejects as too long.
 - A sample that opens a burst waits, with chn_ready low once the skid buffer is full, until a sample buffer
   is free.
-- A configuration write or readback request waits, with chn_ready low once the skid buffer is full, while an
-  earlier request is in flight to the core.
+- A write to a core register or a readback request waits, with chn_ready low once the skid buffer is full,
+  while an earlier request is in flight to the core. Writes to GEOMETRY and DEMOD are applied in the clk_fe
+  domain as they arrive and never wait for the core.
 
 Each burst runs with the burst configuration registers as they stood when its first sample was accepted.
 Configuration words between two bursts therefore apply to the second one.
@@ -229,7 +230,7 @@ an address that is not listed returns zero.
      - [8:7]
      - rw
      - 3
-     - PASSES_M1: demodulation passes less one (2 when LANES is 8)
+     - PASSES_M1: demodulation passes less one (reset value 2 when LANES is 8)
    * - 0x10
      - CONTROL
      - [0]
@@ -341,7 +342,7 @@ Every status packet has two beats, and sts_last marks the second. Packets never 
 A readback response answers each readback request, in request order. A burst report is sent for every burst
 that the core takes: when the burst is rejected, or after the last extrinsic beat of its final pass has been
 accepted on both links. The sequence number counts the bursts that the input unit has handed over since its
-last reset, modulo 256, and starts at zero.
+last reset, modulo 256. The first burst after a reset of clk_fe has sequence number zero.
 
 When a readback response and a burst report are both waiting, the burst report goes first. The core holds at
 most one report. While one is waiting, a burst that ends keeps its buffer until its own report is taken, and
@@ -416,7 +417,9 @@ synchronizer back, so that no stale request survives the reset.
    * - either, during reset
      - chn_ready is low while either domain is in reset. ap0_ready and ap1_ready are low while clk_core is.
 
-chn_ready is low on at least the first four rising edges of clk_fe after rst_fe_n rises. ap0_ready and
+chn_ready is low on at least the first four rising edges of clk_fe after rst_fe_n rises. After rst_core_n
+falls alone, chn_ready can stay high for up to three more edges of clk_fe. Words taken then are held in the
+clk_fe domain, and a request among them waits until the core has left reset. ap0_ready and
 ap1_ready are low on at least the first four rising edges of clk_core after rst_core_n rises. A ready can rise
 at any later edge.
 
