@@ -73,24 +73,34 @@ module mud_estimator (
     e3_segment <= e2_segment;
   end
 
+  logic       e4_done;
+  logic [5:0] e4_segment;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e2_valid <= 1'b0;
       e3_done <= 1'b0;
+      e4_done <= 1'b0;
       estimate_write <= 1'b0;
     end else begin
       e2_valid <= a1_valid;
       e3_done <= e2_valid & e2_last;
-      estimate_write <= e3_done;
+      e4_done <= e3_done;
+      estimate_write <= e4_done;
     end
   end
 
-  // ESTIMATE WORDS
-  // hI and hQ floor the sums by log2(P), and u and v are formed from the floored values.
+  // FLOORED ESTIMATES
+  // hI and hQ floor the sums by log2(P), and u and v are formed from the floored values
+  // one stage later, because the shift select fans out to every bit.
   logic signed [12:0] user0_h_i;
   logic signed [12:0] user0_h_q;
   logic signed [12:0] user1_h_i;
   logic signed [12:0] user1_h_q;
+  logic signed [12:0] e4_user0_h_i;
+  logic signed [12:0] e4_user0_h_q;
+  logic signed [12:0] e4_user1_h_i;
+  logic signed [12:0] e4_user1_h_q;
   logic signed [13:0] user0_u;
   logic signed [13:0] user0_v;
   logic signed [13:0] user1_u;
@@ -119,15 +129,24 @@ module mud_estimator (
     endcase
   end
 
-  assign user0_u = 14'(user0_h_i) - 14'(user0_h_q);
-  assign user0_v = 14'(user0_h_i) + 14'(user0_h_q);
-  assign user1_u = 14'(user1_h_i) - 14'(user1_h_q);
-  assign user1_v = 14'(user1_h_i) + 14'(user1_h_q);
+  always_ff @(posedge clk) begin
+    e4_segment <= e3_segment;
+    e4_user0_h_i <= user0_h_i;
+    e4_user0_h_q <= user0_h_q;
+    e4_user1_h_i <= user1_h_i;
+    e4_user1_h_q <= user1_h_q;
+  end
+
+  // ESTIMATE WORDS
+  assign user0_u = 14'(e4_user0_h_i) - 14'(e4_user0_h_q);
+  assign user0_v = 14'(e4_user0_h_i) + 14'(e4_user0_h_q);
+  assign user1_u = 14'(e4_user1_h_i) - 14'(e4_user1_h_q);
+  assign user1_v = 14'(e4_user1_h_i) + 14'(e4_user1_h_q);
 
   always_ff @(posedge clk) begin
-    estimate_addr <= e3_segment;
-    estimate0_data <= {16'(user0_h_q), 16'(user0_h_i), 16'(user0_v), 16'(user0_u)};
-    estimate1_data <= {16'(user1_h_q), 16'(user1_h_i), 16'(user1_v), 16'(user1_u)};
+    estimate_addr <= e4_segment;
+    estimate0_data <= {16'(e4_user0_h_q), 16'(e4_user0_h_i), 16'(user0_v), 16'(user0_u)};
+    estimate1_data <= {16'(e4_user1_h_q), 16'(e4_user1_h_i), 16'(user1_v), 16'(user1_u)};
   end
 
 endmodule

@@ -1,0 +1,113 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT)
+STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+VERILOG_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
+OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+
+.PHONY: all synth floorplan place cts ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
+all: place
+
+# STAGE STAMPS
+# A stage reruns when the hash of its own inputs or of the stage before it changes. File dates are never read.
+digest = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
+
+synth_hash := $(call digest,,design.json $(VERILOG_FILES) flow/config.mk flow/synth.tcl flow/mardan_mud.sdc $(wildcard constraints/func/*.sdc))
+floorplan_hash := $(call digest,$(synth_hash),flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
+	flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl)
+global_place_hash := $(call digest,$(floorplan_hash),flow/config.mk flow/scan_stitch.tcl)
+place_hash := $(call digest,$(global_place_hash),flow/place_repair.tcl)
+cts_hash := $(call digest,$(place_hash),flow/clock.tcl)
+
+# SYNTHESIS
+synth: $(STAMPS)/synth.$(synth_hash)
+
+$(STAMPS)/synth.$(synth_hash):
+	rm -f $(STAMPS)/synth.*
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	awk '$$3 == "cells" && !total {total = $$1} $$3 ~ /^sg13g2_(buf|tie)/ {skip += $$1} \
+	    END {printf "logic cells %d (cells %d, buffers and ties %d)\n", total - skip, total, skip}' \
+	    $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_cells.txt
+	mkdir -p $(STAMPS) && touch $@
+
+# FLOORPLAN
+# Scan flops, macro rows, pins, cut rows and the power grid, each saved as its own database.
+floorplan: $(STAMPS)/floorplan.$(floorplan_hash)
+
+$(STAMPS)/floorplan.$(floorplan_hash): $(STAMPS)/synth.$(synth_hash)
+	rm -f $(STAMPS)/floorplan.*
+	$(ORFS) do-floorplan
+	touch $@
+
+# PLACEMENT
+place: $(STAMPS)/place.$(place_hash)
+
+# The pins are placed with the floorplan, so the stock pin placement step is only a copy.
+$(STAMPS)/global_place.$(global_place_hash): $(STAMPS)/floorplan.$(floorplan_hash)
+	rm -f $(STAMPS)/global_place.*
+	$(ORFS) do-3_1_place_gp_skip_io
+	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.$(place_hash): $(STAMPS)/global_place.$(global_place_hash)
+	rm -f $(STAMPS)/place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# CLOCK TREE
+cts: $(STAMPS)/cts.$(cts_hash)
+
+$(STAMPS)/cts.$(cts_hash): $(STAMPS)/place.$(place_hash)
+	rm -f $(STAMPS)/cts.*
+	$(ORFS) do-cts
+	touch $@
+
+# CI
+# Sign-off's checks of the sources, the flow through global placement with its own checks, and sign-off's
+# early run on that database.
+CI_CHECKS ?= lock,design,bench
+
+# Every part runs even when an earlier one fails, so that one landing shows all of its faults.
+ci:
+	status=0; \
+	$(MAKE) --no-print-directory ci-signoff || status=1; \
+	$(MAKE) --no-print-directory ci-early || status=1; \
+	exit $$status
+
+ci-signoff:
+	signoff run signoff/mardan_mud.toml --only $(CI_CHECKS)
+
+ci-flow: $(STAMPS)/global_place.$(global_place_hash)
+	$(MAKE) --no-print-directory ci-checks PLACED=$(RESULTS)/3_3_place_gp.odb
+
+ci-early: ci-flow
+	signoff run signoff/mardan_mud.toml --early $(RESULTS)/3_3_place_gp.odb
+
+PLACED ?= $(RESULTS)/3_place.odb
+
+ci-checks:
+	for mode in func shift; do \
+	    MUD_ROOT=$(CURDIR) MODE=$$mode PLACED=$(PLACED) $(OPENROAD) -log $(REPORTS)/ci_checks_$$mode.log flow/ci_checks.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(PLACED)
+
+check-floorplan:
+	MUD_ROOT=$(CURDIR) RESULTS=$(RESULTS) PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+# REPORTS
+timing: $(STAMPS)/place.$(place_hash)
+	MUD_ROOT=$(CURDIR) MODE=func PLACED=$(PLACED) $(OPENROAD) -log $(REPORTS)/place_timing.log flow/timing.tcl
+
+early: $(STAMPS)/place.$(place_hash)
+	signoff run signoff/mardan_mud.toml --early $(PLACED)
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT) $(WORK_HOME)/logs/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT) \
+	    $(WORK_HOME)/reports/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT) $(WORK_HOME)/objects/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT) \
+	    $(STAMPS)

@@ -1,0 +1,65 @@
+export MUD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export MUD_FLOW = $(MUD_ROOT)/flow
+
+# DESIGN
+export DESIGN_NAME = mardan_mud
+export DESIGN_NICKNAME = mardan_mud
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 8
+export VERILOG_FILES ?= $(addprefix $(MUD_ROOT)/,$(shell python3 -c 'import json; print(*json.load(open("$(MUD_ROOT)/design.json"))["files"])'))
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAMS),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+export LOAD_ADDITIONAL_FILES = 0
+
+# Both corners are repaired, and synthesis maps against the slow one.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Case analysis stays out of the flow's constraints, so that scan shift paths are repaired too.
+export SDC_FILE = $(MUD_FLOW)/mardan_mud.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export POST_SYNTH_TCL = $(MUD_FLOW)/synth.tcl
+
+# FLOORPLAN
+export CORE_UTILIZATION = 47
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN = 10
+export MAKE_TRACKS = $(MUD_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(MUD_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(MUD_FLOW)/scan_replace.tcl
+export MACRO_PLACE_HALO = 40 40
+export MACRO_PLACEMENT_TCL = $(MUD_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(MUD_FLOW)/pins.tcl
+export TAPCELL_TCL = $(MUD_FLOW)/rows.tcl
+export PDN_TCL = $(MUD_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MUD_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(MUD_FLOW)/place_repair.tcl
+
+# CLOCK TREE
+# Leaves of seven sinks stay under the fanout limit of 8 and keep one free sink for the functional ECO's flop.
+export CTS_CLUSTER_SIZE = 7
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MUD_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,171 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN FLOPS BY CLOCK
+# Gated flops belong to the clock behind their gate. A scan flop on neither clock would need its own chain.
+set timing_of [dict create]
+set domain [dict create]
+foreach clock {clk_fe clk_core} {
+    set flops {}
+    foreach register [all_registers -clock $clock -edge_triggered] {
+        dict set domain [get_full_name $register] $clock
+        set inst [sta::sta_to_db_inst $register]
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        lappend flops $inst
+        dict set timing_of [$inst getName] $register
+    }
+    set flops_on($clock) $flops
+}
+set fe_flops $flops_on(clk_fe)
+set core_flops $flops_on(clk_core)
+set scan_count 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} { incr scan_count }
+}
+if {$scan_count != [llength $fe_flops] + [llength $core_flops]} {
+    utl::error FLW 921 "$scan_count scan flops, but [llength $fe_flops] on clk_fe and [llength $core_flops] on clk_core"
+}
+
+# ORDER BY LOCATION
+# A chain snakes up and down through 20 um wide columns, west to east.
+proc snake {flops dbu} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set column [expr {int($x / (20.0 * $dbu))}]
+        set height [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $height $inst]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lindex $entry 2] }
+    return $ordered
+}
+
+# Chains 1 to 7 split the clk_core flops by x into lengths that differ by one at most.
+proc by_x {flops} {
+    set keyed {}
+    foreach inst $flops { lappend keyed [list [lindex [$inst getLocation] 0] $inst] }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 $keyed] { lappend ordered [lindex $entry 1] }
+    return $ordered
+}
+
+set chains [list [snake $fe_flops $dbu]]
+set core_sorted [by_x $core_flops]
+set total [llength $core_sorted]
+for {set chain 0} {$chain < 7} {incr chain} {
+    set first [expr {$chain * $total / 7}]
+    set last [expr {($chain + 1) * $total / 7 - 1}]
+    lappend chains [snake [lrange $core_sorted $first $last] $dbu]
+}
+
+# CHAIN TAILS
+# A chain must not end on a synchronizer's first stage, because the scan output would then be a second load on that
+# stage. Such a tail trades places with the nearest flop before it. A first stage takes its D from a flop on the other
+# clock, or from a constant in a reset synchronizer.
+proc captures_foreign {register domain} {
+    set name [get_full_name $register]
+    set sources 0
+    foreach pin [get_fanin -to [$register find_pin D] -startpoints_only -flat] {
+        if {[get_property $pin is_port]} {
+            incr sources
+            continue
+        }
+        set source [get_full_name [get_cells -of_objects $pin]]
+        if {$source eq $name} continue
+        incr sources
+        if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $name]} { return 1 }
+    }
+    return [expr {$sources == 0}]
+}
+
+set clocks {clk_fe clk_core clk_core clk_core clk_core clk_core clk_core clk_core}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set flops [lindex $chains $chain]
+    set tail [expr {[llength $flops] - 1}]
+    set index $tail
+    while {$index >= 0 && [captures_foreign [dict get $timing_of [[lindex $flops $index] getName]] $domain]} {
+        incr index -1
+    }
+    if {$index < 0} { utl::error FLW 922 "chain $chain has no flop that can end it" }
+    if {$index != $tail} {
+        set swapped [lindex $flops $index]
+        lset flops $index [lindex $flops $tail]
+        lset flops $tail $swapped
+        lset chains $chain $flops
+    }
+}
+
+# PORT NETS
+# Port buffers may stand between a scan port and the core, and the chain then starts or ends behind them.
+proc input_net {block port} {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isCoreAutoPlaceable]} {
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} { return [$output getNet] }
+                }
+            }
+        }
+    }
+    return $net
+}
+
+proc output_net {block inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+proc drive_output {block port net} {
+    set bterm [$block findBTerm $port]
+    set old [$bterm getNet]
+    foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set input [$driver findITerm A]
+            set tie [$input getNet]
+            $input disconnect
+            $input connect $net
+        } else {
+            set tie $old
+            $bterm disconnect
+            $bterm connect $net
+        }
+        break
+    }
+    foreach iterm [$tie getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [llength [$tie getITerms]] == 1
+            && ![llength [$tie getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $tie
+            break
+        }
+    }
+}
+
+# STITCH
+set enable [input_net $block scan_en]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set previous [input_net $block "scan_in\[$chain\]"]
+    foreach inst [lindex $chains $chain] {
+        [$inst findITerm SCE] connect $enable
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $block $inst]
+    }
+    drive_output $block "scan_out\[$chain\]" $previous
+    set flops [lindex $chains $chain]
+    utl::report "scan chain $chain on [lindex $clocks $chain]: [llength $flops] flops,\
+        [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+}
+
+# Port buffers from this stage join the supplies.
+global_connect
