@@ -10,7 +10,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: all synth floorplan place cts ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
+PHONY_CI = ci-model ci-four-state
+.PHONY: all synth floorplan place cts $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
 all: place
 
 # STAGE STAMPS
@@ -69,16 +70,26 @@ $(STAMPS)/cts.$(cts_hash): $(STAMPS)/place.$(place_hash)
 	touch $@
 
 # CI
-# Sign-off's checks of the sources, the flow through global placement with its own checks, and sign-off's
-# early run on that database.
-CI_CHECKS ?= lock,design,bench
+# The model's tests, sign-off's checks of the sources, the four-state reset simulation, and the flow through
+# global placement with its own checks and sign-off's early run on that database.
+CI_CHECKS ?= lock,design,bench,mutants
+CI_PARTS = ci-model ci-signoff ci-four-state ci-early
 
 # Every part runs even when an earlier one fails, so that one landing shows all of its faults.
 ci:
-	status=0; \
-	$(MAKE) --no-print-directory ci-signoff || status=1; \
-	$(MAKE) --no-print-directory ci-early || status=1; \
-	exit $$status
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); echo "CI PART $$part passed"; \
+	    else failed=$$((failed + 1)); echo "CI PART $$part FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-four-state:
+	bash scripts/four_state_sim.sh
 
 ci-signoff:
 	signoff run signoff/mardan_mud.toml --only $(CI_CHECKS)
