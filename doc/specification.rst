@@ -249,7 +249,7 @@ A burst takes the sample buffer, runs one estimation pass and then PASSES_M1 + 1
      - clk_core cycles at LANES 16
      - starts when
    * - handoff
-     - at most 8
+     - at most 16
      - the input unit has written the burst's last sample
    * - estimation pass
      - at most 512
@@ -266,10 +266,12 @@ at A10, the two cycles by which the extrinsic reader trails the writer, and the 
 decoder's work and its a priori beats are decoder time, within the 6,144 cycles that a 512-symbol burst
 lasts on the air.
 
-The block's own time for a burst is therefore at most 8 + 512 + passes x (C x N + 16), where C is 1 at LANES
-16 and 2 at LANES 8. The largest N is 510 (P = 2, D = 510), which gives 2,624 cycles at LANES 16 with four
-passes, and 3,628 at LANES 8 with three. The workload geometry (P = 8, D = 56, N = 448) gives 2,376 at
-LANES 16.
+The handoff takes about 5 cycles for the synchronizer and the take, and up to 10 more for the burst check,
+which divides the length by P + D one quotient bit a cycle. The block's own time for a burst is therefore at
+most 16 + 512 + passes x (C x N + 16), where C is 1 at LANES 16 and 2 at LANES 8. The largest N is 510
+(P = 2, D = 510), which gives 2,632 cycles at LANES 16 with four passes, and 3,636 at LANES 8 with three. The
+workload geometry (P = 8, D = 56, N = 448) gives 2,384 at LANES 16 as a bound. Its estimation pass reads only
+64 pilots, so the measured figure is lower.
 
 The workload run of the testbench prints ``FIGURE burst_cycles N``, which sign-off reads as
 bench_burst_cycles. N is the largest, over the run's bursts, of the clk_core cycles from the edge after the
@@ -280,7 +282,7 @@ their N beats side by side, so that is N cycles). A cycle with ap0_valid or ap1_
 is block time. The stand-in keeps ex0_ready and ex1_ready high and answers as soon as a pass is drained.
 
 The bound is 2,700 cycles at LANES 16 and four passes. If the first synthesis sets LANES to 8, the bound for
-three passes at two cycles a symbol (about 3,650, from the 3,628 above) replaces it in the limits before
+three passes at two cycles a symbol (about 3,650, from the 3,636 above) replaces it in the limits before
 any run relies on it.
 
 Pipeline
