@@ -132,4 +132,4 @@ the fix. A row does not say that the run has passed.
      - major
      - The spare bit sits at payload bit 1, which the PILOT_CODE readback also uses. The netlist is checked
        for that flop before freeze.
-     - payload flop check in the flow's synthesis stage
+     - payload flop check on the synthesized netlist (``make ci-payload``, part of CI)

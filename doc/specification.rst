@@ -498,8 +498,9 @@ request into the core (25 ns), the acknowledge falling (8.3 ns) and its way back
 synchronizer (50 ns), 83.3 ns in all. The minimum leaves 41.7 ns of margin over the longer chain.
 
 After release the reset synchronizer takes two edges, and the synchronized copies that reset to 1 take two
-more to show the peer's true levels. chn_ready therefore stays low on the first four edges of clk_fe after
-rst_fe_n rises, and ap0_ready and ap1_ready on the first four edges of clk_core after rst_core_n rises.
+more to show the peer's true levels, and the ready register takes one. chn_ready therefore stays low on the
+first five edges of clk_fe after rst_fe_n rises, and ap0_ready and ap1_ready on at least the first four edges
+of clk_core after rst_core_n rises.
 
 Floorplan
 ---------
@@ -712,7 +713,8 @@ generator takes the smallest S whose K = round(4^(S + 1) / (2 sigma^2)) is at le
    * - workload.hex
      - four accepted bursts of 512 symbols, P = 8, D = 56, four passes, 12 dB on the weaker user
    * - geometry.hex
-     - nine accepted bursts: P of 2, 4 and 8, D = 510 at L = 512, D = 1 at L = 504, one segment of eight
+     - eleven accepted bursts: two of 512 symbols at K of 1 with heavy noise (S of 4 and 5), so that the
+       shifted differences of every lane span 0 to 63, P of 2, 4 and 8, D = 510 at L = 512, D = 1 at L = 504, one segment of eight
        symbols, pass counts 1 to 3, K of 0, S of 0 and S of 7 with saturated differences, metrics capped at
        127, and the pair P = 4, D = 12, L = 384 then P = 4, D = 28, L = 384
    * - reject.hex

@@ -115,8 +115,20 @@ def geometry_bursts():
         make_burst(rng, 1, 28, 96, 2, scale=(0, 1), sigma=6.0),
         make_burst(rng, 2, 24, 128, 3, strength=(800, 850), ratio=(0.8, 0.85), scale=(7, 15), sigma=47.0),
         make_burst(rng, 1, 12, 64, 2, scale=(2, 15), sigma=20.0),
+        *spread_bursts(),
         make_burst(rng, 1, 12, 384, 2),
         make_burst(rng, 1, 28, 384, 3),
+    ]
+
+
+def spread_bursts():
+    # Gain 1 with a small shift and heavy noise leaves most metrics under the cap of 127,
+    # so the differences of every lane cover the squarer's whole input range and still
+    # decide LLRs. A generator of their own keeps the other geometry bursts unchanged.
+    rng = random.Random(1006)
+    return [
+        make_burst(rng, 1, 12, 512, 2, scale=(4, 1), sigma=150.0),
+        make_burst(rng, 2, 24, 512, 2, scale=(5, 1), sigma=350.0),
     ]
 
 

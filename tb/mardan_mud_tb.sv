@@ -489,6 +489,8 @@ module mardan_mud_tb;
   int core_since_release = 100;
   int fe_since_release = 100;
   int core_low_fe_edges = 0;
+  bit core_quiet = 1'b0;                       // clk_core out of reset since rst_fe_n rose
+  bit fe_release_in_test = 1'b0;               // rst_fe_n rose with test_mode high
   bit reset_asserted = 1'b0;
   int c2_pending = 0;
 
@@ -1580,12 +1582,18 @@ module mardan_mud_tb;
       core_low_fe_edges = 0;
     if (rst_fe_n !== 1'b1) begin
       fe_since_release = 0;
+      core_quiet = rst_core_n === 1'b1 && core_since_release >= 3;
+      fe_release_in_test = test_mode === 1'b1;
       if (monitor_on && chn_ready !== 1'b0)
         fail("chn_ready high while rst_fe_n is low");
     end else begin
       fe_since_release++;
-      if (monitor_on && fe_since_release <= 4 && chn_ready !== 1'b0)
+      if (rst_core_n !== 1'b1)
+        core_quiet = 1'b0;
+      if (monitor_on && fe_since_release <= 5 && !fe_release_in_test && chn_ready !== 1'b0)
         fail($sformatf("chn_ready high on clk_fe edge %0d after rst_fe_n rose", fe_since_release));
+      if (monitor_on && fe_since_release == 6 && core_quiet && !fe_release_in_test && chn_ready !== 1'b1)
+        fail("chn_ready still low on clk_fe edge 6 after rst_fe_n rose, with clk_core out of reset");
     end
     if (monitor_on && core_low_fe_edges > 3 && chn_ready !== 1'b0)
       fail("chn_ready high while rst_core_n is low");
@@ -2173,6 +2181,22 @@ module mardan_mud_tb;
           read_register(ADDRESS_ESTIMATE, (field << 7) | (user << 6) | s);
     wait_answers(4000);
 
+    // readback response waiting behind a held burst report while the next requests arrive
+    ready_mode[2] = READY_LOW;
+    send_burst(first + 0, PACE_FULL);
+    burst_a = last_record;
+    wait_done(burst_a, 4000);
+    wait_core(20);
+    index = read_tail;
+    read_register(ADDRESS_GEOMETRY, 0);
+    write_register('h14, 'h5A5A);
+    read_register(ADDRESS_DEMOD, 0);
+    wait_core(300);
+    if (!report_stuck || read_answered[index])
+      fail("the GEOMETRY response did not wait behind a held burst report");
+    ready_mode[2] = READY_HIGH;
+    wait_answers(2000);
+
     // write then read in one stream
     write_register(ADDRESS_GEOMETRY, 'h0109);
     read_register(ADDRESS_GEOMETRY, 0);
@@ -2237,6 +2261,7 @@ module mardan_mud_tb;
 
   task automatic test_reset_fe();
     int first;
+    int geometry_first;
     int burst_a;
     first = load_cases("short");
     check_exercised[R2] = 1;
@@ -2279,6 +2304,24 @@ module mardan_mud_tb;
       read_register(ADDRESS_CONTROL, 0);
       read_register(ADDRESS_GEOMETRY, 0);
       wait_settled(4000);
+    end
+
+    // rst_fe_n while an ESTIMATE readback waits for a pass with D of 1, which reads the
+    // estimate buffers in every cycle
+    active_checks = 0;
+    geometry_first = load_cases("geometry");
+    for (int k = 0; k < 6; k++) begin
+      send_burst(geometry_first + 1, PACE_FULL);
+      burst_a = last_record;
+      for (int i = 0; i < 4000 && !(ex_record == burst_a && ex_pass == 1); i++)
+        @(posedge clk_core);
+      wait_core(40 + 15 * k);
+      read_register(ADDRESS_ESTIMATE, k);
+      schedule_reset(10, 1'b1, 1'b0, reset_length);
+      wait_reset_asserted();
+      wait_settled(10000);
+      if (rec_ex_state[burst_a] != 2)
+        fail_check(R2, $sformatf("burst %0d in process was not finished after rst_fe_n", burst_a));
     end
 
     // rest of an interrupted burst discarded up to the next first mark
@@ -2431,6 +2474,15 @@ module mardan_mud_tb;
     read_register(ADDRESS_CONTROL, 0);
     wait_settled(20000);
     ready_mode = '{READY_HIGH, READY_HIGH, READY_HIGH};
+
+    // both resets with test_mode high, where the synchronizers pass the raw reset
+    #(1.0);
+    test_mode = 1'b1;
+    pulse_reset(1'b1, 1'b1, reset_length);
+    wait_core(40);
+    #(1.0);
+    test_mode = 1'b0;
+    wait_core(10);
     send_burst(first + 7, PACE_FULL);
     final_readbacks();
   endtask
