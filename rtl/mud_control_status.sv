@@ -54,19 +54,23 @@ module mud_control_status (
     .q     (request_sync)
   );
 
+  // The payload is copied once the synchronized request is seen and decoded from the copy one cycle
+  // later, so that the crossing from the input unit carries no logic.
+  logic [24:0] request_held;
   logic        request_readback;
   logic [7:0]  request_address;
   logic [15:0] request_data;
 
-  assign request_readback = request_payload[24];
-  assign request_address = request_payload[23:16];
-  assign request_data = request_payload[15:0];
+  assign request_readback = request_held[24];
+  assign request_address = request_held[23:16];
+  assign request_data = request_held[15:0];
 
   // REQUEST HANDLING
   // A request that falls before its response is queued was dropped by a reset of
   // clk_fe, so it is dropped here too and never acknowledged.
   typedef enum logic [2:0] {
     REQUEST_IDLE,
+    REQUEST_DECODE,
     REQUEST_ESTIMATE,
     REQUEST_RESPOND,
     REQUEST_RELEASE
@@ -87,7 +91,7 @@ module mud_control_status (
 
   logic        response_push;
 
-  assign request_new = (request_state == REQUEST_IDLE) & request_sync;
+  assign request_new = (request_state == REQUEST_DECODE) & request_sync;
   assign response_push = (request_state == REQUEST_RESPOND) & request_sync & ~response_waiting;
   assign control_write = request_new & ~request_readback & (request_address == ADDRESS_CONTROL);
 
@@ -131,6 +135,13 @@ module mud_control_status (
       case (request_state)
         REQUEST_IDLE: begin
           if (request_sync) begin
+            request_state <= REQUEST_DECODE;
+          end
+        end
+        REQUEST_DECODE: begin
+          if (!request_sync) begin
+            request_state <= REQUEST_IDLE;
+          end else begin
             if (!request_readback) begin
               acknowledge <= 1'b1;
               request_state <= REQUEST_RELEASE;
@@ -168,6 +179,12 @@ module mud_control_status (
           request_state <= REQUEST_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((request_state == REQUEST_IDLE) && request_sync) begin
+      request_held <= request_payload;
     end
   end
 

@@ -106,8 +106,17 @@ module mud_estimator (
   logic signed [13:0] user1_u;
   logic signed [13:0] user1_v;
 
+  // The pilot code is copied next to the shifters, because it comes from the sequencer's descriptor across
+  // the block and selects every bit. It is stable for the whole burst and the copy is loaded on the first
+  // gated edge, several cycles before the first pilot sum reaches the shifters.
+  logic [1:0] local_pilot_code;
+
+  always_ff @(posedge clk) begin
+    local_pilot_code <= pilot_code;
+  end
+
   always_comb begin
-    case (pilot_code)
+    case (local_pilot_code)
       2'd0: begin
         user0_h_i = 13'(user0_i >>> 1);
         user0_h_q = 13'(user0_q >>> 1);
