@@ -135,9 +135,21 @@ proc drive_output {block port net} {
             $input disconnect
             $input connect $net
         } else {
+            # The last flop's output usually has loads of its own, so the port gets a buffer and a net of its
+            # own. Tied straight to that net, the port gives its name to an inner net, and a netlist written
+            # after a later port buffer joins the two and makes the drivers fight.
             set tie $old
+            set name [string map {[ _ ] {}} $port]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${name}_buffer"]
+            set pin [lindex [$bterm getBPins] 0]
+            set box [$pin getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            set port_net [odb::dbNet_create $block "${name}_net"]
             $bterm disconnect
-            $bterm connect $net
+            $bterm connect $port_net
+            [$buffer findITerm X] connect $port_net
+            [$buffer findITerm A] connect $net
         }
         break
     }

@@ -213,10 +213,10 @@ module mud_control_status (
   end
 
   // PACKET SLOTS
-  logic [15:0] report_beat0;
-  logic [15:0] report_beat1;
-  logic [15:0] response_beat0;
-  logic [15:0] response_beat1;
+  logic [11:0] report_fields;   // result code and length
+  logic [8:0]  report_tail;     // sequence number and side
+  logic [7:0]  response_address;
+  logic [15:0] response_value;
   logic        report_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,12 +239,12 @@ module mud_control_status (
 
   always_ff @(posedge clk) begin
     if (report_push) begin
-      report_beat0 <= {4'b0010, report_code, report_length};
-      report_beat1 <= {report_sequence, 7'd0, side};
+      report_fields <= {report_code, report_length};
+      report_tail <= {report_sequence, side};
     end
     if (response_push) begin
-      response_beat0 <= {4'b0001, 4'd0, request_address};
-      response_beat1 <= value;
+      response_address <= request_address;
+      response_value <= value;
     end
   end
 
@@ -283,11 +283,11 @@ module mud_control_status (
   always_ff @(posedge clk) begin
     if (advance) begin
       if (sts_valid && !sts_last) begin
-        sts_data <= sending_report ? report_beat1 : response_beat1;
+        sts_data <= sending_report ? {report_tail[8:1], 7'd0, report_tail[0]} : response_value;
       end else if (!sts_valid && report_waiting) begin
-        sts_data <= report_beat0;
+        sts_data <= {4'b0010, report_fields};
       end else if (!sts_valid && response_waiting) begin
-        sts_data <= response_beat0;
+        sts_data <= {4'b0001, 4'd0, response_address};
       end
     end
   end
