@@ -10,8 +10,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
-PHONY_CI = ci-model ci-four-state
-.PHONY: all synth floorplan place cts $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
+PHONY_CI = ci-model ci-four-state ci-payload
+.PHONY: all synth floorplan place cts check-clock-tree grt check-congestion route final gds signoff $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
 all: place
 
 # STAGE STAMPS
@@ -23,7 +23,10 @@ floorplan_hash := $(call digest,$(synth_hash),flow/config.mk flow/tracks.tcl flo
 	flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl)
 global_place_hash := $(call digest,$(floorplan_hash),flow/config.mk flow/scan_stitch.tcl)
 place_hash := $(call digest,$(global_place_hash),flow/place_repair.tcl)
-cts_hash := $(call digest,$(place_hash),flow/clock.tcl)
+cts_hash := $(call digest,$(place_hash),flow/backend.mk flow/tree_prepare.tcl flow/clock.tcl)
+grt_hash := $(call digest,$(cts_hash),flow/route_prepare.tcl)
+route_hash := $(call digest,$(grt_hash),)
+final_hash := $(call digest,$(route_hash),)
 
 # SYNTHESIS
 synth: $(STAMPS)/synth.$(synth_hash)
@@ -69,11 +72,65 @@ $(STAMPS)/cts.$(cts_hash): $(STAMPS)/place.$(place_hash)
 	$(ORFS) do-cts
 	touch $@
 
+# Clock fanout and slew at the slow corner, the CONTROL register's free sink with one more load, and each SRAM clocked
+# no later than its read registers.
+CLOCKED ?= $(RESULTS)/4_cts.odb
+
+check-clock-tree:
+	MUD_ROOT=$(CURDIR) MODE=func PLACED=$(CLOCKED) $(OPENROAD) -log $(REPORTS)/check_clock_tree.log \
+	    scripts/check_clock_tree.tcl
+
+# GLOBAL ROUTE
+grt: $(STAMPS)/grt.$(grt_hash)
+
+$(STAMPS)/grt.$(grt_hash): $(STAMPS)/cts.$(cts_hash)
+	rm -f $(STAMPS)/grt.*
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# No gcell edge beside a macro over 90% used, and every SRAM signal pin reached. The heat map that holds the usage is
+# filled only in a GUI session, which runs offscreen.
+ROUTED ?= $(RESULTS)/5_1_grt.odb
+
+check-congestion:
+	QT_QPA_PLATFORM=offscreen MUD_ROOT=$(CURDIR) ROUTED=$(ROUTED) REPORTS=$(REPORTS) $(OPENROAD) \
+	    -log $(REPORTS)/check_congestion.log scripts/check_congestion.tcl
+
+# DETAILED ROUTE
+# Antenna repair runs inside the router's step, and plain fill cells close the rows.
+route: $(STAMPS)/route.$(route_hash)
+
+$(STAMPS)/route.$(route_hash): $(STAMPS)/grt.$(grt_hash)
+	rm -f $(STAMPS)/route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# FINAL DATABASE AND GDS
+# The GDS is streamed from the final database, 6_final.odb, by way of its DEF.
+final: $(STAMPS)/final.$(final_hash)
+gds: final
+
+$(STAMPS)/final.$(final_hash): $(STAMPS)/route.$(route_hash)
+	rm -f $(STAMPS)/final.*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	touch $@
+
+# SIGN-OFF
+# Everything from synthesis to the GDS is rebuilt where its inputs changed, then judged in full by the command and by
+# the project's own checks of the tree and the global route. Every part runs, and any failure fails the target.
+signoff: $(STAMPS)/final.$(final_hash)
+	@status=0; \
+	signoff run signoff/mardan_mud.toml || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree CLOCKED=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-congestion || status=1; \
+	exit $$status
+
 # CI
 # The model's tests, sign-off's checks of the sources, the four-state reset simulation, and the flow through
 # global placement with its own checks and sign-off's early run on that database.
 CI_CHECKS ?= lock,design,bench,mutants
-CI_PARTS = ci-model ci-signoff ci-four-state ci-early
+CI_PARTS = ci-model ci-signoff ci-four-state ci-payload ci-early
 
 # Every part runs even when an earlier one fails, so that one landing shows all of its faults.
 ci:
@@ -90,6 +147,10 @@ ci-model:
 
 ci-four-state:
 	bash scripts/four_state_sim.sh
+
+# The ECO's damping bit needs the request payload flop of bit 1 in the synthesized netlist.
+ci-payload: $(STAMPS)/synth.$(synth_hash)
+	python3 scripts/check_payload_flop.py $(RESULTS)/1_2_yosys.v
 
 ci-signoff:
 	signoff run signoff/mardan_mud.toml --only $(CI_CHECKS)

@@ -1,9 +1,230 @@
+set block [ord::get_db_block]
+
+# LONG TREE BRANCHES
+# The tree builder leaves some branch buffers at their parent's place, so their nets cross up to 1,000 um of wire and
+# reach 0.8 ns of slew at the slow corner. Loads more than 250 um from their driver are grouped by place, and each group
+# gets a chain of buffers, at most 250 um apart, that ends in its middle.
+proc tree_nets {block} {
+    set pending {}
+    foreach port {clk_core clk_fe} { lappend pending [[$block findBTerm $port] getNet] }
+    set found {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} continue
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+    return $found
+}
+
+proc repeat_long_branches {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set reach [expr {250 * $dbu}]
+    set group_span [expr {200 * $dbu}]
+    set chains 0
+    foreach net [tree_nets $block] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $reach} { lappend far [list $distance $x $y $iterm] }
+        }
+        set far [lsort -integer -decreasing -index 0 $far]
+        set group_index 0
+        while {[llength $far]} {
+            lassign [lindex $far 0] distance seed_x seed_y
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry distance x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} { lappend group $entry } else { lappend rest $entry }
+            }
+            set far $rest
+            set middle_x 0
+            set middle_y 0
+            foreach entry $group {
+                set middle_x [expr {$middle_x + [lindex $entry 1]}]
+                set middle_y [expr {$middle_y + [lindex $entry 2]}]
+            }
+            set middle_x [expr {$middle_x / [llength $group]}]
+            set middle_y [expr {$middle_y / [llength $group]}]
+            set length [expr {abs($middle_x - $driver_x) + abs($middle_y - $driver_y)}]
+            set count [expr {max(1, int(ceil(double($length) / $reach)))}]
+            set name "[$net getName]_branch[incr group_index]"
+            set previous $net
+            for {set k 1} {$k <= $count} {incr k} {
+                set repeater [odb::dbInst_create $block $master ${name}_repeater$k]
+                $repeater setLocation [expr {$driver_x + ($middle_x - $driver_x) * $k / $count}] \
+                    [expr {$driver_y + ($middle_y - $driver_y) * $k / $count}]
+                $repeater setPlacementStatus PLACED
+                [$repeater findITerm A] connect $previous
+                set previous [odb::dbNet_create $block ${name}_net$k]
+                $previous setSigType CLOCK
+                [$repeater findITerm X] connect $previous
+            }
+            foreach entry $group {
+                set iterm [lindex $entry 3]
+                $iterm disconnect
+                $iterm connect $previous
+            }
+            incr chains
+            utl::report "[$net getName]: [llength $group] loads [expr {$length / $dbu}] um away, $count repeaters"
+        }
+    }
+    utl::report "$chains long tree branches repeated"
+}
+
+repeat_long_branches $block
+
+# SRAM CLOCK PINS
+# Each SRAM port is clocked at least 0.2 ns ahead of the registers that read it, or for a write port of the registers
+# that drive its address. That adds to the read path's margin and takes hold time off the macro inputs, which have
+# nanoseconds of setup slack to give. The port gets a branch of its own from the lowest net of the registers' tree
+# that is early enough, with a repeater at least every 250 um.
+proc clocked_by {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
+}
+
+proc port_registers {inst port} {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [clocked_by $load]} { lappend registers [$load getInst] }
+        }
+    }
+    if {[llength $registers]} { return $registers }
+    foreach iterm [$inst getITerms] {
+        if {![string match ${port}_ADDR* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        for {set depth 0} {$driver ne "NULL" && $depth < 12} {incr depth} {
+            if {[clocked_by $driver]} {
+                lappend registers [$driver getInst]
+                break
+            }
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+            set driver [[$input getNet] getFirstOutput]
+        }
+    }
+    return $registers
+}
+
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# The nets from a leaf up to the clock port, through buffers only, so that a pin never moves behind a clock gate.
+proc tree_path {net} {
+    set path [list $net]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        lappend path $net
+    }
+    return $path
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
+set reach [expr {250 * $dbu}]
+set repeater_delay 0.10
+set lead 0.2
+set branches [dict create]
+
+# Read ports go first, so that a write port whose address registers sit behind a clock gate can use its read port's leaves.
+foreach entry [lsort -index 1 -decreasing $::sram_clock_pins] {
+    lassign $entry inst_name pin_name clock_net
+    set inst [$block findInst $inst_name]
+    set pin [$inst findITerm $pin_name]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set registers [port_registers $inst [string index $pin_name 0]]
+    if {![llength $registers]} { utl::error FLW 931 "$inst_name/$pin_name has no registers to follow" }
+    set earliest ""
+    foreach register $registers {
+        set arrival [pin_arrival [$register findITerm CLK]]
+        if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+    }
+
+    set leaves {}
+    foreach register $registers {
+        set net [[$register findITerm CLK] getNet]
+        if {[lindex [tree_path $net] end] eq [$block findNet $clock_net]} { lappend leaves $net }
+    }
+    if {![llength $leaves] && [dict exists $branches $inst_name $clock_net]} { set leaves [dict get $branches $inst_name $clock_net] }
+    if {![llength $leaves]} { utl::error FLW 932 "$inst_name/$pin_name has no registers on $clock_net" }
+    dict set branches $inst_name $clock_net $leaves
+
+    set leaf ""
+    set nearest ""
+    foreach net [lsort -unique $leaves] {
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set leaf $net
+        }
+    }
+
+    set source ""
+    foreach net [tree_path $leaf] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [sink_count $net] >= 8} continue
+        lassign [$driver getAvgXY] found x y
+        set count [expr {max(1, int(ceil(double(abs($x - $pin_x) + abs($y - $pin_y)) / $reach)))}]
+        set source [list $net $x $y $count]
+        if {[pin_arrival $driver] + $count * $repeater_delay <= $earliest - $lead} break
+    }
+    if {$source eq ""} { utl::error FLW 933 "no free sink on the tree above $inst_name/$pin_name" }
+
+    lassign $source previous x y count
+    set name "[string map {. _} $inst_name]_[string tolower $pin_name]"
+    for {set k 1} {$k <= $count} {incr k} {
+        set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater$k]
+        $repeater setLocation [expr {$x + ($pin_x - $x) * $k / $count}] [expr {$y + ($pin_y - $y) * $k / $count}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $previous
+        set previous [odb::dbNet_create $block ${name}_net$k]
+        $previous setSigType CLOCK
+        [$repeater findITerm X] connect $previous
+    }
+    $pin connect $previous
+    utl::report [format "%s/%s from %s by %d repeaters, its %d registers from %.3f ns" $inst_name $pin_name \
+        [[lindex $source 0] getName] $count [llength $registers] $earliest]
+}
+detailed_placement
+
+# CONSTRAINTS
 # Port budgets count from the mean clock arrival once the tree exists, so the constraints are read again. The flow
 # no longer has SDC_FILE at this stage.
 set ::clock_tree_built 1
 source $::env(MUD_FLOW)/mardan_mud.sdc
 estimate_parasitics -placement
 
+# REPAIR
 # Setup is repaired in the functional mode, because scan_en at the functional period is no real path. Hold is repaired
 # with scan_en free, so that the shift paths get their hold buffers too.
 set_case_analysis 0 [get_ports scan_en]

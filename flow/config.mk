@@ -47,19 +47,16 @@ export PDN_TCL = $(MUD_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+# The placer weighs timing, because by wirelength alone it left estimator and link registers up to 1 mm from their
+# logic, and those wires set the worst routed paths.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MUD_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(MUD_FLOW)/place_repair.tcl
 
-# CLOCK TREE
-# Leaves of seven sinks stay under the fanout limit of 8 and keep one free sink for the functional ECO's flop.
-export CTS_CLUSTER_SIZE = 7
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(MUD_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
-
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Settings from the clock tree on live in their own file, so that changing them reruns only those stages.
+include $(MUD_FLOW)/backend.mk
