@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
 PHONY_CI = ci-model ci-four-state ci-payload
-.PHONY: all synth floorplan place cts check-clock-tree grt check-congestion route final gds signoff $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
+.PHONY: all synth floorplan place cts check-clock-tree scan-sim grt check-congestion route final gds signoff $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
 all: place
 
 # STAGE STAMPS
@@ -121,10 +121,17 @@ $(STAMPS)/final.$(final_hash): $(STAMPS)/route.$(route_hash)
 # the project's own checks of the tree and the global route. Every part runs, and any failure fails the target.
 signoff: $(STAMPS)/final.$(final_hash)
 	@status=0; \
-	signoff run signoff/mardan_mud.toml || status=1; \
+	signoff run signoff/mardan_mud.toml -D variant=$(FLOW_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree CLOCKED=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-congestion || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
 	exit $$status
+
+# Shift through all eight chains of the final netlist.
+scan-sim: $(STAMPS)/final.$(final_hash)
+	echo "read_db $(RESULTS)/6_final.odb; write_verilog $(RESULTS)/6_final_scan.v" > $(REPORTS)/scan_netlist.tcl
+	$(OPENROAD) $(REPORTS)/scan_netlist.tcl
+	bash scripts/scan_shift_sim.sh $(RESULTS)/6_final_scan.v $(WORK_HOME)/scan/$(FLOW_VARIANT)
 
 # CI
 # The model's tests, sign-off's checks of the sources, the four-state reset simulation, and the flow through

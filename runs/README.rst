@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is func mode at the slow corner (1.08 V, 125 C)
-with 5% OCV and the specification's uncertainty, from the flow's own reports (``make timing``), not from
-sign-off. Before the clock tree the clocks are ideal, so hold figures there mean nothing and are left out.
+Each row is one run of the flow on the full design. Up to r03 timing is func mode at the slow corner (1.08 V,
+125 C) with 5% OCV and the specification's uncertainty, from the flow's own reports (``make timing``) with
+ideal clocks, so hold is left out there. From r04 on the figures are sign-off's, on the routed and extracted
+layout, worst over both modes and all three corners; the flow variant (``FLOW_VARIANT``) is given with the
+run.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +50,43 @@ sign-off. Before the clock tree the clocks are ideal, so hold figures there mean
      -
      - 403,895
      - r02_r03_placement.rst
+   * - r04
+     - 220187d, flow edits uncommitted
+     - sign-off (variant base)
+     - -0.422 func, -12.5 shift
+     -
+     - -0.073
+     - 0
+     - 0
+     - 454,574
+     - r04_r08_routed.rst
+   * - r05
+     - 220187d, flow edits uncommitted
+     - sign-off (variant round2)
+     - -0.419 func, -0.076 shift
+     -
+     - +0.061
+     - 0
+     - 0
+     - 507,477
+     - r04_r08_routed.rst
+   * - r06
+     - e00f67d
+     - sign-off (variant r05)
+     - -0.170
+     - -0.78
+     - +0.031
+     - 0
+     - 0
+     - 515,177
+     - r04_r08_routed.rst
+   * - r08
+     - 6d82cf0, flow bacddc4
+     - sign-off (variant r07)
+     - -0.015
+     - -0.015
+     - +0.064
+     - 0
+     - 0
+     - 511,191
+     - r04_r08_routed.rst

@@ -7,42 +7,50 @@ squared distance and a max-log unit that sends 6-bit extrinsic LLRs to each user
 return a priori LLRs, and a burst of up to 512 symbols is demodulated up to four times. The block is one flat
 hardened level in IHP SG13G2 at 120 MHz, with eight SRAM macros.
 
-![Placed layout, run r03](runs/r03_place.png)
+![Routed layout, run r08](runs/r08_final.png)
 
 ## Targets and results
 
-Figures come from the runs named in the table, at the commit given there. The design is **not signed off**:
-it has not been routed yet, and no full sign-off run has been made.
+Figures come from the runs named in the table, at the commit given there; runs/ holds the records. The design
+is **not signed off**. The last full sign-off run (r08) passed 28 checks and missed setup on one path by
+0.015 ns; that miss and the congestion beside two macros stand in signoff/pending.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core, slow corner, OCV | 8.333 ns | WNS -0.019 ns placed, ideal clocks | r03, 35c1b35 |
-| clk_fe, slow corner, OCV | 16.667 ns | WNS +3.44 ns placed, ideal clocks | r03, 35c1b35 |
-| placed timing before routing | within 0.42 ns | -0.019 ns | r03, 35c1b35 |
-| A1 to A2 a priori slack (ECO room) | at least 2 ns | 6.96 ns | r03, 35c1b35 |
-| burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,943 | bench test=workload, 1ee47dd |
-| placed cells | about 32,000 (limit 64,000) | 29,063 | r03, 35c1b35 |
-| utilization at floorplan | 47% | 47.27% | r02, f33c8bf |
-| outline | 4:1 | core 3,010.6 x 748.4 um | r02, f33c8bf |
-| pin sides, macro rows, layers, chains | architecture's floorplan | held by the CI floorplan check | r03, 35c1b35 |
-| hold, slow and fast corners | 50 ps uncertainty | not measured (no clock tree in a recorded run) | |
-| static IR drop per rail | 3% | not measured | |
-| gcell use beside macros after global route | at most 90% | not measured | |
-| sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the rest not run | 4a4747b |
+| clk_core setup, slow corner, OCV, extracted | 8.333 ns | WNS -0.015 ns (1 endpoint) | r08, 6d82cf0 |
+| clk_fe setup, and shift mode at 25 MHz | 16.667 ns, 40 ns | met (shift worst +2.39 ns) | r08, 6d82cf0 |
+| hold, slow and fast corners, both modes | 50 ps uncertainty | +0.064 ns worst (fast, shift) | r08, 6d82cf0 |
+| A1 to A2 a priori slack (ECO room) | at least 2 ns | 5.43 ns | r06, e00f67d |
+| burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,943 | bench test=workload, 6d82cf0 |
+| placed cells | about 32,000 (limit 64,000) | 34,842 | r08, 6d82cf0 |
+| utilization at floorplan | 47% | 47.18% | r08, 6d82cf0 |
+| outline | 4:1 | core 3,019.68 x 752.22 um, die 3,040.16 x 775.04 um | r08, 6d82cf0 |
+| static IR drop per rail | 3% | 0.052% (0.63 mV) at 24.8 mW | r08, 6d82cf0 |
+| gcell use beside macros after global route | at most 90% | 97.2% at worst, 36 gcells over | r08, 6d82cf0 (pending) |
+| every SRAM pin reached after global route | all | all | r08, 6d82cf0 |
+| clock-pin slew, typical | 150 ps | 73 ps | r08, 6d82cf0 |
+| DRC, LVS, antennas, routing | clean | clean | r08, 6d82cf0 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 220187d |
+| coverage, lines and branches | 90% | 100%, 100% (706 lines, 320 branches) | 220187d; passes in r08 |
+| scan shift through eight chains | all | all pass on r08's final netlist | r08, 6d82cf0 |
 
 ## What is closed and what is open
 
 Closed:
-- specification, interface note and review table (doc/)
+- specification, interface note and review table (doc/), with cases C1 to C5
 - bit-exact reference model and its case files (model/, tests/cases/)
-- full-size RTL at 16 lanes, which passes all ten bench runs and the mutant check
-- constraints by mode, and the flow through detailed placement with timing within the bar before routing
+- full-size RTL at 16 lanes, which passes all ten bench runs, mutants and coverage
+- constraints by mode, and the flow from synthesis to GDS with its tree, congestion, floorplan and scan checks
+- a full sign-off run in both modes on a routed, streamed design (r08)
 
 Open:
-- clock tree, routing, GDS and a full sign-off run in both modes
-- coverage, gate-level simulation, equivalence, power and IR drop, DRC and LVS (not run yet)
-- a scan shift simulation through every chain
-- RTL freeze and the outline in the limits
+- setup on the extrinsic read path at the slow corner (-0.015 ns), to be closed by placing the read
+  registers at their macros or by an ECO stage on the routed database
+- gcell use above 90% in the halos of u_sample1 and u_apriori1
+- RTL freeze: the RTL has changed up to 6d82cf0 to fix sign-off failures, and is not yet declared frozen
+- the functional ECO revision
+
+The block is one flat level, so timing across a hierarchy has nothing to cover.
 
 ## Tests
 
@@ -51,7 +59,7 @@ The test command is
     make ci
 
 It runs the model's tests (pytest), `signoff run signoff/mardan_mud.toml --only lock,design,bench,mutants`,
-the four-state reset simulation in Icarus, the flow through global placement with its checks (unconstrained
+the four-state reset simulation in Icarus, the check that the ECO's payload flop survives synthesis, the flow through global placement with its checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan
 targets), and `signoff run --early` on the placed database. It ends with a line `N passed, N failed`. CI runs
 it through `.ci/run`, which installs what it needs first.
@@ -77,5 +85,6 @@ and the IHP SG13G2 PDK in `$PDK_ROOT` with its SRAM macros.
 | doc/ | specification, interface, design review |
 | runs/ | run table and run records |
 
-Build products go to `build/`, which is never committed. `make place` builds from synthesis through detailed
-placement, and `make timing` reports placed timing.
+Build products go to `build/`, which is never committed. `make final` builds from synthesis to the GDS, and
+`make signoff` does that and then runs the sign-off command, the clock-tree and congestion checks and the scan
+shift simulation. Each stage reruns when the content of its inputs changes.
