@@ -136,7 +136,7 @@ scan-sim: $(STAMPS)/final.$(final_hash)
 # CI
 # The model's tests, sign-off's checks of the sources, the four-state reset simulation, and the flow through
 # global placement with its own checks and sign-off's early run on that database.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PARTS = ci-model ci-signoff ci-four-state ci-payload ci-early
 
 # Every part runs even when an earlier one fails, so that one landing shows all of its faults.

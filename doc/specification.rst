@@ -756,3 +756,29 @@ resets to 3 and the bound of the throughput figure changes as given above.
 The block is built as one flat level. At 32,000 cells that is an ordinary size for one run, and a partition
 boundary would cut the broadcast from A2 and the min trees, which are the block's densest wiring. With one
 level, timing across a hierarchy has nothing to cover.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6d82cf0. Changes after it need a reason from a report, a review or a failing
+test, and CI runs coverage from here on. The figures that set the outline come from run r08 on that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - logic cells after synthesis (ABC's buffers removed)
+     - 22,835
+   * - synthesized area with the macros, at the floorplan
+     - 1,071,758 um2
+   * - utilization at the floorplan (CORE_UTILIZATION 47, aspect 0.25)
+     - 47.18%
+   * - core
+     - 3,019.68 x 752.22 um (2,271,460 um2)
+   * - die
+     - 3,040.16 x 775.04 um (2,356,242 um2)
+
+The core is narrower than the 3,270 um first estimated, because the cells came to about 316,000 um2 and not
+500,000. The south row of macros needs 2,955 um with its halos, so 65 um are left across the core, which the
+CI floorplan check holds on every landing.

@@ -42,12 +42,14 @@ Closed:
 - full-size RTL at 16 lanes, which passes all ten bench runs, mutants and coverage
 - constraints by mode, and the flow from synthesis to GDS with its tree, congestion, floorplan and scan checks
 - a full sign-off run in both modes on a routed, streamed design (r08)
+- RTL freeze at 6d82cf0, with the outline that the 47% rule gives: core 3,019.68 x 752.22 um, die 3,040.16 x
+  775.04 um (2,356,242 um2), from 1,071,758 um2 of synthesized area with the macros (the specification, section
+  RTL freeze)
 
 Open:
 - setup on the extrinsic read path at the slow corner (-0.015 ns), to be closed by placing the read
   registers at their macros or by an ECO stage on the routed database
 - gcell use above 90% in the halos of u_sample1 and u_apriori1
-- RTL freeze: the RTL has changed up to 6d82cf0 to fix sign-off failures, and is not yet declared frozen
 - the functional ECO revision
 
 The block is one flat level, so timing across a hierarchy has nothing to cover.
@@ -58,7 +60,7 @@ The test command is
 
     make ci
 
-It runs the model's tests (pytest), `signoff run signoff/mardan_mud.toml --only lock,design,bench,mutants`,
+It runs the model's tests (pytest), `signoff run signoff/mardan_mud.toml --only lock,design,bench,mutants,coverage`,
 the four-state reset simulation in Icarus, the check that the ECO's payload flop survives synthesis, the flow through global placement with its checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan
 targets), and `signoff run --early` on the placed database. It ends with a line `N passed, N failed`. CI runs
