@@ -80,6 +80,11 @@ check passed on the final database (clock-pin slew 73 ps at typical, each SRAM c
 registers), and the scan shift simulation passed through all eight chains of r08's final netlist (211 flops
 on clk_fe, 364 or 365 on each clk_core chain). Static drop was 0.052% (0.63 mV) at 24.8 mW.
 
+Hold repair with its 0.2 ns margin placed 2,047 hold cells in r06, 143 of them on 107 of the 374 switching
+SRAM inputs (design-review R11); the worst hold path there ran from u_array.u_maxlog.x_word1[11] into
+u_extrinsic1's A_DIN[11]. In r08 the worst hold slack is +0.064 ns (fast corner), and the A1 to A2 a priori
+stage kept 5.43 ns at the slow corner in r06, against the 2 ns that the functional ECO needs.
+
 .. image:: r08_final.png
 
 .. list-table::
