@@ -4,7 +4,8 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT)
 STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
-VERILOG_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+DESIGN_FILE ?= design.json
+VERILOG_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_FILE)"))["files"])')
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
@@ -18,10 +19,11 @@ all: place
 # A stage reruns when the hash of its own inputs or of the stage before it changes. File dates are never read.
 digest = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
 
-synth_hash := $(call digest,,design.json $(VERILOG_FILES) flow/config.mk flow/synth.tcl flow/mardan_mud.sdc $(wildcard constraints/func/*.sdc))
+synth_hash := $(call digest,,$(DESIGN_FILE) $(VERILOG_FILES) flow/config.mk flow/synth.tcl flow/mardan_mud.sdc $(wildcard constraints/func/*.sdc))
 floorplan_hash := $(call digest,$(synth_hash),flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
 	flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl)
-global_place_hash := $(call digest,$(floorplan_hash),flow/config.mk flow/scan_stitch.tcl)
+global_place_hash := $(call digest,$(floorplan_hash),flow/config.mk flow/macro_edge.tcl flow/macro_edge_stage.tcl \
+	flow/global_place_post.tcl flow/scan_stitch.tcl)
 place_hash := $(call digest,$(global_place_hash),flow/place_repair.tcl)
 cts_hash := $(call digest,$(place_hash),flow/backend.mk flow/tree_prepare.tcl flow/clock.tcl)
 grt_hash := $(call digest,$(cts_hash),flow/route_prepare.tcl)
@@ -51,11 +53,12 @@ $(STAMPS)/floorplan.$(floorplan_hash): $(STAMPS)/synth.$(synth_hash)
 # PLACEMENT
 place: $(STAMPS)/place.$(place_hash)
 
-# The pins are placed with the floorplan, so the stock pin placement step is only a copy.
+# The pins are placed with the floorplan, so the stock pin placement step is replaced by the SRAM edge cells: read
+# registers at their DOUT pins and shared tie cells.
 $(STAMPS)/global_place.$(global_place_hash): $(STAMPS)/floorplan.$(floorplan_hash)
 	rm -f $(STAMPS)/global_place.*
 	$(ORFS) do-3_1_place_gp_skip_io
-	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
+	MUD_ROOT=$(CURDIR) RESULTS=$(RESULTS) $(OPENROAD) -log $(REPORTS)/macro_edge.log flow/macro_edge_stage.tcl
 	$(ORFS) do-3_3_place_gp
 	touch $@
 

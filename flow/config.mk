@@ -51,7 +51,7 @@ export PLACE_DENSITY = 0.62
 # logic, and those wires set the worst routed paths.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(MUD_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MUD_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(MUD_FLOW)/place_repair.tcl
 
 # ROUTING LAYERS

@@ -27,17 +27,31 @@ if {$scan_count != [llength $fe_flops] + [llength $core_flops]} {
 }
 
 # ORDER BY LOCATION
-# A chain snakes up and down through 20 um wide columns, west to east.
-proc snake {flops dbu} {
-    set keyed {}
+# A chain runs through 20 um wide columns, west to east below the scan ports' height and back east to west above it,
+# snaking up and down in each column. It so starts and ends near the ports' height at its west end, on interior flops,
+# because flops at the SRAM edges and in the corners hang on long clock branches, and the port registers' skew is
+# limited.
+set port_height [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+
+proc loop {flops dbu port_height} {
+    set west [lindex [[lindex $flops 0] getLocation] 0]
+    foreach inst $flops { set west [expr {min($west, [lindex [$inst getLocation] 0])}] }
+    set lower {}
+    set upper {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
-        set column [expr {int($x / (20.0 * $dbu))}]
-        set height [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $column $height $inst]
+        set column [expr {int(($x - $west) / (20.0 * $dbu))}]
+        set height [expr {$column % 2 ? $y : -$y}]
+        if {$y < $port_height} {
+            lappend lower [list $column $height $inst]
+        } else {
+            lappend upper [list [expr {-$column}] $height $inst]
+        }
     }
     set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lindex $entry 2] }
+    foreach half [list $lower $upper] {
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $half]] { lappend ordered [lindex $entry 2] }
+    }
     return $ordered
 }
 
@@ -50,13 +64,56 @@ proc by_x {flops} {
     return $ordered
 }
 
-set chains [list [snake $fe_flops $dbu]]
+set chains [list [loop $fe_flops $dbu $port_height]]
 set core_sorted [by_x $core_flops]
 set total [llength $core_sorted]
 for {set chain 0} {$chain < 7} {incr chain} {
     set first [expr {$chain * $total / 7}]
     set last [expr {($chain + 1) * $total / 7 - 1}]
-    lappend chains [snake [lrange $core_sorted $first $last] $dbu]
+    lappend chains [loop [lrange $core_sorted $first $last] $dbu $port_height]
+}
+
+# CHAIN ENDS
+# The port registers' clock skew is limited, and the SRAM read registers stand at the macro edges on long clock
+# branches. A chain's first and last flops therefore trade places with the flops nearest its west end at the ports'
+# height, below and above it, that read no SRAM.
+proc reads_sram {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]}]
+}
+
+proc nearest_end {flops port_height upper} {
+    set west [lindex [[lindex $flops 0] getLocation] 0]
+    foreach inst $flops { set west [expr {min($west, [lindex [$inst getLocation] 0])}] }
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        if {($y >= $port_height) == $upper && ![reads_sram $inst]} {
+            set distance [expr {abs($x - $west) + abs($y - $port_height)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    return $best
+}
+
+for {set chain 0} {$chain < 8} {incr chain} {
+    set flops [lindex $chains $chain]
+    foreach {end upper} [list 0 0 [expr {[llength $flops] - 1}] 1] {
+        set index [nearest_end $flops $port_height $upper]
+        if {$index < 0 || $index == $end} continue
+        set moved [lindex $flops $index]
+        lset flops $index [lindex $flops $end]
+        lset flops $end $moved
+    }
+    lset chains $chain $flops
 }
 
 # CHAIN TAILS

@@ -82,3 +82,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_burst_cycles"   # estimation and four demodulation passes of a 512-symbol burst
 max = 2700
+
+# OUTLINE
+# Frozen with the RTL: the 4:1 outline that 47% starting utilization gives, from the synthesized cell area before
+# scan plus the macros (core 3,019.68 x 752.22 um, die 3,040.16 x 775.04 um). The bounds allow only rounding.
+[[goal]]
+figure = "die_area_um2"
+min = 2356000
+max = 2356500
