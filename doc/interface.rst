@@ -242,7 +242,7 @@ an address that is not listed returns zero.
      - [1]
      - rw
      - 0
-     - spare: reads zero in this revision
+     - DAMPING in the ECO revision (section ECO revision), reads zero in the base revision
    * - 0x11
      - STATE
      - [0]
@@ -284,9 +284,9 @@ The ESTIMATE argument selects the field: [5:0] segment, [6] user, [8:7] field (0
 The value is the estimate word as stored at the cycle of the read, so it belongs to whichever burst last
 wrote that segment. It is reliable only while no estimation pass runs.
 
-The spare CONTROL bit is written by the existing decode and travels in request payload bit 1, which the
-PILOT_CODE readback also uses. Note that GEOMETRY and DEMOD keep their reset values across a reset of
-clk_core alone, and CONTROL, STATE and the counters keep theirs across a reset of clk_fe alone.
+In the base revision the spare CONTROL bit is written by the existing decode and travels in request payload
+bit 1, which the PILOT_CODE readback also uses. Note that GEOMETRY and DEMOD keep their reset values across a
+reset of clk_core alone, and CONTROL, STATE and the counters keep theirs across a reset of clk_fe alone.
 
 Fields that the demodulation pipeline reads in every cycle must be written only while no burst is in
 process. The host sets RUN to zero, waits for the burst report of the last burst that it sent, writes the
@@ -436,3 +436,66 @@ Test
 scan_en and test_mode are low in functional operation. With test_mode high the reset synchronizers pass their
 raw reset and the clock gates are transparent, so that scan shift can run from the ports at 25 MHz on both
 clocks.
+
+ECO revision
+------------
+
+The ECO revision adds a priori damping under one new CONTROL bit. Everything else at the ports and registers
+is as in the base revision, and with DAMPING clear the block behaves exactly as the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x10
+     - CONTROL
+     - [1]
+     - rw
+     - 0
+     - DAMPING: each a priori LLR is scaled by three quarters
+
+Every CONTROL write sets RUN from data bit 0 and DAMPING from data bit 1, and a readback of CONTROL returns
+DAMPING at bit 1. DAMPING returns to 0 on a reset of clk_core and keeps its value across a reset of clk_fe
+alone.
+
+DAMPING is read by the demodulation pipeline in every cycle, so it is written under the rule of section
+Registers. Because RUN shares the register, the host changes DAMPING in two writes:
+
+#. It writes CONTROL with RUN at 0 and DAMPING at its present value.
+#. After the burst report of the last burst that it sent, it writes CONTROL with RUN at 1 and the new DAMPING.
+
+A write that changes DAMPING while a burst is in process applies at the next clk_core edge, so a pass of that
+burst can mix scaled and unscaled a priori LLRs. Its extrinsic LLRs are then not specified. Later bursts are
+not affected.
+
+With DAMPING set, each a priori LLR LA_i (i = 0 to 3) is replaced by LA_i' = trunc(3 LA_i / 4), where trunc
+rounds toward zero. LA_i' lies in -24 to 23. It takes the place of LA_i everywhere in the specification's
+arithmetic, both in the penalties of the hypothesis cost and in the extrinsic LLR, which becomes
+LE_i = sat(APP_i - LA_i', -31, 31). Pass 1 still uses zero a priori LLRs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LA_i
+     - 1
+     - -1
+     - 3
+     - -3
+     - 5
+     - -5
+     - 31
+     - -32
+   * - LA_i'
+     - 0
+     - 0
+     - 2
+     - -2
+     - 3
+     - -3
+     - 23
+     - -24

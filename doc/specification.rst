@@ -544,7 +544,7 @@ along each long edge, with their pins facing the logic at mid-strip.
      - orientation
      - row width with halos
    * - north
-     - u_sample0, channelizer channel, u_sample1, u_estimate0
+     - u_estimate0, u_sample0, channelizer channel, u_sample1
      - R0, pins face south
      - 2,315.46 um
    * - south
@@ -555,8 +555,10 @@ along each long edge, with their pins facing the logic at mid-strip.
 A row width is the sum of its macro widths plus 80 um for each pair of neighbours (a 40 um halo on each
 side). The outer halos of the end macros fall on the core edge. The channels take what the core width
 leaves. The sample and a priori buffers, which are read in every cycle of a pass, stand nearest mid-strip,
-and the estimate buffers, read once a segment, stand at the far ends, one in each row. Both estimate buffers
-in one row would need 3,179.94 um, which does not leave a channel.
+and the estimate buffers, read once a segment, stand at the west end, one in each row, above and below the
+channel estimator that writes them both. Both estimate buffers in one row would need 3,179.94 um, which does
+not leave a channel. With estimate 0 at the east end (runs up to r11) the estimator's user 0 results
+crossed the whole die along the north halos, and the global route there stayed above 90%.
 
 .. list-table::
    :header-rows: 1
@@ -587,10 +589,20 @@ from the LEFs, and the CI floorplan check compares them with the core width.
 - The decoder link pins are placed on the south edge in the clk_core channel, user 0's west of clk_core and
   rst_core_n and user 1's east of them. Each LLR link unit sits above its user's two macros.
 - The status pins are on the east edge and the scan and test pins on the west edge, both in the band
-  between the rows. The status unit sits at the east end.
-- The array, the hypothesis generator and the max-log unit form one compact block at mid-strip. The A1 read
-  registers stand within about 50 um of their DOUT pins, and data bits are assigned to the pins nearest
-  the logic that uses them. About 150 cells of room stay free near the A2 registers.
+  between the rows. The status unit sits at the east end. Each scan chain starts and ends near the scan
+  ports' height on flops that read no SRAM, because the read registers at the macro edges hang on long
+  clock branches and the skew of port registers is limited to 0.5 ns.
+- The array, the hypothesis generator and the max-log unit form one compact block at mid-strip. Every SRAM
+  read register (the A1 sample, a priori and estimate registers and the link units' read words) is placed
+  before global placement in the first rows beyond the halo, centred on its DOUT pin in pin order, in two
+  alternating rows where the pin pitch (11.24 um on the estimate buffers) is narrower than the register.
+  The SRAM read takes 6.6 ns at the slow corner, so the wire to the register must stay short. About 150
+  cells of room stay free near the A2 registers.
+- The constant inputs of each SRAM (BIST, bit mask, DLY and unused data pins) share tie cells, one for each
+  run of up to eight pins of one value within one DOUT pitch, placed in the row nearest the pins. One tie
+  cell for each pin gave 1,528 ties whose wires ran along the halos.
+- Rows are cut back 44 um across the pin edges, one row more than the halo, so that the gcells which
+  straddle the halo's edge carry no pin access of the first row.
 - The channels carry soft placement blockages, so that the placer leaves them to the buses. After global
   routing no gcell edge beside a macro is above 90% use and every SRAM pin is routed.
 - Signals use Metal2 to Metal5, and only Metal5 crosses a macro. The grid has Metal1 followpins, Metal5
@@ -690,6 +702,65 @@ under one new configuration bit that resets to off. The base revision provides f
   confirms the free sink and the clock slew limit at the slow corner with one more load. The flop also joins
   the control register's scan chain.
 - The ECO stays within 250 added and 400 moved cells, and the macros and the clock tree are frozen.
+
+ECO revision
+------------
+
+The ECO revision adds a priori damping, which the Mardan-MUD interface defines in its section ECO revision.
+Its RTL replaces three modules of the base revision and leaves the rest, and every existing register keeps its
+name.
+
+- mud_control_status gains one flop, ``damping``. It takes request data bit 1 on the same write enable as
+  ``run``, resets to 0 with the core reset and feeds bit 1 of the CONTROL readback.
+- mud_array takes ``damping`` as a new input and scales the four a priori LLRs between the A1 read registers
+  and ``a2_apriori``. The pass-1 zero stays at the input of ``a2_apriori``, after the scaling.
+- mardan_mud wires ``damping`` from the control unit to the array.
+
+The scaling is combinational in front of ``a2_apriori``, so the pipeline keeps its stages and the pass its
+length. The max-log unit still subtracts the A2 copy of LA delayed to A9, which is now the scaled value. Only
+``damping``, ``a2_apriori`` and the readback register ``value`` change their fan-in.
+
+Scaling
+~~~~~~~
+
+For a 6-bit LLR x, trunc(3 x / 4) equals x - q, where q is x / 4 rounded away from zero. We build q from the
+arithmetic shift x >>> 2 (floor) and a round-up bit r, which is 1 when x is positive and x[1:0] is not zero.
+Then x - q = x + ~(x >>> 2) + (1 - r), which is one 6-bit adder with a carry-in for each LLR. With DAMPING clear the
+shifted term and r are both forced to zero, and the adder returns x + ~0 + 1 = x. The more obvious form, 3 x as
+x + 2 x followed by a shift right by 2 with a bias of 3 for negative values, needs two 8-bit additions.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+The figures below are estimates from Yosys (read_slang, ABC) and OpenSTA on the slow-corner library, outside
+the flow and without wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ECO
+   * - one scaler alone (cells)
+     -
+     - 31, against 44 for the x + 2 x form
+   * - whole RTL, flattened (cells)
+     - 18,986
+     - 19,136
+   * - flops in the whole RTL
+     - 2,764
+     - 2,765
+   * - one LLR from A1 to A2, register to register (ns)
+     - 0.36
+     - 1.67
+
+The four scalers come to about 125 cells. The whole design gains 150, which includes ABC's own variation
+elsewhere in the flattened netlist. Both fit the room of about 150 cells kept near the A2 registers. The layout
+ECO adds at most 250 cells and moves at most 400, and the macros and the clock tree stay frozen. The flop joins
+the control register's clock leaf, which keeps a free sink, and its scan chain.
+
+The A1 to A2 stage had 5.43 ns of slack at the slow corner in run r06. The scaler adds about 1.3 ns, so we
+expect about 4 ns after the ECO, against the 2 ns that the stage must keep.
 
 Reference model and test cases
 ------------------------------
