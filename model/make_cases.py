@@ -71,9 +71,9 @@ def make_burst(rng, pilot_code, data_len, length, passes, snr_db=12.0,
 
 # CASE FILE
 
-def burst_words(burst):
+def burst_words(burst, damping=False, reply=model.doubled_reply):
     samples = burst["samples"]
-    run = model.run_burst(samples, burst["geometry"], burst["demod"])
+    run = model.run_burst(samples, burst["geometry"], burst["demod"], damping, reply)
     accepted = run["result"] == model.RESULT_ACCEPTED
     symbols = len(run["passes"][0]) if accepted else 0
 
@@ -91,11 +91,18 @@ def burst_words(burst):
     return words
 
 
-def case_text(bursts):
+def case_text(bursts, damping=False, reply=model.doubled_reply):
     words = [len(bursts)]
     for burst in bursts:
-        words += burst_words(burst)
+        words += burst_words(burst, damping, reply)
     return HEADER + "\n" + "".join(f"{word:08x}\n" for word in words)
+
+
+# Every burst of a damping file runs with DAMPING set and the alternating decoder reply.
+def case_settings(name):
+    if name.startswith("damping"):
+        return {"damping": True, "reply": model.alternate_reply}
+    return {"damping": False, "reply": model.doubled_reply}
 
 
 # CASES
@@ -169,11 +176,32 @@ def short_bursts():
     return [make_burst(rng, *entry) for entry in layout]
 
 
+def damping_bursts():
+    rng = random.Random(1007)
+    layout = [
+        (1, 12, 128, 3, 4.0),
+        (2, 24, 128, 4, 6.0),
+        (0, 14, 64, 3, 3.0),
+        (1, 28, 96, 2, 8.0),
+        (2, 8, 128, 4, 5.0),
+        (1, 4, 64, 3, 10.0),
+    ]
+    return [make_burst(rng, pilot_code, data_len, length, passes, snr_db=snr)
+            for pilot_code, data_len, length, passes, snr in layout]
+
+
+def lanes8_bursts():
+    rng = random.Random(1008)
+    return [make_burst(rng, 2, 56, 512, 3) for _ in range(4)]
+
+
 CASE_SETS = {
     "workload": workload_bursts,
     "geometry": geometry_bursts,
     "reject": reject_bursts,
     "short": short_bursts,
+    "damping": damping_bursts,
+    "lanes8": lanes8_bursts,
 }
 
 
@@ -181,7 +209,8 @@ def generate(directory=CASES):
     directory = Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
     for name, bursts in CASE_SETS.items():
-        (directory / f"{name}.hex").write_text(case_text(bursts()))
+        settings = case_settings(name)
+        (directory / f"{name}.hex").write_text(case_text(bursts(), settings["damping"], settings["reply"]))
 
 
 if __name__ == "__main__":

@@ -150,6 +150,23 @@ def decoder_reply(extrinsic):
     return saturate(2 * extrinsic, -32, 31)
 
 
+def doubled_reply(extrinsic, symbol):
+    return decoder_reply(extrinsic)
+
+
+# The doubled reply is always even, apart from 31, so odd data symbols get the
+# extrinsic LLR back as it was sent. That brings odd a priori values to the damping.
+def alternate_reply(extrinsic, symbol):
+    return decoder_reply(extrinsic) if symbol % 2 == 0 else extrinsic
+
+
+# DAMPING
+
+def damp(apriori):
+    magnitude = (3 * abs(apriori)) >> 2
+    return -magnitude if apriori < 0 else magnitude
+
+
 # WHOLE BURST
 
 def segment_layout(length, geometry):
@@ -174,7 +191,7 @@ def data_symbols(samples, geometry):
     return symbols
 
 
-def run_burst(samples, geometry, demod):
+def run_burst(samples, geometry, demod, damping=False, reply=doubled_reply):
     result = burst_check(len(samples), geometry)
     if result != RESULT_ACCEPTED:
         return {"result": result, "estimates": [], "passes": []}
@@ -187,11 +204,13 @@ def run_burst(samples, geometry, demod):
     apriori = [[0, 0, 0, 0] for _ in symbols]
     passes = []
     for _ in range(pass_count):
+        if damping:
+            apriori = [[damp(llr) for llr in symbol] for symbol in apriori]
         extrinsic = []
         for n, (segment, (y_i, y_q)) in enumerate(symbols):
             extrinsic.append(demodulate_symbol(y_i, y_q, points[segment], shift, gain, apriori[n]))
         passes.append(extrinsic)
-        apriori = [[decoder_reply(llr) for llr in symbol] for symbol in extrinsic]
+        apriori = [[reply(llr, n) for llr in symbol] for n, symbol in enumerate(extrinsic)]
 
     return {"result": result, "estimates": estimates, "passes": passes}
 

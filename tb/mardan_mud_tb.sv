@@ -94,6 +94,7 @@ module mardan_mud_tb;
   localparam int ADDRESS_ESTIMATE = 8'h20;
   localparam int GEOMETRY_RESET = 'h0E2;       // PILOT_CODE 2, DATA_LEN 56
   localparam int DEMOD_RESET = 'h1C2;          // SHIFT 2, GAIN 8, PASSES_M1 3
+  localparam int DEMOD_RESET_LANES8 = 'h142;   // PASSES_M1 2
 
   localparam int PACE_FULL = 0;
   localparam int PACE_AIR = 1;
@@ -142,6 +143,7 @@ module mardan_mud_tb;
 
   string test_name = "workload";
   int seed = 1;
+  int lanes = 16;                              // the design's LANES, given by +lanes when it is built with 8
   int error_count = 0;
   int active_checks = 0;
   int check_exercised [10] = '{default: 0};
@@ -274,6 +276,7 @@ module mardan_mud_tb;
   int lib_sample_at [64];
   int lib_extrinsic_at [64];
   int lib_estimate_at [64];
+  bit lib_damped [64];
 
   function automatic int load_cases(input string name);
     int base;
@@ -295,6 +298,7 @@ module mardan_mud_tb;
       int index;
       int segments;
       index = library_count++;
+      lib_damped[index] = name.len() >= 7 && name.substr(0, 6) == "damping";
       lib_geometry[index] = int'(case_words[position]);
       lib_demod[index] = int'(case_words[position + 1]);
       lib_length[index] = int'(case_words[position + 2]);
@@ -347,6 +351,8 @@ module mardan_mud_tb;
   longint rec_handover_edge [RECORDS];
   longint rec_done_edge [RECORDS];
   longint rec_decoder_cycles [RECORDS];
+  bit rec_damped [RECORDS];
+  bit rec_alternate [RECORDS];             // a priori doubled on even symbols only
 
   logic [23:0] sample_pool [65536];
   int sample_top = 0;
@@ -359,6 +365,7 @@ module mardan_mud_tb;
   // CHANNELIZER MODEL
 
   int geometry_reg = GEOMETRY_RESET;
+  int demod_reset = DEMOD_RESET;
   int demod_reg = DEMOD_RESET;
   bit burst_open = 1'b0;
   int open_count;
@@ -383,6 +390,8 @@ module mardan_mud_tb;
 
   // control register model
   int control_run = 1;
+  int control_damping = 0;
+  int damping_revision = -1;                   // CONTROL bit 1: -1 not yet seen, 0 spare, 1 DAMPING
   bit control_ambiguous = 1'b0;
   int control_alternate = 1;
   bit control_write_open = 1'b0;
@@ -465,6 +474,7 @@ module mardan_mud_tb;
   int apriori_minimum = 0;
   int early_checked = 0;
   int r6_gaps = 0;
+  bit damped_seen [4][64];                     // a priori value + 32 taken by each LA_i of a damped burst
 
   // READY PATTERNS
 
@@ -499,6 +509,22 @@ module mardan_mud_tb;
   int model_hi [64][2];
   int model_hq [64][2];
   int model_la [512][4];
+
+  function automatic int damp(input int apriori);
+    int magnitude;
+    magnitude = (3 * (apriori < 0 ? -apriori : apriori)) >> 2;
+    return apriori < 0 ? -magnitude : magnitude;
+  endfunction
+
+  function automatic int reply_of(input int extrinsic, input int symbol, input bit alternate);
+    if (alternate && symbol % 2 == 1)
+      return extrinsic;
+    return saturate(2 * extrinsic, -32, 31);
+  endfunction
+
+  function automatic bit damping_on();
+    return control_damping == 1 && damping_revision != 0;
+  endfunction
 
   function automatic int pilots_of(input int geometry);
     return 2 << (geometry & 3);
@@ -593,9 +619,12 @@ module mardan_mud_tb;
           int yq;
           int cost [16];
           int extrinsic [4];
+          int apriori [4];
           logic [23:0] word;
           yi = signed_field(int'(sample_pool[rec_sample_at[r] + s * period + pilots + d]), 12);
           yq = signed_field(int'(sample_pool[rec_sample_at[r] + s * period + pilots + d]) >> 12, 12);
+          for (int i = 0; i < 4; i++)
+            apriori[i] = rec_damped[r] ? damp(model_la[symbol][i]) : model_la[symbol][i];
           for (int k = 0; k < 16; k++) begin
             int p0i;
             int p0q;
@@ -614,7 +643,7 @@ module mardan_mud_tb;
             cost[k] = metric;
             for (int i = 0; i < 4; i++) begin
               int la;
-              la = model_la[symbol][i];
+              la = apriori[i];
               if (((k >> i) & 1) != (la < 0 ? 1 : 0))
                 cost[k] = cost[k] + (la < 0 ? -la : la);
             end
@@ -632,12 +661,12 @@ module mardan_mud_tb;
                 best_zero = cost[k];
               end
             end
-            extrinsic[i] = saturate(best_one - best_zero - model_la[symbol][i], -31, 31);
+            extrinsic[i] = saturate(best_one - best_zero - apriori[i], -31, 31);
           end
           word = {extrinsic[3][5:0], extrinsic[2][5:0], extrinsic[1][5:0], extrinsic[0][5:0]};
           expect_pool[rec_expect_at[r] + pass * rec_symbols[r] + symbol] = word;
           for (int i = 0; i < 4; i++)
-            model_la[symbol][i] = saturate(2 * extrinsic[i], -32, 31);
+            model_la[symbol][i] = reply_of(extrinsic[i], symbol, rec_alternate[r]);
           symbol++;
         end
       end
@@ -658,6 +687,16 @@ module mardan_mud_tb;
       if (sample_pool[rec_sample_at[r] + i] != case_words[lib_sample_at[index] + i][23:0])
         return;
     differences = 0;
+
+    // a damping case run without DAMPING must still differ from its file, or the run shows nothing
+    if (rec_damped[r] != lib_damped[index]) begin
+      for (int i = 0; i < rec_passes[r] * rec_symbols[r]; i++)
+        if (expect_pool[rec_expect_at[r] + i] != case_words[lib_extrinsic_at[index] + i][23:0])
+          differences++;
+      if (lib_damped[index] && differences == 0)
+        fail($sformatf("case %0d gives the same LLRs with and without DAMPING", index));
+      return;
+    end
     for (int i = 0; i < rec_passes[r] * rec_symbols[r]; i++) begin
       if (expect_pool[rec_expect_at[r] + i] != case_words[lib_extrinsic_at[index] + i][23:0])
         differences++;
@@ -676,11 +715,11 @@ module mardan_mud_tb;
     return user == 1 ? word[23:12] : word[11:0];
   endfunction
 
-  function automatic logic [11:0] apriori_of(input logic [11:0] extrinsic);
+  function automatic logic [11:0] apriori_of(input logic [11:0] extrinsic, input int symbol, input bit alternate);
     int low;
     int high;
-    low = saturate(2 * signed_field(int'(extrinsic[5:0]), 6), -32, 31);
-    high = saturate(2 * signed_field(int'(extrinsic[11:6]), 6), -32, 31);
+    low = reply_of(signed_field(int'(extrinsic[5:0]), 6), symbol, alternate);
+    high = reply_of(signed_field(int'(extrinsic[11:6]), 6), symbol, alternate);
     if (low == -32)
       apriori_minimum++;
     if (high == -32)
@@ -722,6 +761,8 @@ module mardan_mud_tb;
     rec_symbols[r] = 0;
     rec_passes[r] = 0;
     rec_segments[r] = 0;
+    rec_damped[r] = damping_on();
+    rec_alternate[r] = open_case >= 0 && lib_damped[open_case];
     burst_open = 1'b0;
     last_record = r;
     if (rec_code[r] == 0) begin
@@ -776,8 +817,9 @@ module mardan_mud_tb;
     end else begin
       if (address == ADDRESS_CONTROL) begin
         if (!control_write_open)
-          control_before = control_run;
+          control_before = control_run | control_damping << 1;
         control_run = value & 1;
+        control_damping = (value >> 1) & 1;
         control_write_open = 1'b1;
         control_write_serial = request_serial;
       end
@@ -818,7 +860,7 @@ module mardan_mud_tb;
       end
       ADDRESS_CONTROL: begin
         read_kind[i] = READ_CONTROL;
-        read_expect[i] = control_run;
+        read_expect[i] = control_run | control_damping << 1;
         read_alternate[i] = control_ambiguous ? control_alternate : -1;
       end
       ADDRESS_STATE: begin
@@ -955,7 +997,7 @@ module mardan_mud_tb;
     reset_asserted = 1'b1;
     burst_open = 1'b0;
     geometry_reg = GEOMETRY_RESET;
-    demod_reg = DEMOD_RESET;
+    demod_reg = demod_reset;
     sequence_next = 0;
     side_next = 0;
     for (int r = rec_scan_from; r < rec_count; r++)
@@ -1018,6 +1060,7 @@ module mardan_mud_tb;
       control_alternate = 1;
     end else begin
       control_run = 1;
+      control_damping = 0;
       control_ambiguous = 1'b0;
     end
     for (int s = 0; s < 64; s++)
@@ -1074,6 +1117,11 @@ module mardan_mud_tb;
     end
     if (rec_optional[r])
       caught_whole++;
+    if (rec_damped[r] != damping_on()) begin
+      rec_damped[r] = damping_on();
+      model_burst(r);
+      compare_with_case(r);
+    end
     candidate_count = 0;
     ex_record = r;
     rec_ex_state[r] = 1;
@@ -1225,7 +1273,13 @@ module mardan_mud_tb;
 
       // a priori beat of the last cycle
       if (ap_valid[u] && ap_ready[u] === 1'b1) begin
+        int owner;
         apriori_beats++;
+        owner = reply_state[u] == REPLY_EARLY ? ex_record : gap_record[u];
+        if (owner >= 0 && rec_damped[owner]) begin
+          damped_seen[2 * u][signed_field(int'(ap_data[u][5:0]), 6) + 32] = 1'b1;
+          damped_seen[2 * u + 1][signed_field(int'(ap_data[u][11:6]), 6) + 32] = 1'b1;
+        end
         if (reply_state[u] == REPLY_EARLY) begin
           int other;
           other = 1 - u;
@@ -1256,7 +1310,7 @@ module mardan_mud_tb;
       // pass drained on this link
       if (drain_event[u] && !drain_final[u]) begin
         for (int i = 0; i < drain_count[u] && i < 512; i++)
-          reply_word[u][i] = apriori_of(standin_le[u][i]);
+          reply_word[u][i] = apriori_of(standin_le[u][i], i, ex_record >= 0 && rec_alternate[ex_record]);
         reply_total[u] = drain_count[u];
         drain_edge[u] = edge_index;
         gap_record[u] = ex_record;
@@ -1306,7 +1360,7 @@ module mardan_mud_tb;
           && set_complete_edge[u] == edge_index) begin
         upcoming = ex_beat[u] >= rec_symbols[ex_record] ? ex_pass + 1 : ex_pass;
         if (upcoming < rec_passes[ex_record] - 1) begin
-          early_word[u] = apriori_of(expected_word(ex_record, upcoming, 0, u));
+          early_word[u] = apriori_of(expected_word(ex_record, upcoming, 0, u), 0, rec_alternate[ex_record]);
           early_symbols[u] = rec_symbols[ex_record];
           reply_state[u] = REPLY_EARLY;
         end
@@ -1340,6 +1394,18 @@ module mardan_mud_tb;
 
   // STATUS PORT
 
+  // CONTROL bit 1 is DAMPING in the ECO revision and reads zero in the base one. Until a
+  // readback shows which, either is taken.
+  function automatic bit control_matches(input int value, input int expected);
+    if ((value & ~3) != 0 || (value & 1) != (expected & 1))
+      return 1'b0;
+    if (damping_revision == 1)
+      return (value & 2) == (expected & 2);
+    if (damping_revision == 0)
+      return (value & 2) == 0;
+    return (value & 2) == 0 || (value & 2) == (expected & 2);
+  endfunction
+
   function automatic void check_read_value(input int i, input int value);
     int side;
     int pass;
@@ -1349,7 +1415,7 @@ module mardan_mud_tb;
       READ_EXACT, READ_ESTIMATE:
         good = value == read_expect[i];
       READ_CONTROL:
-        good = value == read_expect[i] || value == read_alternate[i];
+        good = control_matches(value, read_expect[i]) || (read_alternate[i] >= 0 && control_matches(value, read_alternate[i]));
       READ_IDLE_STATE:
         good = (value & 'hFFFD) == 0;
       READ_STATE: begin
@@ -1391,8 +1457,15 @@ module mardan_mud_tb;
                      read_kind[i] == READ_REJECT ? $sformatf(" to %0d", reject_reports + 1) :
                      read_kind[i] == READ_CONTROL && read_alternate[i] >= 0 ? $sformatf(" or %04h", read_alternate[i]) : "",
                      value));
+    if (read_kind[i] == READ_CONTROL && good && damping_revision < 0) begin
+      if ((value & 2) != 0)
+        damping_revision = 1;
+      else if ((read_expect[i] & 2) != 0 && read_alternate[i] < 0)
+        damping_revision = 0;
+    end
     if (read_kind[i] == READ_CONTROL && read_serial[i] > control_write_serial) begin
       control_run = value & 1;
+      control_damping = (value >> 1) & 1;
       control_ambiguous = 1'b0;
       control_write_open = 1'b0;
     end
@@ -1893,6 +1966,14 @@ module mardan_mud_tb;
 
   // TEST: WORKLOAD
 
+  function automatic longint block_cycles(input int r);
+    longint cycles;
+    cycles = rec_done_edge[r] - rec_handover_edge[r] - rec_decoder_cycles[r];
+    $display("burst %0d: %0d clk_core cycles from handover to last extrinsic beat, %0d of them decoder time, %0d block time",
+             r, rec_done_edge[r] - rec_handover_edge[r], rec_decoder_cycles[r], cycles);
+    return cycles;
+  endfunction
+
   task automatic test_workload();
     int first;
     longint worst;
@@ -1907,9 +1988,7 @@ module mardan_mud_tb;
       longint cycles;
       if (rec_code[r] != 0 || rec_ex_state[r] != 2)
         continue;
-      cycles = rec_done_edge[r] - rec_handover_edge[r] - rec_decoder_cycles[r];
-      $display("burst %0d: %0d clk_core cycles from handover to last extrinsic beat, %0d of them decoder time, %0d block time",
-               r, rec_done_edge[r] - rec_handover_edge[r], rec_decoder_cycles[r], cycles);
+      cycles = block_cycles(r);
       if (cycles > worst)
         worst = cycles;
     end
@@ -2149,7 +2228,7 @@ module mardan_mud_tb;
       fail_check(C3, $sformatf("STATE readback during a pass took %0d clk_core cycles", read_answer_edge[index] - read_issue_edge[index]));
     if (rec_ex_state[burst_a] != 1)
       fail_check(C3, "the pass ended before the readback, so it was not read during a pass");
-    write_register(ADDRESS_CONTROL, 0);
+    write_register(ADDRESS_CONTROL, control_damping << 1);
     send_burst(first + 5, PACE_FULL);
     burst_b = last_record;
     wait_reported(burst_a, 8000);
@@ -2554,7 +2633,242 @@ module mardan_mud_tb;
     final_readbacks();
   endtask
 
+  // TEST: LANES8
+
+  // At LANES 8 a pass takes two cycles a symbol. A burst's block time lies between its passes' 2 N cycles
+  // and the schedule's bound of handoff, estimation and passes of 2 N + 16.
+  task automatic test_lanes8();
+    int first;
+    int expected;
+    longint worst;
+    first = load_cases("lanes8");
+    if (lanes != 8)
+      fail($sformatf("run lanes8 needs the design built with LANES 8 and +lanes=8, not %0d", lanes));
+
+    // the reset value of PASSES_M1 shows the design's LANES
+    read_register(ADDRESS_DEMOD, 0);
+    wait_answers(2000);
+    next_air_edge = fe_edge_index() + 1;
+    for (int b = first; b < library_count; b++)
+      send_burst(b, PACE_AIR);
+    wait_settled(40000);
+    worst = -1;
+    for (int r = 0; r < rec_count; r++) begin
+      longint cycles;
+      longint floor_cycles;
+      longint bound;
+      if (rec_code[r] != 0 || rec_ex_state[r] != 2)
+        continue;
+      cycles = block_cycles(r);
+      floor_cycles = rec_passes[r] * 2 * rec_symbols[r];
+      bound = 16 + 512 + rec_passes[r] * (2 * rec_symbols[r] + 16);
+      if (cycles < floor_cycles || cycles > bound)
+        fail($sformatf("burst %0d took %0d cycles, outside %0d to %0d for %0d passes of %0d symbols at LANES 8",
+                       r, cycles, floor_cycles, bound, rec_passes[r], rec_symbols[r]));
+      if (cycles > worst)
+        worst = cycles;
+    end
+    if (done_bursts != library_count - first)
+      fail($sformatf("lanes8 finished %0d of %0d bursts", done_bursts, library_count - first));
+    $display("FIGURE burst_cycles %0d", worst);
+    if ($value$plusargs("burst_cycles=%d", expected) && worst != expected)
+      fail($sformatf("burst_cycles %0d, expected %0d", worst, expected));
+    final_readbacks();
+  endtask
+
+  // TEST: DAMPING
+
+  // RUN low with DAMPING as it is, then after the last burst report RUN high with the new DAMPING.
+  task automatic set_damping(input int value);
+    write_register(ADDRESS_CONTROL, control_damping << 1);
+    wait_settled(40000);
+    write_register(ADDRESS_CONTROL, value << 1 | 1);
+  endtask
+
+  function automatic void require_rounding_cases();
+    int examples [8] = '{1, -1, 3, -3, 5, -5, 31, -32};
+    for (int i = 0; i < 4; i++)
+      for (int e = 0; e < 8; e++)
+        if (!damped_seen[i][examples[e] + 32])
+          fail($sformatf("no damped burst took an LA_%0d of %0d", i, examples[e]));
+  endfunction
+
+  function automatic void require_damping(input int r, input bit damped);
+    if (rec_damped[r] != damped)
+      fail($sformatf("burst %0d ran with DAMPING %0d, expected %0d", r, rec_damped[r], damped));
+    if (!rec_reported[r] || rec_ex_state[r] != 2)
+      fail($sformatf("burst %0d did not finish", r));
+  endfunction
+
+  task automatic test_damping();
+    int first;
+    first = load_cases("damping");
+    damping_revision = 1;
+    set_damping(1);
+    read_register(ADDRESS_CONTROL, 0);
+
+    // every case, half of them with stalled a priori replies
+    for (int b = first; b < library_count; b++) begin
+      reply_delay_high = (b - first) % 2 == 1 ? '{30, 60} : '{0, 0};
+      reply_gap_percent = (b - first) % 2 == 1 ? 30 : 0;
+      reply_gap_max = 4;
+      early_offer = (b - first) % 3 == 2;
+      send_burst(b, PACE_FULL);
+    end
+    wait_settled(40000);
+    for (int r = 0; r < rec_count; r++)
+      require_damping(r, 1'b1);
+    require_rounding_cases();
+    final_readbacks();
+  endtask
+
+  // TEST: DAMPING_RESET
+
+  task automatic test_damping_reset();
+    damping_revision = 1;
+
+    // reset value, then written and read back like RUN
+    read_register(ADDRESS_CONTROL, 0);
+    write_register(ADDRESS_CONTROL, 3);
+    read_register(ADDRESS_CONTROL, 0);
+    write_register(ADDRESS_CONTROL, 1);
+    read_register(ADDRESS_CONTROL, 0);
+    write_register(ADDRESS_CONTROL, 2);
+    read_register(ADDRESS_CONTROL, 0);
+    write_register(ADDRESS_CONTROL, 'hFFFF);
+    read_register(ADDRESS_CONTROL, 0);
+    write_register(ADDRESS_CONTROL, 'hFFFD);
+    read_register(ADDRESS_CONTROL, 0);
+    write_register(ADDRESS_CONTROL, 3);
+    read_register(ADDRESS_CONTROL, 0);
+    wait_answers(2000);
+
+    // kept through a reset of clk_fe alone
+    pulse_reset(1'b1, 1'b0, reset_length);
+    wait_reset_over();
+    read_register(ADDRESS_CONTROL, 0);
+    wait_answers(2000);
+
+    // cleared by a reset of clk_core
+    pulse_reset(1'b0, 1'b1, reset_length);
+    wait_reset_over();
+    read_register(ADDRESS_CONTROL, 0);
+    wait_answers(2000);
+    final_readbacks();
+  endtask
+
+  // TEST: DAMPING_WRITE
+
+  task automatic test_damping_write();
+    int first;
+    int burst_a;
+    int burst_b;
+    int burst_c;
+    int burst_d;
+    first = load_cases("damping");
+    damping_revision = 1;
+
+    // one burst without, then with DAMPING
+    send_burst(first + 0, PACE_FULL);
+    burst_a = last_record;
+    set_damping(1);
+    read_register(ADDRESS_CONTROL, 0);
+    send_burst(first + 0, PACE_FULL);
+    burst_b = last_record;
+    wait_settled(40000);
+
+    // A burst handed over while RUN is low is taken with the value written before RUN rises.
+    write_register(ADDRESS_CONTROL, 2);
+    wait_settled(40000);
+    send_burst(first + 3, PACE_FULL);
+    burst_c = last_record;
+    wait_core(300);
+    if (rec_ex_state[burst_c] != 0)
+      fail($sformatf("burst %0d was taken while RUN was clear", burst_c));
+    write_register(ADDRESS_CONTROL, 1);
+    read_register(ADDRESS_CONTROL, 0);
+    wait_settled(40000);
+
+    // and back on for the next burst
+    set_damping(1);
+    send_burst(first + 3, PACE_FULL);
+    burst_d = last_record;
+    wait_settled(40000);
+    require_damping(burst_a, 1'b0);
+    require_damping(burst_b, 1'b1);
+    require_damping(burst_c, 1'b0);
+    require_damping(burst_d, 1'b1);
+    final_readbacks();
+  endtask
+
+  // TEST: DAMPING_CORE_RESET
+
+  task automatic test_damping_core_reset();
+    int first;
+    int burst_a;
+    int burst_b;
+    int burst_c;
+    int burst_d;
+    first = load_cases("damping");
+    damping_revision = 1;
+
+    // reset while idle
+    set_damping(1);
+    send_burst(first + 2, PACE_FULL);
+    burst_a = last_record;
+    wait_settled(40000);
+    pulse_reset(1'b0, 1'b1, reset_length);
+    wait_reset_over();
+    read_register(ADDRESS_CONTROL, 0);
+    send_burst(first + 2, PACE_FULL);
+    burst_b = last_record;
+    wait_settled(40000);
+
+    // reset in the second pass of a damped burst, which ends without a report
+    set_damping(1);
+    read_register(ADDRESS_CONTROL, 0);
+    send_burst(first + 4, PACE_FULL);
+    burst_c = last_record;
+    for (int i = 0; i < 20000 && !(ex_record == burst_c && ex_pass == 1 && ex_beat[0] > 10); i++)
+      @(posedge clk_core);
+    if (ex_record != burst_c || ex_pass != 1)
+      fail($sformatf("burst %0d did not reach its second pass", burst_c));
+    pulse_reset(1'b0, 1'b1, reset_length);
+    wait_reset_over();
+    read_register(ADDRESS_CONTROL, 0);
+    send_burst(first + 5, PACE_FULL);
+    burst_d = last_record;
+    wait_settled(40000);
+    require_damping(burst_a, 1'b1);
+    require_damping(burst_b, 1'b0);
+    if (rec_reported[burst_c] || !rec_absent[burst_c])
+      fail($sformatf("burst %0d was reported after the reset that ended it", burst_c));
+    require_damping(burst_d, 1'b0);
+    final_readbacks();
+  endtask
+
   // MAIN
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "geometry": test_geometry();
+      "reject": test_reject();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "apriori": test_apriori();
+      "reset_fe": test_reset_fe();
+      "reset_core": test_reset_core();
+      "reset_both": test_reset_both();
+      "random": test_random();
+      "lanes8": test_lanes8();
+      "damping": test_damping();
+      "damping_reset": test_damping_reset();
+      "damping_write": test_damping_write();
+      "damping_core_reset": test_damping_core_reset();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     real requested;
@@ -2564,6 +2878,11 @@ module mardan_mud_tb;
       ;
     if ($value$plusargs("seed=%d", seed))
       ;
+    if ($value$plusargs("lanes=%d", lanes))
+      ;
+    if (lanes == 8)
+      demod_reset = DEMOD_RESET_LANES8;
+    demod_reg = demod_reset;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", requested))
       core_period = requested;
@@ -2588,7 +2907,7 @@ module mardan_mud_tb;
     fork
       run_core_clock();
       run_fe_clock();
-      watchdog(test_name == "workload" ? 400000.0 : 1200000.0);
+      watchdog(test_name == "workload" || test_name == "lanes8" ? 400000.0 : 1200000.0);
     join_none
 
     // both resets from the start
@@ -2605,20 +2924,36 @@ module mardan_mud_tb;
     rst_core_n = 1'b1;
     @(posedge clk_fe);
 
-    case (test_name)
-      "workload": test_workload();
-      "geometry": test_geometry();
-      "reject": test_reject();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "apriori": test_apriori();
-      "reset_fe": test_reset_fe();
-      "reset_core": test_reset_core();
-      "reset_both": test_reset_both();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a comma-separated list runs its tests one after the other
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+    end
     finish_run();
   end
+
+endmodule
+
+// ESTIMATE BUFFER ACCESS
+// The schedule reads an estimate buffer only in cycles that do not write it, and a read enable beside a write
+// enable is a write-through read that no step asks for. Its DOUT is never used before the next read, so no port
+// shows it. The sign-off bench may not reach inside the design, so this check is bound into both estimate
+// macros only by the project's own bench builds.
+module mud_estimate_access_check (
+  input logic       clock,
+  input logic       enable,
+  input logic       write_enable,
+  input logic       read_enable,
+  input logic [5:0] address
+);
+
+  always @(posedge clock)
+    if (mardan_mud_tb.monitor_on && enable === 1'b1 && write_enable === 1'b1 && read_enable !== 1'b0)
+      mardan_mud_tb.fail($sformatf("%m: estimate buffer read in a cycle that writes address %0d", address));
 
 endmodule

@@ -1,5 +1,7 @@
+import math
 import random
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 import pytest
@@ -157,6 +159,51 @@ def test_decoder_reply():
     assert [model.decoder_reply(llr) for llr in (-31, -16, -15, 0, 15, 16, 31)] == [-32, -32, -30, 0, 30, 31, 31]
 
 
+# DAMPING
+
+ROUNDING_EXAMPLES = {1: 0, -1: 0, 3: 2, -3: -2, 5: 3, -5: -3, 31: 23, -32: -24}
+
+
+def test_damping_examples():
+    for apriori, damped in ROUNDING_EXAMPLES.items():
+        assert model.damp(apriori) == damped
+
+
+def test_damping_of_every_apriori_value():
+    for apriori in range(-32, 32):
+        assert model.damp(apriori) == math.trunc(Fraction(3 * apriori, 4))
+        assert abs(model.damp(apriori)) <= abs(apriori)
+
+
+def test_alternate_reply():
+    assert [model.alternate_reply(llr, 0) for llr in (-31, -16, -1, 0, 3, 16, 31)] == [-32, -32, -2, 0, 6, 31, 31]
+    assert [model.alternate_reply(llr, 7) for llr in (-31, -16, -1, 0, 3, 16, 31)] == [-31, -16, -1, 0, 3, 16, 31]
+
+
+def test_damped_passes_use_scaled_apriori():
+    rng = random.Random(12)
+    burst = make_cases.make_burst(rng, 1, 12, 64, 3, snr_db=6.0)
+    plain = model.run_burst(burst["samples"], burst["geometry"], burst["demod"])
+    damped = model.run_burst(burst["samples"], burst["geometry"], burst["demod"], damping=True)
+    assert damped["passes"][0] == plain["passes"][0]
+    assert damped["passes"][1] != plain["passes"][1]
+
+    shift, gain, _ = model.decode_demod(burst["demod"])
+    points = [model.joint_points(*segment) for segment in damped["estimates"]]
+    symbols = model.data_symbols(burst["samples"], burst["geometry"])
+    for later in (1, 2):
+        for n, (segment, (y_i, y_q)) in enumerate(symbols):
+            apriori = [model.damp(model.decoder_reply(llr)) for llr in damped["passes"][later - 1][n]]
+            assert damped["passes"][later][n] == model.demodulate_symbol(y_i, y_q, points[segment], shift, gain, apriori)
+
+
+def test_damping_off_by_default():
+    rng = random.Random(13)
+    burst = make_cases.make_burst(rng, 2, 24, 128, 4, snr_db=5.0)
+    assert model.run_burst(burst["samples"], burst["geometry"], burst["demod"]) == \
+        model.run_burst(burst["samples"], burst["geometry"], burst["demod"], damping=False, reply=model.doubled_reply)
+
+
 # BURST CHECK
 
 @pytest.mark.parametrize("length, pilot_code, data_len, result", [
@@ -219,9 +266,10 @@ def test_case_files_rebuild(tmp_path):
 def test_case_file_matches_model(name):
     path = make_cases.CASES / f"{name}.hex"
     assert path.read_text().splitlines()[0] == make_cases.HEADER
+    settings = make_cases.case_settings(name)
     for burst in read_case(path):
         samples = unpack_samples(burst["samples"])
-        run = model.run_burst(samples, burst["geometry"], burst["demod"])
+        run = model.run_burst(samples, burst["geometry"], burst["demod"], settings["damping"], settings["reply"])
         assert burst["passes"] == len(run["passes"])
         expected = [word1 << 12 | word0 for extrinsic in run["passes"] for word0, word1 in map(model.extrinsic_words, extrinsic)]
         assert burst["extrinsic"] == expected
@@ -273,3 +321,27 @@ def test_geometry_file_reaches_its_corners():
     assert saturation_counts(by_scale[(0, 1)])[0] > 0
     assert saturation_counts(by_scale[(7, 15)])[0] > 0
     assert saturation_counts(by_scale[(2, 15)])[1] > 0
+
+
+def test_damping_file_reaches_every_rounding_case():
+    damping = read_case(make_cases.CASES / "damping.hex")
+    assert make_cases.case_settings("damping") == {"damping": True, "reply": model.alternate_reply}
+    scaled = [set() for _ in range(4)]
+    for burst in damping:
+        assert burst["passes"] >= 2
+        samples = unpack_samples(burst["samples"])
+        run = model.run_burst(samples, burst["geometry"], burst["demod"], True, model.alternate_reply)
+        plain = model.run_burst(samples, burst["geometry"], burst["demod"], False, model.alternate_reply)
+        assert run["passes"][0] == plain["passes"][0]
+        assert run["passes"][1:] != plain["passes"][1:]
+        for extrinsic in run["passes"][:-1]:
+            for n, symbol in enumerate(extrinsic):
+                for i, llr in enumerate(symbol):
+                    scaled[i].add(model.alternate_reply(llr, n))
+    for i in range(4):
+        assert set(ROUNDING_EXAMPLES) <= scaled[i]
+
+
+def test_lanes8_file_contents():
+    lanes8 = read_case(make_cases.CASES / "lanes8.hex")
+    assert [(b["length"], b["symbols"], b["passes"], b["geometry"]) for b in lanes8] == [(512, 448, 3, 0xE2)] * 4

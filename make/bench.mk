@@ -1,0 +1,62 @@
+# OWN BENCH BUILDS
+# Two checks need what the sign-off bench may not do: the design built with LANES 8, and a check bound into the
+# estimate macros. Both builds take the sign-off bench with the RTL of BENCH_DESIGN, so that the ECO revision
+# runs with BENCH_DESIGN=eco/design.json.
+BENCH_DESIGN ?= design.json
+BENCH_WORK := $(CURDIR)/build/bench
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(BENCH_DESIGN))
+BENCH_RUNS = $(shell python3 -c 'import json, sys; print(*(",".join(run.split()) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN))
+BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_BIND := bind RM_IHPSG13_1P_64x64_c2_bm_bist mud_estimate_access_check u_access_check (.clock (A_CLK), \
+    .enable (A_MEN), .write_enable (A_WEN), .read_enable (A_REN), .address (A_ADDR));
+
+.PHONY: ci-lanes8 ci-estimate-access
+
+# Bench build in folder $(1) from bench file $(2), with the access check bound. The model's C++ is compiled
+# without optimization, because compiling takes far longer than the runs.
+define bench_build
+	rm -rf $(1)
+	mkdir -p $(1)
+	echo '$(BENCH_BIND)' > $(1)/bind.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	    --top-module mardan_mud_tb --Mdir $(1)/obj -o bench -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    $(BENCH_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	    $(BENCH_SRAM)/RM_IHPSG13_2P_512x16_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(BENCH_CELLS)/sg13g2_udp.v \
+	    $(BENCH_CELLS)/sg13g2_stdcell.v $(BENCH_FILES) $(2) $(1)/bind.sv > $(1)/build.log 2>&1 \
+	    || { grep -A4 '%Error' $(1)/build.log; exit 1; }
+endef
+
+# LANES 8
+# Four 512-symbol bursts of three passes, with every extrinsic LLR checked, the block time of each burst held to
+# the schedule's window at two cycles a symbol, and the largest to the figure below.
+LANES8_BURST_CYCLES ?= 2822
+
+ci-lanes8:
+	$(call bench_build,$(BENCH_WORK)/lanes8,$(BENCH_WORK)/lanes8_tb/mardan_mud_tb.sv)
+	$(BENCH_WORK)/lanes8/obj/bench +test=lanes8 +lanes=8 +burst_cycles=$(LANES8_BURST_CYCLES) +period_ns=8.333 \
+	    > $(BENCH_WORK)/lanes8/lanes8.log 2>&1 || true
+	grep -v '^- ' $(BENCH_WORK)/lanes8/lanes8.log
+	grep -qx 'BENCH PASS' $(BENCH_WORK)/lanes8/lanes8.log
+
+# The sign-off bench instantiates the design with its default LANES, so its copy here sets 8.
+$(BENCH_WORK)/lanes8_tb/mardan_mud_tb.sv: tb/mardan_mud_tb.sv
+	mkdir -p $(@D)
+	sed 's/^  mardan_mud dut (/  mardan_mud #(.LANES(8)) dut (/' $< > $@
+	grep -q 'LANES(8)) dut' $@
+
+ci-lanes8: $(BENCH_WORK)/lanes8_tb/mardan_mud_tb.sv
+
+# ESTIMATE BUFFER ACCESS
+# Every run of BENCH_DESIGN's bench with the access check bound into both estimate macros.
+ci-estimate-access:
+	$(call bench_build,$(BENCH_WORK)/access,tb/mardan_mud_tb.sv)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_WORK)/access/$$(echo $$run | tr -d '+').log; \
+	    $(BENCH_WORK)/access/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=8.333 > $$log 2>&1; \
+	    if grep -qx 'BENCH PASS' $$log; then echo "$$run passed"; \
+	    else echo "$$run FAILED"; grep -m 3 'ERROR' $$log; status=1; fi; \
+	done; \
+	exit $$status
