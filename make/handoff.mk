@@ -1,0 +1,58 @@
+# HAND-OFF VIEWS
+# Pin orders for the neighbours, the chip's feed points, hold cells by class, and pictures of the placement and the
+# global route. They read databases that the flow has written and build nothing.
+OPENROAD_VIEW = openroad -no_init -no_splash -threads 4 -exit
+FINAL ?= $(RESULTS)/6_final.odb
+
+.PHONY: pin-order check-pin-order feed-points count-hold-cells unit-picture congestion-picture
+
+# PIN ORDERS
+PIN_DIR ?= pins
+
+pin-order:
+	FINAL=$(FINAL) PIN_DIR=$(PIN_DIR) VARIANT=$(FLOW_VARIANT) $(OPENROAD_VIEW) scripts/pin_order.tcl
+
+# The ECO revision keeps every pin of the base revision, so its orders are written afresh and compared with pins/.
+ECO_VARIANT ?= eco
+ECO_FINAL ?= $(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_VARIANT)/6_final.odb
+ECO_PIN_DIR ?= $(CURDIR)/build/pins/$(ECO_VARIANT)
+
+check-pin-order:
+	rm -rf $(ECO_PIN_DIR)
+	FINAL=$(ECO_FINAL) PIN_DIR=$(ECO_PIN_DIR) VARIANT=$(ECO_VARIANT) $(OPENROAD_VIEW) scripts/pin_order.tcl
+	python3 scripts/check_pin_order.py pins $(ECO_PIN_DIR)
+
+# FEED POINTS
+# The chip's TopMetal2 straps, as y offsets from the block's south edge. The east end's straps move with the core
+# width and are not fed.
+FEED_PITCH ?= 180
+FEED_VDD_OFFSET ?= 90
+FEED_VSS_OFFSET ?= 180
+FEED_WEST_OF ?= 3000
+POWER_FILE ?= signoff/mardan_mud_power.toml
+
+feed-points:
+	FINAL=$(FINAL) VARIANT=$(FLOW_VARIANT) POWER_FILE=$(POWER_FILE) FEED_PITCH=$(FEED_PITCH) \
+	    FEED_VDD_OFFSET=$(FEED_VDD_OFFSET) FEED_VSS_OFFSET=$(FEED_VSS_OFFSET) FEED_WEST_OF=$(FEED_WEST_OF) \
+	    $(OPENROAD_VIEW) scripts/feed_points.tcl
+	signoff validate signoff/mardan_mud.toml
+
+# HOLD CELLS
+count-hold-cells:
+	FINAL=$(FINAL) $(OPENROAD_VIEW) scripts/count_hold_cells.tcl
+
+# PICTURES
+PICTURE_WIDTH ?= 2000
+PLACED_PICTURE ?= $(RESULTS)/3_place.odb
+UNIT_PNG ?= $(REPORTS)/unit_picture.png
+CONGESTION_PNG ?= $(REPORTS)/congestion_picture.png
+
+unit-picture:
+	mkdir -p $(dir $(UNIT_PNG))
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PLACED_PICTURE) VARIANT=$(FLOW_VARIANT) WIDTH=$(PICTURE_WIDTH) PNG=$(UNIT_PNG) \
+	    $(OPENROAD_VIEW) scripts/unit_picture.tcl
+
+congestion-picture:
+	mkdir -p $(dir $(CONGESTION_PNG))
+	QT_QPA_PLATFORM=offscreen ROUTED=$(ROUTED) VARIANT=$(FLOW_VARIANT) WIDTH=$(PICTURE_WIDTH) PNG=$(CONGESTION_PNG) \
+	    $(OPENROAD_VIEW) scripts/congestion_picture.tcl
