@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/scan_shift_sim.sh NETLIST [WORK_DIRECTORY]
+# Usage: [SCAN_ADDED="PATTERN..."] scripts/scan_shift_sim.sh NETLIST [WORK_DIRECTORY]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,7 +14,8 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # EXPECTED CHAIN LENGTHS
 # Chain 0 holds every scan flop on clk_fe and chains 1 to 7 share the clk_core flops, at most one apart.
 # The clock of a flop is found by following each clock port through buffers, inverters and clock gates.
-python3 - "$netlist" > "$work/lengths.txt" <<'EOF'
+python3 - "$netlist" "${SCAN_ADDED:-}" > "$work/lengths.txt" <<'EOF'
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -60,10 +61,39 @@ fe = flops_on("clk_fe")
 core = flops_on("clk_core")
 if fe & core or len(fe) + len(core) != len(scan):
     sys.exit(f"{len(scan)} scan flops, {len(fe)} on clk_fe and {len(core)} on clk_core")
-print(f"+length0={len(fe)}")
-for chain in range(7):
-    print(f"+length{chain + 1}={(chain + 1) * len(core) // 7 - chain * len(core) // 7}")
-print(f"{len(scan)} scan flops, {len(fe)} on clk_fe and {len(core)} on clk_core", file=sys.stderr)
+
+# Flops that an ECO added to a finished layout are left out of the split and lengthen the chain that holds them.
+added = {name for name in scan for pattern in sys.argv[2].split() if fnmatch.fnmatchcase(name.lstrip("\\"), pattern)}
+if sys.argv[2].split() and not added:
+    sys.exit(f"no scan flop matches {sys.argv[2]}")
+driver = {}
+for name, (master, pins) in cells.items():
+    for p in ("Q", "X", "Y"):
+        if p in pins:
+            driver[pins[p]] = (name, master)
+
+def chain_of(flop):
+    net = cells[flop][1]["SCD"]
+    for _ in range(100000):
+        found = re.fullmatch(r"\\?scan_in\[(\d+)\]", net)
+        if found:
+            return int(found.group(1))
+        if net not in driver:
+            sys.exit(f"the scan path into {flop} ends at {net}")
+        name, _ = driver[net]
+        net = cells[name][1]["SCD" if name in scan else "A"]
+    sys.exit(f"the scan path into {flop} does not end")
+
+fe_base = len(fe - added)
+core_base = len(core - added)
+lengths = [fe_base] + [(chain + 1) * core_base // 7 - chain * core_base // 7 for chain in range(7)]
+for flop in sorted(added):
+    chain = chain_of(flop)
+    lengths[chain] += 1
+    print(f"{flop.lstrip(chr(92))} added to chain {chain}", file=sys.stderr)
+for chain, length in enumerate(lengths):
+    print(f"+length{chain}={length}")
+print(f"{len(scan)} scan flops, {len(fe)} on clk_fe and {len(core)} on clk_core, {len(added)} added", file=sys.stderr)
 EOF
 
 # CELL MODELS

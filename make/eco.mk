@@ -1,0 +1,133 @@
+# ECO ROUNDS
+# A round starts from a routed base database. The functional ECO copies the changed cones of the ECO's synthesized
+# netlist into it, and the repair ECO only repairs timing on sign-off's parasitics. Both write a variant of their own.
+BASE_VARIANT ?= base
+ECO_VARIANT ?= eco
+REPAIR_VARIANT ?= $(BASE_VARIANT)_repair
+ECO_DESIGN ?= eco/design.json
+ECO_NEIGHBOUR ?= u_control_status.run
+ECO_NEW_FLOPS ?= u_control_status.damping*
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.05
+ECO_THREADS ?= 4
+
+FLOW_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mardan_mud
+BASE_RESULTS := $(FLOW_RESULTS)/$(BASE_VARIANT)
+ECO_RESULTS := $(FLOW_RESULTS)/$(ECO_VARIANT)
+ECO_WORK := $(WORK_HOME)/eco
+BASE_PARASITICS := $(ECO_WORK)/signoff_$(BASE_VARIANT)
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach name,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist, \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(ECO_THREADS)
+ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+
+.PHONY: eco-synth eco-patch eco eco-repair eco-timing eco-scan-sim check-macros-frozen
+
+# The ECO's RTL is synthesized by the flow's own synthesis into the variant eco_synth.
+eco-synth:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth FLOW_VARIANT=eco_synth DESIGN_FILE=$(ECO_DESIGN)
+
+# STAGE STAMPS
+# Stamps follow the contents of the base's final files, the ECO's sources and the round's scripts. The base's files
+# are hashed only when an ECO target is asked for, because they are large.
+ECO_GOALS := eco-patch eco eco-repair
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+eco_sources := $(shell python3 -c 'import json; print(*json.load(open("$(ECO_DESIGN)"))["files"])')
+# The ECO's design file is left out, so that a change to its bench runs alone does not route the ECO again.
+eco_synth_hash := $(call digest,$(eco_sources),$(eco_sources) flow/config.mk flow/synth.tcl flow/mardan_mud.sdc \
+	$(wildcard constraints/func/*.sdc))
+base_hash := $(call digest,$(BASE_VARIANT),/dev/null $(wildcard $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.v \
+	$(BASE_RESULTS)/1_2_yosys.v))
+parasitics_hash := $(call digest,$(base_hash),signoff/mardan_mud.toml signoff/mardan_mud.limits.toml)
+patch_hash := $(call digest,$(eco_synth_hash) $(base_hash) $(ECO_NEIGHBOUR),flow/eco_cones.py)
+round_files := flow/eco_round.tcl flow/config.mk flow/backend.mk flow/fastroute.tcl flow/mardan_mud.sdc \
+	$(wildcard constraints/func/*.sdc)
+eco_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(round_files) flow/eco_patch.tcl)
+repair_hash := $(call digest,$(parasitics_hash) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(round_files))
+
+# SIGN-OFF PARASITICS OF THE BASE
+$(WORK_HOME)/stamps/$(BASE_VARIANT)/eco_parasitics.$(parasitics_hash):
+	test -f $(BASE_RESULTS)/6_final.odb || { echo "no $(BASE_RESULTS)/6_final.odb: build the base first"; exit 1; }
+	rm -f $(WORK_HOME)/stamps/$(BASE_VARIANT)/eco_parasitics.*
+	signoff run signoff/mardan_mud.toml -D variant=$(BASE_VARIANT) --only parasitics --out $(BASE_PARASITICS)
+	mkdir -p $(dir $@) && touch $@
+
+# FUNCTIONAL PATCH
+# Registers whose next state differs between the base's and the ECO's synthesized netlists, and their cones.
+eco-patch: $(WORK_HOME)/stamps/$(ECO_VARIANT)/patch.$(patch_hash)
+
+$(WORK_HOME)/stamps/$(ECO_VARIANT)/patch.$(patch_hash):
+	test -f $(BASE_RESULTS)/6_final.v || { echo "no $(BASE_RESULTS)/6_final.v: build the base first"; exit 1; }
+	rm -f $(WORK_HOME)/stamps/$(ECO_VARIANT)/patch.*
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth FLOW_VARIANT=eco_synth DESIGN_FILE=$(ECO_DESIGN)
+	mkdir -p $(ECO_WORK)/$(ECO_VARIANT)
+	python3 flow/eco_cones.py $(BASE_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/eco_synth/1_2_yosys.v \
+	    $(ECO_WORK)/$(ECO_VARIANT)/patch.tcl --neighbour $(ECO_NEIGHBOUR) \
+	    --database-netlist $(BASE_RESULTS)/6_final.v $(ECO_LIBERTY) | tee $(ECO_WORK)/$(ECO_VARIANT)/patch.log
+	mkdir -p $(dir $@) && touch $@
+
+# ROUND
+# $(1) variant, $(2) patch file or nothing, $(3) the variant's synthesized netlist. The round writes 6_1_fill.odb, and
+# the flow's own steps report on it and stream it. The netlist is copied in, so that sign-off's equivalence check
+# finds it beside the variant's database.
+define eco_round
+	test "$(1)" != "$(BASE_VARIANT)" || { echo "a round must not write over its base variant $(BASE_VARIANT)"; exit 1; }
+	rm -f $(FLOW_RESULTS)/$(1)/6_*
+	mkdir -p $(FLOW_RESULTS)/$(1) && cp $(3) $(FLOW_RESULTS)/$(1)/1_2_yosys.v
+	ECO_START=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(2) ECO_PARASITICS=$(BASE_PARASITICS)/parasitics \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_round
+	cp $(FLOW_RESULTS)/$(1)/6_1_fill.sdc $(FLOW_RESULTS)/$(1)/6_final.sdc
+	$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_report
+	$(ECO_ORFS) FLOW_VARIANT=$(1) do-gds
+endef
+
+eco: $(WORK_HOME)/stamps/$(ECO_VARIANT)/eco.$(eco_hash)
+
+$(WORK_HOME)/stamps/$(ECO_VARIANT)/eco.$(eco_hash): $(WORK_HOME)/stamps/$(ECO_VARIANT)/patch.$(patch_hash) \
+	    $(WORK_HOME)/stamps/$(BASE_VARIANT)/eco_parasitics.$(parasitics_hash)
+	rm -f $(WORK_HOME)/stamps/$(ECO_VARIANT)/eco.*
+	$(call eco_round,$(ECO_VARIANT),$(ECO_WORK)/$(ECO_VARIANT)/patch.tcl,$(FLOW_RESULTS)/eco_synth/1_2_yosys.v)
+	mkdir -p $(dir $@) && touch $@
+
+# The repair ECO: the same round without a patch.
+eco-repair: $(WORK_HOME)/stamps/$(REPAIR_VARIANT)/repair.$(repair_hash)
+
+$(WORK_HOME)/stamps/$(REPAIR_VARIANT)/repair.$(repair_hash): \
+	    $(WORK_HOME)/stamps/$(BASE_VARIANT)/eco_parasitics.$(parasitics_hash)
+	rm -f $(WORK_HOME)/stamps/$(REPAIR_VARIANT)/repair.*
+	$(call eco_round,$(REPAIR_VARIANT),,$(BASE_RESULTS)/1_2_yosys.v)
+	mkdir -p $(dir $@) && touch $@
+endif
+
+# CHECKS AND REPORTS
+# Timing of a round's final database on the flow's extraction, at the slow and fast corners: the A1 to A2 stage and
+# the worst paths through the cells that the round added.
+ROUND_VARIANT ?= $(ECO_VARIANT)
+
+eco-timing:
+	mkdir -p $(ECO_WORK)/$(ROUND_VARIANT)
+	for corner in slow fast; do \
+	    MUD_ROOT=$(CURDIR) MODE=func TREE=1 CORNER=$$corner PLACED=$(FLOW_RESULTS)/$(ROUND_VARIANT)/6_final.odb \
+	    START=$(BASE_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/$(ROUND_VARIANT)/6_final.spef $(ECO_OPENROAD) \
+	    -log $(ECO_WORK)/$(ROUND_VARIANT)/timing_$$corner.log flow/eco_timing.tcl || exit 1; \
+	done
+
+# Every chain shifts, and the chain that holds the new flop is one flop longer.
+eco-scan-sim:
+	mkdir -p $(ECO_WORK)/$(ECO_VARIANT)
+	echo "read_db $(ECO_RESULTS)/6_final.odb; write_verilog $(ECO_WORK)/$(ECO_VARIANT)/6_final_scan.v" \
+	    > $(ECO_WORK)/$(ECO_VARIANT)/scan_netlist.tcl
+	$(ECO_OPENROAD) $(ECO_WORK)/$(ECO_VARIANT)/scan_netlist.tcl
+	SCAN_ADDED="$(ECO_NEW_FLOPS)" bash scripts/scan_shift_sim.sh $(ECO_WORK)/$(ECO_VARIANT)/6_final_scan.v \
+	    $(WORK_HOME)/scan/$(ECO_VARIANT)
+
+# Macro names, masters, places and orientations equal in both databases.
+FROZEN_START ?= $(BASE_RESULTS)/6_final.odb
+FROZEN_FINAL ?= $(ECO_RESULTS)/6_final.odb
+
+check-macros-frozen:
+	START=$(FROZEN_START) FINAL=$(FROZEN_FINAL) $(ECO_OPENROAD) scripts/check_macros_frozen.tcl

@@ -1,0 +1,124 @@
+include = ["signoff/mardan_mud_eco.limits.toml", "signoff/mardan_mud_power.toml"]
+design = "eco/design.json"
+
+[vars]
+variant = "eco"
+base = "base"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mardan_mud/eco_synth/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/mardan_mud/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mardan_mud/$variant/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func/clocks.sdc", "constraints/func/mode.sdc", "constraints/func/clk_fe_channelizer.sdc",
+    "constraints/func/clk_core_links.sdc", "constraints/func/clk_core_status.sdc", "constraints/func/test.sdc",
+    "constraints/func/resets.sdc", "constraints/func/crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift/clocks.sdc", "constraints/shift/mode.sdc", "constraints/shift/clk_fe_ports.sdc",
+    "constraints/shift/clk_core_ports.sdc", "constraints/shift/test.sdc", "constraints/shift/resets.sdc",
+    "constraints/shift/crossings.sdc"]
+
+# POWER AND STATIC DROP
+# The ECO keeps the base's grid, so it is fed at the same points.
+[power]
+workload = "test=workload"
+mode = "func"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop by its scan twin and stitches the eight chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fe_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through its own domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fe_n"]
+modes = ["shift"]
+reason = "test_mode passes the raw reset ports to every flop, so that scan shift controls them from the ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_unit.buffer_full*"]
+reason = "buffer handoff, full levels from clk_fe into the sequencer's two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.buffer_taken*"]
+reason = "buffer handoff, taken levels from clk_core into the input unit's two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_unit.request$*"]
+reason = "control request level from clk_fe into the control unit's two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_status.acknowledge*"]
+reason = "request acknowledge level from clk_core into the input unit's two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_fe.sync_stage2*", "u_reset_core.sync_stage2*"]
+reason = "peer-in-reset levels, each domain's synchronized reset into a two-stage synchronizer of the other"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_unit.descriptor*"]
+reason = "burst descriptors are held from before full rises until taken is seen, and read only while the synchronized full is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_unit.request_payload*"]
+reason = "the request payload is held from before request rises until the acknowledge, and read only while the synchronized request is high"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "mud_control_status"
+text = ["default: begin"]
+reason = "request_state has five codes in three bits, and no input leads to the other three"
+
+[[coverage.exclude]]
+module = "mud_sequencer"
+text = ["default: begin"]
+reason = "the sequencer state has eight codes in four bits, and no input leads to the other eight"
+
+# FROZEN
+# The ECO is a round on the base's final database. Its new flop joins a leaf of the frozen tree, so the tree gains
+# one sink and nothing else.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/mardan_mud/$base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_control_status.damping*"]
+reason = "the DAMPING flop is the one register that the ECO adds, on the free sink of the CONTROL register's leaf"
+
+# ECO SIZE
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 400
