@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
-PHONY_CI = ci-model ci-four-state ci-payload
+PHONY_CI = ci-model ci-four-state ci-four-state-eco ci-payload ci-signoff-eco
 .PHONY: all synth floorplan place cts check-clock-tree scan-sim grt check-congestion route final gds signoff $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
 all: place
 
@@ -140,7 +140,8 @@ scan-sim: $(STAMPS)/final.$(final_hash)
 # The model's tests, sign-off's checks of the sources, the four-state reset simulation, and the flow through
 # global placement with its own checks and sign-off's early run on that database.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_PARTS = ci-model ci-signoff ci-four-state ci-payload ci-early
+CI_PARTS = ci-model ci-signoff ci-signoff-eco ci-four-state ci-four-state-eco ci-payload ci-lanes8 ci-estimate-access \
+	ci-early
 
 # Every part runs even when an earlier one fails, so that one landing shows all of its faults.
 ci:
@@ -158,12 +159,18 @@ ci-model:
 ci-four-state:
 	bash scripts/four_state_sim.sh
 
+ci-four-state-eco:
+	bash scripts/four_state_sim.sh eco/design.json
+
 # The ECO's damping bit needs the request payload flop of bit 1 in the synthesized netlist.
 ci-payload: $(STAMPS)/synth.$(synth_hash)
 	python3 scripts/check_payload_flop.py $(RESULTS)/1_2_yosys.v
 
 ci-signoff:
 	signoff run signoff/mardan_mud.toml --only $(CI_CHECKS)
+
+ci-signoff-eco:
+	signoff run signoff/mardan_mud_eco.toml --only $(CI_CHECKS) --out build/signoff/mardan_mud_eco_ci
 
 ci-flow: $(STAMPS)/global_place.$(global_place_hash)
 	$(MAKE) --no-print-directory ci-checks PLACED=$(RESULTS)/3_3_place_gp.odb
@@ -193,3 +200,7 @@ clean-flow:
 	rm -rf $(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT) $(WORK_HOME)/logs/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT) \
 	    $(WORK_HOME)/reports/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT) $(WORK_HOME)/objects/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT) \
 	    $(STAMPS)
+
+# BENCH BUILDS, HAND-OFF AND ECO
+include make/bench.mk make/views.mk make/handoff.mk
+include make/eco.mk
