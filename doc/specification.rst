@@ -544,7 +544,7 @@ along each long edge, with their pins facing the logic at mid-strip.
      - orientation
      - row width with halos
    * - north
-     - u_estimate0, u_sample0, channelizer channel, u_sample1
+     - u_sample0, channelizer channel, u_sample1, u_estimate0
      - R0, pins face south
      - 2,315.46 um
    * - south
@@ -555,10 +555,12 @@ along each long edge, with their pins facing the logic at mid-strip.
 A row width is the sum of its macro widths plus 80 um for each pair of neighbours (a 40 um halo on each
 side). The outer halos of the end macros fall on the core edge. The channels take what the core width
 leaves. The sample and a priori buffers, which are read in every cycle of a pass, stand nearest mid-strip,
-and the estimate buffers, read once a segment, stand at the west end, one in each row, above and below the
-channel estimator that writes them both. Both estimate buffers in one row would need 3,179.94 um, which does
-not leave a channel. With estimate 0 at the east end (runs up to r11) the estimator's user 0 results
-crossed the whole die along the north halos, and the global route there stayed above 90%.
+and the estimate buffers, read once a segment, stand at the far ends, one in each row. Both estimate buffers
+in one row would need 3,179.94 um, which does not leave a channel. The channel estimator is placed at the
+west end, so its user 0 results cross the die to estimate 0 along the north halos. With estimate 0 at the
+west end instead, no gcell beside a macro exceeded 86.7% (r14), but the tree builder then cloned the
+estimator's clock gate and raised the clock latency by 0.7 ns, and the port registers' skew failed (r14 to
+r16). The east end is kept, and the run records give the figures.
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ set ratio [expr {$core_height / $core_width}]
 if {abs($ratio - 0.25) > 0.01} { failed [format "core outline is %.3f high for 1 wide, not 0.25" $ratio] }
 
 # MACRO ROWS
-# The north row holds estimate 0, sample 0, the channelizer channel and sample 1 at R0 on the core's top edge. The south
+# The north row holds sample 0, the channelizer channel, sample 1 and estimate 0 at R0 on the core's top edge. The south
 # row holds estimate 1, extrinsic 0, a priori 0, the clk_core channel, a priori 1 and extrinsic 1 at MX on its bottom edge.
 proc find_macro {block master pattern} {
     foreach inst [$block getInsts] {
@@ -62,8 +62,8 @@ proc find_macro {block master pattern} {
     return ""
 }
 set north {}
-foreach {master pattern} {RM_IHPSG13_1P_64x64_c2_bm_bist *estimate0* RM_IHPSG13_2P_512x32_c2_bm_bist *sample0*
-        RM_IHPSG13_2P_512x32_c2_bm_bist *sample1*} {
+foreach {master pattern} {RM_IHPSG13_2P_512x32_c2_bm_bist *sample0* RM_IHPSG13_2P_512x32_c2_bm_bist *sample1*
+        RM_IHPSG13_1P_64x64_c2_bm_bist *estimate0*} {
     lappend north [find_macro $block $master $pattern]
 }
 set south {}
@@ -182,7 +182,8 @@ proc within_channel {bterms west east} {
 
 set stream [check_side $block $die {chn_*} north]
 set fe_pins [check_side $block $die {clk_fe rst_fe_n} north]
-within_channel [concat $stream $fe_pins] [lindex $north 0] [lindex $north 1]
+within_channel [concat $stream $fe_pins] [find_macro $block RM_IHPSG13_2P_512x32_c2_bm_bist *sample0*] \
+    [find_macro $block RM_IHPSG13_2P_512x32_c2_bm_bist *sample1*]
 lassign [x_span $stream] low high
 set pitch [expr {3.0 * [$block getDbUnitsPerMicron]}]
 foreach bterm $fe_pins {
