@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
 PHONY_CI = ci-model ci-four-state ci-four-state-eco ci-payload ci-signoff-eco
-.PHONY: all synth floorplan place cts check-clock-tree scan-sim grt check-congestion route final gds signoff $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
+.PHONY: all synth floorplan place cts check-clock-tree scan-sim grt check-congestion route final gds signoff signoff-eco $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
 all: place
 
 # STAGE STAMPS
@@ -80,7 +80,7 @@ $(STAMPS)/cts.$(cts_hash): $(STAMPS)/place.$(place_hash)
 CLOCKED ?= $(RESULTS)/4_cts.odb
 
 check-clock-tree:
-	MUD_ROOT=$(CURDIR) MODE=func PLACED=$(CLOCKED) $(OPENROAD) -log $(REPORTS)/check_clock_tree.log \
+	MUD_ROOT=$(CURDIR) MODE=func PLACED=$(CLOCKED) LEAF_FLOP="$(LEAF_FLOP)" $(OPENROAD) -log $(REPORTS)/check_clock_tree.log \
 	    scripts/check_clock_tree.tcl
 
 # GLOBAL ROUTE
@@ -128,6 +128,20 @@ signoff: $(STAMPS)/final.$(final_hash)
 	$(MAKE) --no-print-directory check-clock-tree CLOCKED=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-congestion || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# The ECO revision is a round on this base's final database, judged by its own configuration, with the new flop's
+# leaf, its chain, the frozen macros and the pin orders checked by the project's own scripts.
+signoff-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory eco BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || exit 1; \
+	signoff run signoff/mardan_mud_eco.toml -D variant=$(ECO_VARIANT) -D base=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree FLOW_VARIANT=$(ECO_VARIANT) LEAF_FLOP="$(ECO_NEW_FLOPS)" \
+	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_VARIANT)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory eco-scan-sim BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-macros-frozen BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-pin-order ECO_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 # Shift through all eight chains of the final netlist.

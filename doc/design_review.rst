@@ -133,3 +133,11 @@ the fix. A row does not say that the run has passed.
      - The spare bit sits at payload bit 1, which the PILOT_CODE readback also uses. The netlist is checked
        for that flop before freeze.
      - payload flop check on the synthesized netlist (``make ci-payload``, part of CI)
+   * - C6
+     - A mutant that holds the estimate buffers' read enable high survives sign-off's mutant run. A read in a
+       cycle that writes returns data that nothing uses before the next real read, so no port can show it.
+     - minor
+     - None in the design, which meets the specification either way. The sign-off bench may not reach into the
+       design, so the check that the estimate buffers are never read in a cycle that writes is bound into the
+       macros by a bench build of its own.
+     - estimate access check (``make ci-estimate-access``, part of CI); the mutant stays a survivor (29 of 30)

@@ -21,8 +21,13 @@ VIEW_SRAM_LIBS_slow_1p08V_125C = $(call flow_setting,ADDITIONAL_SLOW_LIBS)
 VIEW_SRAM_LIBS_typ_1p20V_25C = $(call flow_setting,ADDITIONAL_TYP_LIBS)
 VIEW_SRAM_LIBS_fast_1p32V_m40C = $(call flow_setting,ADDITIONAL_FAST_LIBS)
 
-.PHONY: views
-views: $(VIEWS)/manifest.txt
+.PHONY: views variant-views
+variant-views: $(VIEWS)/manifest.txt
+
+# Both revisions: the base of FLOW_VARIANT and the ECO of ECO_VARIANT.
+views:
+	$(MAKE) --no-print-directory variant-views FLOW_VARIANT=$(FLOW_VARIANT)
+	$(MAKE) --no-print-directory variant-views FLOW_VARIANT=$(ECO_VARIANT) VIEW_CONFIG=signoff/mardan_mud_eco.toml
 
 # Views are only read from a finished layout, never built here.
 $(VIEW_ODB) $(VIEW_GDS):

@@ -63,7 +63,8 @@ puts [format "worst clock pin slew at the slow corner %.3f ns at %s" $worst $wor
 if {$worst > $slew_limit} { failed [format "clock pin slew %.3f ns is over %.3f ns" $worst $slew_limit] }
 
 # CONTROL REGISTER LEAF
-# The functional ECO's flop joins this leaf, so it must have a free sink and hold the slew limit with one more load.
+# The functional ECO's flop joins this leaf, so on the base it must have a free sink and hold the slew limit with one
+# more load. On the ECO revision (LEAF_FLOP names the new flop) the flop must be on that leaf, within the limits.
 set run [get_cells u_control_status.run*]
 if {[llength $run] != 1} {
     failed "expected one CONTROL register flop u_control_status.run*, found [llength $run]"
@@ -74,19 +75,32 @@ if {[llength $run] != 1} {
     set before [worst_slew $leaf]
     puts [format "CONTROL leaf %s: %d sinks, driven by %s, worst slew %.3f ns" [$leaf getName] $count \
         [[[$leaf getFirstOutput] getInst] getName] $before]
-    if {$count + 1 > $fanout_limit} { failed "CONTROL leaf [$leaf getName] has $count sinks and no free one" }
+    if {[info exists ::env(LEAF_FLOP)] && $::env(LEAF_FLOP) ne ""} {
+        set added [get_cells $::env(LEAF_FLOP)]
+        if {[llength $added] != 1} {
+            failed "expected one flop $::env(LEAF_FLOP), found [llength $added]"
+        } elseif {[[[sta::sta_to_db_inst $added] findITerm CLK] getNet] ne $leaf} {
+            failed "$::env(LEAF_FLOP) is not on the CONTROL leaf [$leaf getName]"
+        }
+        if {$count > $fanout_limit} { failed "CONTROL leaf [$leaf getName] has $count sinks, over $fanout_limit" }
+        if {$before > $slew_limit} { failed [format "CONTROL leaf slew %.3f ns is over %.3f ns" $before $slew_limit] }
+    } else {
+        if {$count + 1 > $fanout_limit} { failed "CONTROL leaf [$leaf getName] has $count sinks and no free one" }
 
-    set load [odb::dbInst_create $block [$flop getMaster] control_leaf_spare_load]
-    lassign [$flop getLocation] x y
-    $load setLocation $x $y
-    $load setPlacementStatus PLACED
-    [$load findITerm CLK] connect $leaf
-    estimate_parasitics -placement
-    set after [worst_slew $leaf]
-    puts [format "CONTROL leaf with one more load: %d sinks, worst slew %.3f ns" [llength [sinks $leaf]] $after]
-    if {$after > $slew_limit} { failed [format "CONTROL leaf slew with one more load %.3f ns is over %.3f ns" $after $slew_limit] }
-    odb::dbInst_destroy $load
-    estimate_parasitics -placement
+        set load [odb::dbInst_create $block [$flop getMaster] control_leaf_spare_load]
+        lassign [$flop getLocation] x y
+        $load setLocation $x $y
+        $load setPlacementStatus PLACED
+        [$load findITerm CLK] connect $leaf
+        estimate_parasitics -placement
+        set after [worst_slew $leaf]
+        puts [format "CONTROL leaf with one more load: %d sinks, worst slew %.3f ns" [llength [sinks $leaf]] $after]
+        if {$after > $slew_limit} {
+            failed [format "CONTROL leaf slew with one more load %.3f ns is over %.3f ns" $after $slew_limit]
+        }
+        odb::dbInst_destroy $load
+        estimate_parasitics -placement
+    }
 }
 
 # SRAM CLOCK ARRIVAL
