@@ -217,6 +217,112 @@ foreach entry [lsort -index 1 -decreasing $::sram_clock_pins] {
 }
 detailed_placement
 
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival of the registers at the ports, and sign-off holds each of them within
+# 0.5 ns of that mean. The repeated long branches left the link units' port registers 0.7 to 0.8 ns late (r17). Each
+# group of late port registers on one leaf gets a leaf of its own, fed from the lowest net above its old leaf that is
+# early enough, with a repeater at least every 250 um. SRAM read registers keep their leaves, because their SRAM
+# ports are clocked ahead of them.
+proc reads_sram {inst} {
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} { return 0 }
+    set driver [[$d getNet] getFirstOutput]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]}]
+}
+
+proc port_register_arrivals {port_registers} {
+    set arrivals [dict create]
+    dict for {name inst} $port_registers { dict set arrivals $name [pin_arrival [$inst findITerm CLK]] }
+    return $arrivals
+}
+
+estimate_parasitics -placement
+set port_means [dict create]
+set port_sets [dict create]
+set quiet_inputs {clk_core clk_fe rst_core_n rst_fe_n scan_en test_mode}
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $quiet_inputs} { lappend data_inputs $port }
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} { dict set port_registers [$inst getName] $inst }
+}
+
+set branch_index 0
+foreach clock {clk_core clk_fe} {
+    set on_clock [dict create]
+    foreach register [all_registers -clock $clock -edge_triggered] {
+        set name [[sta::sta_to_db_inst $register] getName]
+        if {[dict exists $port_registers $name]} { dict set on_clock $name [dict get $port_registers $name] }
+    }
+    if {![dict size $on_clock]} continue
+    set arrivals [port_register_arrivals $on_clock]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set late [dict create]
+    dict for {name arrival} $arrivals {
+        set inst [dict get $on_clock $name]
+        if {$arrival - $mean <= 0.25 || [reads_sram $inst]} continue
+        dict lappend late [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+
+    dict for {leaf_name registers} $late {
+        set middle_x 0
+        set middle_y 0
+        foreach inst $registers {
+            lassign [[$inst findITerm CLK] getAvgXY] found x y
+            set middle_x [expr {$middle_x + $x / [llength $registers]}]
+            set middle_y [expr {$middle_y + $y / [llength $registers]}]
+        }
+        set source ""
+        foreach net [lrange [tree_path [$block findNet $leaf_name]] 1 end] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [sink_count $net] >= 8} continue
+            lassign [$driver getAvgXY] found x y
+            set count [expr {max(1, int(ceil(double(abs($x - $middle_x) + abs($y - $middle_y)) / $reach)))}]
+            set source [list $net $x $y $count]
+            if {[pin_arrival $driver] + $count * $repeater_delay <= $mean} break
+        }
+        if {$source eq ""} {
+            utl::report "no free sink above $leaf_name for its late port registers"
+            continue
+        }
+        lassign $source previous x y count
+        set name "port_branch[incr branch_index]"
+        for {set k 1} {$k <= $count} {incr k} {
+            set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater$k]
+            $repeater setLocation [expr {round($x + ($middle_x - $x) * $k / $count)}] \
+                [expr {round($y + ($middle_y - $y) * $k / $count)}]
+            $repeater setPlacementStatus PLACED
+            [$repeater findITerm A] connect $previous
+            set previous [odb::dbNet_create $block ${name}_net$k]
+            $previous setSigType CLOCK
+            [$repeater findITerm X] connect $previous
+        }
+        foreach inst $registers {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $previous
+        }
+        utl::report [format "%d late port registers of %s on %s fed from %s by %d repeaters" [llength $registers] \
+            $clock $leaf_name [[lindex $source 0] getName] $count]
+    }
+    dict set port_means $clock $mean
+    dict set port_sets $clock $on_clock
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {clock on_clock} $port_sets {
+    set mean [dict get $port_means $clock]
+    set worst 0.0
+    dict for {name arrival} [port_register_arrivals $on_clock] { set worst [expr {max($worst, abs($arrival - $mean))}] }
+    utl::report [format "%s: %d port registers, mean clock arrival %.3f ns before, worst off that mean now %.3f ns" \
+        $clock [dict size $on_clock] $mean $worst]
+}
+
 # CONSTRAINTS
 # Port budgets count from the mean clock arrival once the tree exists, so the constraints are read again. The flow
 # no longer has SDC_FILE at this stage.
