@@ -120,15 +120,21 @@ $(STAMPS)/final.$(final_hash): $(STAMPS)/route.$(route_hash)
 	touch $@
 
 # SIGN-OFF
-# Everything from synthesis to the GDS is rebuilt where its inputs changed, then judged in full by the command and by
-# the project's own checks of the tree and the global route. Every part runs, and any failure fails the target.
+# Everything from synthesis to the GDS is rebuilt where its inputs changed, and a repair round on sign-off's own
+# parasitics takes the last picoseconds (the flow's extraction reads up to 0.25 ns more setup slack than sign-off's on
+# the longest lane paths). The repaired database is the base revision, judged in full by the command and by the
+# project's own checks of the tree, the global route and the chains. Every part runs, and any failure fails the target.
+SIGNED_VARIANT = $(FLOW_VARIANT)_repair
+
 signoff: $(STAMPS)/final.$(final_hash)
 	@status=0; \
-	signoff run signoff/mardan_mud.toml -D variant=$(FLOW_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory check-clock-tree CLOCKED=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory eco-repair BASE_VARIANT=$(FLOW_VARIANT) REPAIR_VARIANT=$(SIGNED_VARIANT) || exit 1; \
+	signoff run signoff/mardan_mud.toml -D variant=$(SIGNED_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree \
+	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(SIGNED_VARIANT)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-congestion || status=1; \
-	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
 	exit $$status
 
 # The ECO revision is a round on this base's final database, judged by its own configuration, with the new flop's
@@ -144,8 +150,10 @@ signoff-eco:
 	$(MAKE) --no-print-directory check-pin-order ECO_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
-# Shift through all eight chains of the final netlist.
-scan-sim: $(STAMPS)/final.$(final_hash)
+# Shift through all eight chains of a final netlist that the flow or a round has written.
+scan-sim:
+	test -f $(RESULTS)/6_final.odb || { echo "no $(RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(REPORTS)
 	echo "read_db $(RESULTS)/6_final.odb; write_verilog $(RESULTS)/6_final_scan.v" > $(REPORTS)/scan_netlist.tcl
 	$(OPENROAD) $(REPORTS)/scan_netlist.tcl
 	bash scripts/scan_shift_sim.sh $(RESULTS)/6_final_scan.v $(WORK_HOME)/scan/$(FLOW_VARIANT)
