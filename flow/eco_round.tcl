@@ -108,8 +108,11 @@ elapsed "parasitics"
 # As in the flow: setup in the functional mode, hold with scan_en free so that shift paths keep their hold cells.
 # The margins are the round's own. The flow's 30% of slew and capacitance and 0.2 ns of hold were set for estimated
 # wires, and on extracted ones they would rework nets that sign-off passes. The setup margin covers the detailed
-# route, which routes every net again: a lane path at +0.009 ns here read -0.031 ns at sign-off.
-repair_design -verbose
+# route, which routes every net again: a lane path at +0.009 ns here read -0.031 ns at sign-off. The patch's own
+# nets are estimated from placement, and one of 680 um read 2.565 ns of slew at sign-off against a 2.507 ns limit
+# after the repair had passed it, so a functional round keeps a margin on slew and capacitance (ECO_SLEW_MARGIN).
+# A repair round keeps none.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose

@@ -9,6 +9,7 @@ ECO_NEIGHBOUR ?= u_control_status.run
 ECO_NEW_FLOPS ?= u_control_status.damping*
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
+ECO_SLEW_MARGIN ?= 20
 ECO_THREADS ?= 4
 
 FLOW_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mardan_mud
@@ -45,7 +46,7 @@ parasitics_hash := $(call digest,$(base_hash),signoff/mardan_mud.toml signoff/ma
 patch_hash := $(call digest,$(eco_synth_hash) $(base_hash) $(ECO_NEIGHBOUR),flow/eco_cones.py)
 round_files := flow/eco_round.tcl flow/config.mk flow/backend.mk flow/fastroute.tcl flow/mardan_mud.sdc \
 	$(wildcard constraints/func/*.sdc)
-eco_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(round_files) flow/eco_patch.tcl)
+eco_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN),$(round_files) flow/eco_patch.tcl)
 repair_hash := $(call digest,$(parasitics_hash) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(round_files))
 
 # SIGN-OFF PARASITICS OF THE BASE
@@ -70,7 +71,8 @@ $(WORK_HOME)/stamps/$(ECO_VARIANT)/patch.$(patch_hash):
 	mkdir -p $(dir $@) && touch $@
 
 # ROUND
-# $(1) variant, $(2) patch file or nothing, $(3) the variant's synthesized netlist. The round writes 6_1_fill.odb, and
+# $(1) variant, $(2) patch file or nothing, $(3) the variant's synthesized netlist, $(4) the slew and capacitance margin
+# in percent, which only the functional patch needs. The round writes 6_1_fill.odb, and
 # the flow's own steps report on it and stream it. The netlist is copied in, so that sign-off's equivalence check
 # finds it beside the variant's database.
 define eco_round
@@ -78,7 +80,7 @@ define eco_round
 	rm -f $(FLOW_RESULTS)/$(1)/6_*
 	mkdir -p $(FLOW_RESULTS)/$(1) && cp $(3) $(FLOW_RESULTS)/$(1)/1_2_yosys.v
 	ECO_START=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(2) ECO_PARASITICS=$(BASE_PARASITICS)/parasitics \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(4) $(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_round
 	cp $(FLOW_RESULTS)/$(1)/6_1_fill.sdc $(FLOW_RESULTS)/$(1)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_report
@@ -90,7 +92,7 @@ eco: $(WORK_HOME)/stamps/$(ECO_VARIANT)/eco.$(eco_hash)
 $(WORK_HOME)/stamps/$(ECO_VARIANT)/eco.$(eco_hash): $(WORK_HOME)/stamps/$(ECO_VARIANT)/patch.$(patch_hash) \
 	    $(WORK_HOME)/stamps/$(BASE_VARIANT)/eco_parasitics.$(parasitics_hash)
 	rm -f $(WORK_HOME)/stamps/$(ECO_VARIANT)/eco.*
-	$(call eco_round,$(ECO_VARIANT),$(ECO_WORK)/$(ECO_VARIANT)/patch.tcl,$(FLOW_RESULTS)/eco_synth/1_2_yosys.v)
+	$(call eco_round,$(ECO_VARIANT),$(ECO_WORK)/$(ECO_VARIANT)/patch.tcl,$(FLOW_RESULTS)/eco_synth/1_2_yosys.v,$(ECO_SLEW_MARGIN))
 	mkdir -p $(dir $@) && touch $@
 
 # The repair ECO: the same round without a patch.
@@ -99,7 +101,7 @@ eco-repair: $(WORK_HOME)/stamps/$(REPAIR_VARIANT)/repair.$(repair_hash)
 $(WORK_HOME)/stamps/$(REPAIR_VARIANT)/repair.$(repair_hash): \
 	    $(WORK_HOME)/stamps/$(BASE_VARIANT)/eco_parasitics.$(parasitics_hash)
 	rm -f $(WORK_HOME)/stamps/$(REPAIR_VARIANT)/repair.*
-	$(call eco_round,$(REPAIR_VARIANT),,$(BASE_RESULTS)/1_2_yosys.v)
+	$(call eco_round,$(REPAIR_VARIANT),,$(BASE_RESULTS)/1_2_yosys.v,0)
 	mkdir -p $(dir $@) && touch $@
 endif
 

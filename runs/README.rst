@@ -90,3 +90,73 @@ run.
      - 0
      - 511,191
      - r04_r08_routed.rst
+   * - r09
+     - d8c3ae7 (variant r09)
+     - sign-off
+     - +0.031
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 503,206
+     - r09_r19_closure.rst
+   * - r10
+     - variant r10, not committed
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - r09_r19_closure.rst
+   * - r11
+     - variant r11, not committed
+     - routed
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - r09_r19_closure.rst
+   * - r14
+     - d8c3ae7 (variant r14)
+     - sign-off
+     - +0.125
+     - 0
+     - -0.121
+     - 0
+     - 0
+     - 489,835
+     - r09_r19_closure.rst
+   * - r17
+     - variant r17 (0a2099e without the reset constraint)
+     - sign-off
+     - +0.021
+     - 0
+     - -0.077
+     - 0
+     - 0
+     - 505,871
+     - r09_r19_closure.rst
+   * - r18
+     - 0a2099e (variant base)
+     - sign-off, stopped after slack
+     - -0.233
+     - -0.746
+     -
+     - 0
+     -
+     -
+     - r09_r19_closure.rst
+   * - r19
+     - cc03d42 (variant r19, repair round r19_repair)
+     - sign-off, SIGNOFF PASS
+     - +0.042
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 506,611
+     - r09_r19_closure.rst
