@@ -1,0 +1,351 @@
+Mardan-MUD integration
+======================
+
+Mardan-MUD is one slice of the gateway receiver, and the chip carries four of them, one for each cochannel
+pair. Each slice is the same hard block, ``mardan_mud``, in IHP SG13G2. It is one flat netlist with eight
+SRAM macros, laid out as a strip with the channelizer on its north side and the two users' decoders on its
+south side. The die is 3,040.16 x 775.04 um (the Mardan-MUD specification, section RTL freeze). Inside the
+block signals use Metal2 to Metal5 and the supply grid ends on TopMetal1, so TopMetal2 is left to the chip.
+
+What the block does at its ports is given in the Mardan-MUD interface. This note covers what the chip must
+provide around it. Everything here holds for both revisions unless the last section says otherwise.
+
+Clocks
+------
+
+Every flop runs on one of two clock ports. clk_core comes from the chip's clock, and clk_fe comes with the
+channelizer's stream. The two are asynchronous. Every crossing between them ends inside the block on a
+two-stage synchronizer or a handshake payload held until its acknowledge (the Mardan-MUD specification,
+section Crossings), so the chip should declare the clocks asynchronous and time nothing between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source in the chip
+     - uncertainty, setup and hold
+   * - clk_core
+     - 8.333 ns (120 MHz, twelve times the symbol rate)
+     - chip clock
+     - 0.25 ns, 0.05 ns
+   * - clk_fe
+     - 16.667 ns (60 MHz)
+     - channelizer
+     - 0.5 ns, 0.05 ns
+   * - both in shift
+     - 40 ns (25 MHz)
+     - tester
+     - 1.2 ns, 0.05 ns
+
+The figures are those of constraints/func/clocks.sdc and constraints/shift/clocks.sdc. Both modes derate cell
+and wire delays by 5% early and late for OCV. Inside, two clock gates (mud_clock_gate around a sg13g2_slgcp_1) switch the array and the
+estimator off clk_core, with their test enable on test_mode. The latency of each tree is carried by the
+Liberty views (section Hand-off views), and the chip balances its clocks against it.
+
+Resets
+------
+
+rst_core_n and rst_fe_n are active low. Each is asserted asynchronously and released through a two-stage
+synchronizer in its own domain (mud_reset_sync), which releases on the second edge of its clock. Each
+synchronized reset also enters the other domain through a two-stage synchronizer as a level that says the
+peer is in reset. No port accepts a transfer while the logic behind it is in reset. With test_mode high the
+synchronizers pass the raw port, so scan controls every reset from its pin.
+
+The Mardan-MUD interface, section Resets, gives the timing at the ports:
+
+- Each reset must be held low for at least 133.4 ns, which is 8 cycles of clk_fe and 16 of clk_core.
+- chn_ready is low on the first five edges of clk_fe after rst_fe_n rises, so the sixth can take a word when
+  rst_core_n is already high.
+- ap0_ready and ap1_ready are low on at least the first four edges of clk_core after rst_core_n rises.
+
+The resets may come alone or together. Their sequence with the neighbours follows the rules of the interface:
+
+- A reset of clk_core alone ends the decoders' current pass. Before rst_core_n is released, each decoder must
+  drop ap_valid and discard every LLR that it has received or computed for the burst, because the a priori
+  links carry no frame mark. The first a priori beat after the reset belongs to the first pass that ends
+  after it. Resetting the decoders with rst_core_n meets this rule.
+- After a reset of clk_fe alone the input unit discards samples until the next first-marked one, so the
+  channelizer need not be reset with it.
+- rst_core_n returns CONTROL, STATE and the counters to their reset values and loses a control write or
+  readback in flight. rst_fe_n returns GEOMETRY and DEMOD to theirs. The host rewrites the registers of
+  the domain that was reset wherever it needs other than their reset values, and repeats a lost request.
+
+Port budgets
+------------
+
+Every output comes from a register, and no path runs from an input to an output. The budgets below are the
+block's functional constraints in constraints/func. Each minimum delay is 0.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input and output delay (max)
+     - driver
+     - load
+   * - channelizer
+     - chn_valid, chn_kind[2:0], chn_data[23:0], chn_ready
+     - clk_fe
+     - 6.7 ns
+     - sg13g2_buf_4
+     - 20 fF
+   * - decoder links
+     - ap0_valid, ap0_ready, ap0_data[11:0], ex0_valid, ex0_ready, ex0_data[11:0], ex0_last, ex0_final, and
+       the same for user 1
+     - clk_core
+     - 3.3 ns
+     - sg13g2_buf_4
+     - 20 fF
+   * - status
+     - sts_valid, sts_ready, sts_data[15:0], sts_last
+     - clk_core
+     - 4.6 ns
+     - sg13g2_buf_4
+     - 20 fF
+   * - scan and test
+     - scan_in[7:0], scan_out[7:0], scan_en, test_mode
+     - chain 0 on clk_fe, chains 1 to 7 on clk_core, scan_en and test_mode on both
+     - 40% of the period of the port's clock
+     - sg13g2_buf_4
+     - 20 fF
+   * - clocks and resets
+     - clk_core, clk_fe, rst_core_n, rst_fe_n
+     -
+     - none, an 8.0 ns bound from the reset ports and no hold check
+     - sg13g2_buf_8
+     -
+
+In shift mode every port has 16 ns (40% of 40 ns) on its own clock, the reset ports included
+(constraints/shift). In the block's own constraints a delay counts from the mean clock arrival at the block's
+registers. In the SDC views it counts from the clock edge at the port, and the Liberty views carry the
+latency between them. What the budgets leave inside the block is derived in the Mardan-MUD specification,
+section Timing budgets.
+
+Pin orders
+----------
+
+The signal pins stand in four groups, one for each neighbour, and one file under pins/ gives each group's
+order for the chip's routing. A file lists every pin with its index, direction, layer and centre in um from
+the die origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - neighbour
+     - edge and order
+     - pins
+     - layer and pitch
+     - span (um)
+   * - pins/channelizer.txt
+     - channelizer
+     - north, west to east
+     - 31 (clk_fe, chn_*, rst_fe_n)
+     - Metal4, 2.88 um
+     - x 1,318.08 to 1,404.48
+   * - pins/decoder0.txt
+     - user 0's decoder
+     - south, west to east
+     - 30 (ex0_*, ap0_*)
+     - Metal4, 2.88 um
+     - x 1,830.72 to 1,914.24
+   * - pins/decoder1.txt
+     - user 1's decoder
+     - south, west to east
+     - 30 (ap1_*, ex1_*)
+     - Metal4, 2.88 um
+     - x 1,922.88 to 2,006.40
+   * - pins/status.txt
+     - status port
+     - east, south to north
+     - 19 (sts_*)
+     - Metal3, 2.94 um
+     - y 360.36 to 413.28
+
+The channelizer pins stand in the channel between the two sample buffers, and the decoder pins in the channel
+between the two a priori buffers (flow/pins.tcl). clk_core and rst_core_n sit between the two decoder groups
+and belong to neither file. The scan and test pins are on the west edge on Metal3, at the block's mid-height.
+The LEF abstract gives the place of every pin.
+
+The files are generated, not written by hand. ``make pin-order`` runs scripts/pin_order.tcl on a final
+database (by default the variant's 6_final.odb) and writes them, and the committed set comes from flow variant
+r19_repair, the signed-off base of run r19. ``make check-pin-order`` writes the ECO revision's orders afresh from its own
+final database and compares them with pins/ (scripts/check_pin_order.py). It fails on any field or pin row
+that differs, so a pass shows that both revisions present the same pins.
+
+Power
+-----
+
+VDD and VSS are the block's only supplies. The SRAMs' VDD!, VDDARRAY! and VSS! join them inside. The grid
+(flow/pdn.tcl) has Metal1 followpins, Metal5 straps over the macros to their Metal4 supply pins, and upright
+TopMetal1 straps over the whole die, which are the block's supply pins. The TopMetal1 straps are 4.0 um wide,
+VSS and VDD 4.0 um apart in each pair, and the pairs stand at a pitch of 45.6 um from x = 20.08 um (VSS) and
+28.08 um (VDD).
+
+The static-drop analysis assumed the chip's TopMetal2 straps running east to west, one VDD strap every 180 um
+with a VSS strap halfway between: VDD at y = 90, 270, 450 and 630 um and VSS at y = 180, 360, 540 and 720 um
+from the block's south edge. Each feed point is the crossing of such a strap with a TopMetal1 strap of its
+net, on the 66 straps of each net west of x = 3,000 um, so each net has 264 points. The last straps at the
+east end are cut short and move with the core width, so they take none.
+``make feed-points`` runs scripts/feed_points.tcl on the final database, fails when a point falls off its
+strap, and writes the points into signoff/mardan_mud_power.toml, which sign-off's static-drop analysis reads.
+The committed file comes from flow variant r19_repair.
+
+With those points run r19 gave a static drop of 0.111% (1.33 mV) at 25.2 mW in the workload, against the
+limit of 3% a rail. The chip must place its TopMetal2 straps at these heights and via them down to every
+TopMetal1 strap that they cross. A chip with another pitch or offset sets FEED_PITCH, FEED_VDD_OFFSET and
+FEED_VSS_OFFSET, reruns ``make feed-points`` and repeats the analysis. The 3% is the block's own share, and
+the drop in the chip's grid down to the feed points adds to it.
+
+Scan
+----
+
+The flow replaces every flop by its scan twin and stitches eight chains after global placement
+(flow/scan_stitch.tcl). No chain crosses a clock, so there are no lockup latches, and no chain ends on the
+first stage of a synchronizer. Each chain starts and ends on interior flops at the west end, near the ports'
+height, and each scan_out is driven by a buffer of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain k, from scan_in[k] to scan_out[k]
+     - clock
+     - flops in run r19
+   * - 0
+     - clk_fe
+     - 211
+   * - 1 to 7
+     - clk_core
+     - 364 or 365 each
+
+The lengths come from the scan shift simulation on run r19's final netlist, which passed through all eight
+chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - operation
+     - scan shift
+   * - scan_en
+     - 0
+     - 1, every flop takes its scan input
+   * - test_mode
+     - 0
+     - 1, clock gates open and reset synchronizers bypassed
+   * - clk_core, clk_fe
+     - functional clocks
+     - shift clocks from the tester
+   * - rst_core_n, rst_fe_n
+     - through their synchronizers
+     - straight to every flop of their domain, driven as inputs
+
+The chip must hold scan_en and test_mode low in operation, because the functional timing assumes both at 0
+(constraints/func/mode.sdc). The block's constraints have two modes, func and shift. Capture is not
+constrained as a mode of its own.
+
+In the ECO revision the DAMPING flop is stitched right after u_control_status.run, so the chain that holds
+that register is one flop longer than in the base. ``make eco-scan-sim`` shifts through every chain of the
+ECO netlist with that length.
+
+SRAM BIST and delay pins
+------------------------
+
+Every macro sits in a wrapper, and its constant inputs are tied there (rtl/mud_sram_sample.sv,
+rtl/mud_sram_llr.sv, rtl/mud_sram_estimate.sv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper and macro
+     - instances
+     - tied high
+     - tied low
+   * - mud_sram_sample, RM_IHPSG13_2P_512x32_c2_bm_bist
+     - u_sample0, u_sample1
+     - A_DLY, B_DLY, A_BM[23:0], B_BM[23:0]
+     - every A_BIST_* and B_BIST_* input, A_REN, B_WEN, B_DIN, A_DIN[31:24], A_BM[31:24], B_BM[31:24]
+   * - mud_sram_llr, RM_IHPSG13_2P_512x16_c2_bm_bist
+     - u_apriori0, u_apriori1, u_extrinsic0, u_extrinsic1
+     - A_DLY, B_DLY, A_BM[11:0], B_BM[11:0]
+     - every A_BIST_* and B_BIST_* input, A_REN, B_WEN, B_DIN, A_DIN[15:12], A_BM[15:12], B_BM[15:12]
+   * - mud_sram_estimate, RM_IHPSG13_1P_64x64_c2_bm_bist
+     - u_estimate0, u_estimate1
+     - A_DLY, A_BM[63:0]
+     - every A_BIST_* input
+
+A_DLY and B_DLY are tied high because the kit's datasheet of each macro (section Macro Interface Signal
+List) makes a 1 on them mandatory. The A_DOUT of a two-port write port is left open. No BIST pin is brought
+out of the block, so the chip can't reach the macros' BIST.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both revisions from their finished layouts, the base from FLOW_VARIANT and
+the ECO revision from ECO_VARIANT, each into build/views/<variant>/. It reads the final databases and builds
+no layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - notes
+   * - GDS
+     - gds/mardan_mud.gds
+     - the flow's streamed layout
+   * - LEF abstract
+     - lef/mardan_mud.lef
+     - every layer that the block uses is blocked over its whole area, so the chip routes over it on
+       TopMetal2 only
+   * - Liberty
+     - lib/mardan_mud_slow_1p08V_125C.lib, lib/mardan_mud_typ_1p20V_25C.lib, lib/mardan_mud_fast_1p32V_m40C.lib
+     - timing model of the routed block with its corner's SPEF and the func SDC view, each corner written in
+       an OpenROAD session of its own. The macros' fast Liberty is characterised at -55 C, the cells' at
+       -40 C.
+   * - netlists
+     - netlist/mardan_mud.v, netlist/mardan_mud_power.v
+     - functional cells only, and every cell with its supply pins to match the layout
+   * - SPEF
+     - spef/mardan_mud_<corner>.spef, one for each Liberty corner
+     - the flow has one set of extraction rules for this kit, so the three files hold the same nominal
+       parasitics
+   * - SDC
+     - sdc/mardan_mud_func.sdc, sdc/mardan_mud_shift.sdc
+     - every command of the mode that names only ports and clocks
+   * - manifest
+     - manifest.txt
+     - size and sha256 of every file and of the routed database, and the Liberty figures of each corner
+
+The SDC views are generated from the mode's constraint files (flow/views/port_sdc.tcl). Commands that name
+cells inside the block stay in them only as comments, and drivers and loads at the ports are left out,
+because they belong to the chip. The manifest is written only when every view is present, the
+clock-to-output falls from the slow to the fast corner and the three SPEF files match. It lists the min and
+max clock-tree paths that the Liberty views carry, which for clk_core at the slow corner are 1.287 to 2.890 ns
+(views of run r19).
+
+ECO revision
+------------
+
+The ECO revision adds a priori damping under CONTROL bit 1 (DAMPING, address 0x10). With DAMPING set each of
+the four a priori LLRs is scaled by three quarters, rounded toward zero, before the metric lanes. DAMPING
+resets to 0 with rst_core_n and keeps its value across rst_fe_n alone. With it clear the block behaves
+exactly as the base revision. The host changes it in two CONTROL writes around a burst report (the
+Mardan-MUD interface, section ECO revision).
+
+The layout is a round on the base's final database (``make eco``), not a new build:
+
+- One flop is added, u_control_status.damping, on the free sink of the CONTROL register's clock leaf and in
+  its scan chain.
+- The scaling cells stand between the A1 read registers and the A2 registers. The specification, section
+  ECO revision, estimates them at about 125 cells.
+- The round may add at most 250 cells and move at most 400 (signoff/mardan_mud_eco.toml).
+- Ports, pins, pin order, outline, macros and the clock tree are held frozen, and the grid and its feed
+  points are the base's.
+
+For the chip the ECO revision is therefore a drop-in replacement. Its outline, pins, SDC views and power
+feed are those of the base, and ``make views`` writes its GDS, Liberty, netlists and SPEF in the same form.
+Its timing views must still be read afresh, because the round changes cells and wires inside the block.
