@@ -137,17 +137,21 @@ signoff: $(STAMPS)/final.$(final_hash)
 	$(MAKE) --no-print-directory signoff-eco FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
 	exit $$status
 
-# The ECO revision is a round on this base's final database, judged by its own configuration, with the new flop's
-# leaf, its chain, the frozen macros and the pin orders checked by the project's own scripts.
+# The ECO revision is a round on this base's final database, followed by the same repair round as the base, and is
+# judged by its own configuration, with the new flop's leaf, its chain, the frozen macros and the pin orders checked
+# by the project's own scripts.
+ECO_SIGNED = $(ECO_VARIANT)_repair
+
 signoff-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory eco BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || exit 1; \
-	signoff run signoff/mardan_mud_eco.toml -D variant=$(ECO_VARIANT) -D base=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory eco-repair BASE_VARIANT=$(ECO_VARIANT) REPAIR_VARIANT=$(ECO_SIGNED) || exit 1; \
+	signoff run signoff/mardan_mud_eco.toml -D variant=$(ECO_SIGNED) -D base=$(FLOW_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree FLOW_VARIANT=$(ECO_VARIANT) LEAF_FLOP="$(ECO_NEW_FLOPS)" \
-	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_VARIANT)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory eco-scan-sim BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory check-macros-frozen BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory check-pin-order ECO_VARIANT=$(ECO_VARIANT) || status=1; \
+	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory eco-scan-sim BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_SIGNED) || status=1; \
+	$(MAKE) --no-print-directory check-macros-frozen BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_SIGNED) || status=1; \
+	$(MAKE) --no-print-directory check-pin-order ECO_VARIANT=$(ECO_SIGNED) || status=1; \
 	exit $$status
 
 # Shift through all eight chains of a final netlist that the flow or a round has written.
