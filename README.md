@@ -5,52 +5,73 @@ block separates them: it estimates both channels from their superimposed, Walsh-
 demodulates every data symbol jointly over the 16 points of the two-user QPSK constellation, with 16 lanes of
 squared distance and a max-log unit that sends 6-bit extrinsic LLRs to each user's decoder. The decoders
 return a priori LLRs, and a burst of up to 512 symbols is demodulated up to four times. The block is one flat
-hardened level in IHP SG13G2 at 120 MHz, with eight SRAM macros.
+hardened level in IHP SG13G2 at 120 MHz, with eight SRAM macros. It is delivered in two revisions: the base,
+and an ECO revision that adds a priori damping under a new CONTROL bit (doc/interface.rst, section ECO revision).
 
-![Routed layout, run r08](runs/r08_final.png)
+![Routed base revision, run r19](runs/r19_final.png)
 
 ## Targets and results
 
-Figures come from the runs named in the table, at the commit given there; runs/ holds the records. The design
-is **not signed off**. The last full sign-off run (r08) passed 28 checks and missed setup on one path by
-0.015 ns; that miss and the congestion beside two macros stand in signoff/pending.
+The base revision is **signed off**: `signoff run signoff/mardan_mud.toml` printed SIGNOFF PASS on run r19
+(flow variant r19 from commit cc03d42, then the repair round of `make eco-repair`, variant r19_repair), in both
+modes at all three corners, with the die-area goal met. Its figures are in runs/signoff.csv. One own check is
+open: the global-route use beside u_sample1 (see below). The ECO revision is signed off too: SIGNOFF PASS on
+run e03 (variant eco_repair, commit 02590a9 with the round of fff3979), runs/e01_e03_eco.rst.
 
-| target | specification | measured | run, commit |
+| target | specification | measured, base | run |
 |---|---|---|---|
-| clk_core setup, slow corner, OCV, extracted | 8.333 ns | WNS -0.015 ns (1 endpoint) | r08, 6d82cf0 |
-| clk_fe setup, and shift mode at 25 MHz | 16.667 ns, 40 ns | met (shift worst +2.39 ns) | r08, 6d82cf0 |
-| hold, slow and fast corners, both modes | 50 ps uncertainty | +0.064 ns worst (fast, shift) | r08, 6d82cf0 |
-| A1 to A2 a priori slack (ECO room) | at least 2 ns | 5.43 ns | r06, e00f67d |
-| burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,943 | bench test=workload, 6d82cf0 |
-| placed cells | about 32,000 (limit 64,000) | 34,842 | r08, 6d82cf0 |
-| utilization at floorplan | 47% | 47.18% | r08, 6d82cf0 |
-| outline | 4:1 | core 3,019.68 x 752.22 um, die 3,040.16 x 775.04 um | r08, 6d82cf0 |
-| static IR drop per rail | 3% | 0.052% (0.63 mV) at 24.8 mW | r08, 6d82cf0 |
-| gcell use beside macros after global route | at most 90% | 97.2% at worst, 36 gcells over | r08, 6d82cf0 (pending) |
-| every SRAM pin reached after global route | all | all | r08, 6d82cf0 |
-| clock-pin slew, typical | 150 ps | 73 ps | r08, 6d82cf0 |
-| DRC, LVS, antennas, routing | clean | clean | r08, 6d82cf0 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 220187d |
-| coverage, lines and branches | 90% | 100%, 100% (706 lines, 320 branches) | 220187d; passes in r08 |
-| scan shift through eight chains | all | all pass on r08's final netlist | r08, 6d82cf0 |
+| clk_core setup, slow corner, OCV, extracted | 8.333 ns | +0.042 ns | r19 |
+| clk_fe setup, and shift mode at 25 MHz | 16.667 ns, 40 ns | met (shift +2.778 ns) | r19 |
+| hold and removal, all corners, both modes | 50 ps uncertainty | +0.141 ns worst (fast) | r19 |
+| port-register clock skew | at most 0.5 ns | passes (clocks 16 of 16) | r19 |
+| worst SRAM read-path slack, slow corner | at least 0.1 ns (ECO room) | +0.977 ns (u_sample1) | r19 |
+| A1 to A2 a priori slack, slow corner | at least 2 ns | 5.885 ns | r19 |
+| burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,943 | bench test=workload |
+| burst cycles at LANES 8, 3 passes | schedule window | 2,822 | `make ci-lanes8` |
+| placed cells | about 32,000 (limit 64,000) | 33,930 | r19 |
+| die area (frozen outline) | 2,356,000 to 2,356,500 um2 | 2,356,242 um2 | r19 |
+| utilization | 47% at floorplan | 55.6% placed | r19 |
+| static IR drop per rail | 3% | 0.111% (1.33 mV) at 25.2 mW | r19 |
+| gcell use beside macros after global route | at most 90% | **91.2% at worst, 5 gcells over (open)** | r19 |
+| every SRAM pin reached after global route | all | all | r19 |
+| clock-pin slew | 150 ps at typical | 77 ps typical, 115 ps at the slow corner | r19 |
+| DRC, LVS, antennas, routing | clean | clean | r19 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r19 |
+| coverage, lines and branches | 90% | 100% | r19 |
+| scan shift through eight chains | all | all pass | r19 |
+
+| target, ECO revision | specification | measured | run |
+|---|---|---|---|
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (30 passed) | e03 |
+| cells added, cells moved ([frozen]) | at most 250, at most 400 | 205 added, 0 moved | e03 |
+| frozen ports, pins, pin order, outline, clock tree | unchanged | passes; macros frozen, pin orders equal | e03 |
+| setup, hold | met | +0.058 ns, +0.128 ns | e03 |
+| A1 to A2 slack after the ECO, slow corner | met | +1.593 ns (flow extraction) | e03 |
+| scan chains | one chain one flop longer | chain 6: 366 flops, all eight shift | e03 |
 
 ## What is closed and what is open
 
 Closed:
-- specification, interface note and review table (doc/), with cases C1 to C5
-- bit-exact reference model and its case files (model/, tests/cases/)
-- full-size RTL at 16 lanes, which passes all ten bench runs, mutants and coverage
-- constraints by mode, and the flow from synthesis to GDS with its tree, congestion, floorplan and scan checks
-- a full sign-off run in both modes on a routed, streamed design (r08)
-- RTL freeze at 6d82cf0, with the outline that the 47% rule gives: core 3,019.68 x 752.22 um, die 3,040.16 x
-  775.04 um (2,356,242 um2), from 1,071,758 um2 of synthesized area with the macros (the specification, section
-  RTL freeze)
+- specification, interface note, review table (C1 to C6) and integration notes (doc/)
+- bit-exact reference model and its case files, with DAMPING (model/, tests/cases/)
+- full-size RTL at 16 lanes; LANES 8 runs in its own bench build (`make ci-lanes8`)
+- the base revision: SRAM read registers at their pins, shared tie cells, port-register clock branches and reset
+  release in the flow, and a repair round on sign-off's parasitics; SIGNOFF PASS on r19
+- the ECO revision's RTL (eco/rtl), bench runs and layout stage (`make eco`), with its own sign-off
+  configuration, [frozen] table and checks of the new flop's leaf, chain, frozen macros and pin orders
+- hand-off views for both revisions (`make views`), pin orders (pins/), feed points generated from the straps
 
 Open:
-- setup on the extrinsic read path at the slow corner (-0.015 ns), to be closed by placing the read
-  registers at their macros or by an ECO stage on the routed database
-- gcell use above 90% in the halos of u_sample1 and u_apriori1
-- the functional ECO revision
+- `make check-congestion` on r19: 5 gcells beside u_sample1 above 90% (91.2% at worst). The channel
+  estimator's user 0 results run from the west end to estimate 0 at the east end along the north halos.
+  Attempts: buffers at the SRAM pins (r10, r11: worse), estimate 0 at the west end (r14: 86.7%, but the tree
+  builder then cloned the estimator's clock gate and port skew and removal failed, r14 to r16), rows cut one
+  more row from the pin edges (r17: 91.7%; the base build r18 reached 90.0%, and r19's port-register branches
+  moved it to 91.2%). The row stands in signoff/pending.
+- Because of that row, `signoff run --release` has not been recorded for either configuration, and release 1.0
+  is not declared.
+- Not run: a clean rebuild of both revisions from one checkout under the default variant names (`make signoff`);
+  the recorded runs were built from the committed files named above with reused stage stamps.
 
 The block is one flat level, so timing across a hierarchy has nothing to cover.
 
@@ -60,11 +81,16 @@ The test command is
 
     make ci
 
-It runs the model's tests (pytest), `signoff run signoff/mardan_mud.toml --only lock,design,bench,mutants,coverage`,
-the four-state reset simulation in Icarus, the check that the ECO's payload flop survives synthesis, the flow through global placement with its checks (unconstrained
-endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan
-targets), and `signoff run --early` on the placed database. It ends with a line `N passed, N failed`. CI runs
-it through `.ci/run`, which installs what it needs first.
+It runs the model's tests (pytest), `signoff run --only lock,design,bench,mutants,coverage` on both revisions'
+configurations, the four-state reset simulation of both revisions in Icarus, the check that the ECO's payload
+flop survives synthesis, the LANES 8 bench run, the estimate access check, the flow through global placement
+with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies,
+and the floorplan and scan targets), and `signoff run --early` on the placed database. It ends with a line
+`N passed, N failed`. CI runs it through `.ci/run`, which installs what it needs first.
+
+`make signoff` builds the base from synthesis to the GDS, runs the repair round, signs it off, runs the clock-tree,
+congestion and scan checks, and then builds and signs off the ECO revision with its own checks. It takes about
+two hours and runs outside CI.
 
 ## Tools
 
@@ -76,17 +102,18 @@ and the IHP SG13G2 PDK in `$PDK_ROOT` with its SRAM macros.
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file; top `mardan_mud` |
-| tb/ | self-checking testbench and the four-state bench |
+| rtl/ | SystemVerilog, one module per file; top `mardan_mud` (base revision, frozen) |
+| eco/ | the ECO revision's changed modules and its design file |
+| tb/ | self-checking testbench, the four-state bench and the scan bench |
 | model/ | bit-exact Python model and the case generator |
 | tests/ | the model's tests and the generated case files (tests/cases/) |
 | constraints/ | SDC by mode (func, shift), by clock and interface |
-| flow/ | flow settings and scripts on OpenROAD-flow-scripts |
-| scripts/ | floorplan check and simulation scripts |
-| signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, design review |
+| flow/ | flow settings and scripts on OpenROAD-flow-scripts, the ECO round and the view scripts |
+| make/ | make files for the bench builds, the views, the hand-off files and the ECO |
+| scripts/ | the project's own checks and reports |
+| pins/ | pin orders for the neighbours, generated by `make pin-order` |
+| signoff/ | sign-off configurations, the locked limits, generated feed points and the pending list |
+| doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
 
-Build products go to `build/`, which is never committed. `make final` builds from synthesis to the GDS, and
-`make signoff` does that and then runs the sign-off command, the clock-tree and congestion checks and the scan
-shift simulation. Each stage reruns when the content of its inputs changes.
+Build products go to `build/`, which is never committed. Each stage reruns when the content of its inputs changes.
