@@ -556,8 +556,9 @@ A row width is the sum of its macro widths plus 80 um for each pair of neighbour
 side). The outer halos of the end macros fall on the core edge. The channels take what the core width
 leaves. The sample and a priori buffers, which are read in every cycle of a pass, stand nearest mid-strip,
 and the estimate buffers, read once a segment, stand at the far ends, one in each row. Both estimate buffers
-in one row would need 3,179.94 um, which does not leave a channel. The channel estimator is placed at the
-west end, so its user 0 results cross the die to estimate 0 along the north halos. With estimate 0 at the
+in one row would need 3,179.94 um, which does not leave a channel. The placer puts the channel estimator at the
+west end, in the corner beside sample 0, and not beside the input unit as planned below (no run has held it
+there), so its user 0 results cross the die to estimate 0 along the north halos. With estimate 0 at the
 west end instead, no gcell beside a macro exceeded 86.7% (r14), but the tree builder then cloned the
 estimator's clock gate and raised the clock latency by 0.7 ns, and the port registers' skew failed (r14 to
 r16). The east end is kept, and the run records give the figures.

@@ -160,3 +160,23 @@ run.
      - 0
      - 506,611
      - r09_r19_closure.rst
+   * - r20
+     - 72d7918 (clean ``make signoff``: base, base_repair, eco, eco_repair)
+     - sign-off of both revisions, SIGNOFF PASS; congestion check failed
+     - +0.042 (ECO +0.058)
+     - 0
+     - +0.141 (ECO +0.128)
+     - 0
+     - 0
+     - 506,611 (ECO 507,718)
+     - r20_release.rst
+   * - r21
+     - variant x1, not committed (72d7918 with the north-west corner blocked)
+     - global route, stopped in repair_timing
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - r20_release.rst

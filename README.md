@@ -10,13 +10,20 @@ and an ECO revision that adds a priori damping under a new CONTROL bit (doc/inte
 
 ![Routed base revision, run r19](runs/r19_final.png)
 
-## Targets and results
+## Release 1.0
 
-The base revision is **signed off**: `signoff run signoff/mardan_mud.toml` printed SIGNOFF PASS on run r19
-(flow variant r19 from commit cc03d42, then the repair round of `make eco-repair`, variant r19_repair), in both
-modes at all three corners, with the die-area goal met. Its figures are in runs/signoff.csv. One own check is
-open: the global-route use beside u_sample1 (see below). The ECO revision is signed off too: SIGNOFF PASS on
-run e03 (variant eco_repair, commit 02590a9 with the round of fff3979), runs/e01_e03_eco.rst.
+This is release 1.0 of both revisions, and it is **not signed off**. A clean `make signoff` of commit 72d7918
+(run r20, runs/r20_release.rst) rebuilt both revisions from an empty build folder: `signoff run` printed
+SIGNOFF PASS for the base (30 passed) and for the ECO revision (31 passed), in both modes at all three
+corners, and the clock-tree, scan, frozen-macro and pin-order checks passed. One of the project's own checks
+failed: `make check-congestion` finds 5 gcells beside u_sample1 at 91.2% of the 90% that the statement of
+work allows after global routing. Three well-founded attempts missed that target (r10 to r19), so it stays in
+signoff/pending with its best figure and cause, and hand-off went on from the r19/r20 layout. Because a row
+is pending, `signoff run --release` has not been recorded for either configuration. Every figure below comes
+from r19 (commit cc03d42 and its repair round) and e03, and r20 reproduced them from 72d7918; later commits
+change documents and records only.
+
+## Targets and results
 
 | target | specification | measured, base | run |
 |---|---|---|---|
@@ -32,7 +39,7 @@ run e03 (variant eco_repair, commit 02590a9 with the round of fff3979), runs/e01
 | die area (frozen outline) | 2,356,000 to 2,356,500 um2 | 2,356,242 um2 | r19 |
 | utilization | 47% at floorplan | 55.6% placed | r19 |
 | static IR drop per rail | 3% | 0.111% (1.33 mV) at 25.2 mW | r19 |
-| gcell use beside macros after global route | at most 90% | **91.2% at worst, 5 gcells over (open)** | r19 |
+| gcell use beside macros after global route | at most 90% | **91.2% at worst, 5 gcells over (open)** | r19, r20 |
 | every SRAM pin reached after global route | all | all | r19 |
 | clock-pin slew | 150 ps at typical | 77 ps typical, 115 ps at the slow corner | r19 |
 | DRC, LVS, antennas, routing | clean | clean | r19 |
@@ -56,22 +63,27 @@ Closed:
 - bit-exact reference model and its case files, with DAMPING (model/, tests/cases/)
 - full-size RTL at 16 lanes; LANES 8 runs in its own bench build (`make ci-lanes8`)
 - the base revision: SRAM read registers at their pins, shared tie cells, port-register clock branches and reset
-  release in the flow, and a repair round on sign-off's parasitics; SIGNOFF PASS on r19
+  release in the flow, and a repair round on sign-off's parasitics; SIGNOFF PASS on r19 and on the clean
+  build r20
 - the ECO revision's RTL (eco/rtl), bench runs and layout stage (`make eco`), with its own sign-off
-  configuration, [frozen] table and checks of the new flop's leaf, chain, frozen macros and pin orders
+  configuration, [frozen] table and checks of the new flop's leaf, chain, frozen macros and pin orders;
+  SIGNOFF PASS on e03 and r20
+- a clean `make signoff` of both revisions from one checkout under the default variant names (r20)
 - hand-off views for both revisions (`make views`), pin orders (pins/), feed points generated from the straps
 
 Open:
-- `make check-congestion` on r19: 5 gcells beside u_sample1 above 90% (91.2% at worst). The channel
-  estimator's user 0 results run from the west end to estimate 0 at the east end along the north halos.
-  Attempts: buffers at the SRAM pins (r10, r11: worse), estimate 0 at the west end (r14: 86.7%, but the tree
-  builder then cloned the estimator's clock gate and port skew and removal failed, r14 to r16), rows cut one
-  more row from the pin edges (r17: 91.7%; the base build r18 reached 90.0%, and r19's port-register branches
-  moved it to 91.2%). The row stands in signoff/pending.
-- Because of that row, `signoff run --release` has not been recorded for either configuration, and release 1.0
-  is not declared.
-- Not run: a clean rebuild of both revisions from one checkout under the default variant names (`make signoff`);
-  the recorded runs were built from the committed files named above with reused stage stamps.
+- `make check-congestion`: 5 gcells beside u_sample1 above 90% (91.2% at worst in r19 and r20; 90.0% in
+  r18). The horizontal tracks 25 to 33 um below u_sample1 carry the channel estimator's user 0 results and
+  estimate 0's read data between the north-west corner, where the placer puts the estimator, and estimate 0
+  at the east end, and u_sample0's write nets from the input unit at the east. Attempts: buffers at the SRAM
+  pins (r10, r11: worse), estimate 0 at the west end (r14: 86.7%, but the tree builder then cloned the
+  estimator's clock gate and port skew and removal failed, r14 to r16), rows cut one more row from the pin
+  edges (r17: 91.7%, r18: 90.0%, r19: 91.2% after the port-register branches). A fourth, cells kept out of
+  the north-west corner (r21), was stopped unjudged when timing repair at global route hung. Holding the
+  estimator beside the input unit, as the floorplan plans it, was not tried. The row stands in
+  signoff/pending.
+- Because of that row, the design is not signed off and `signoff run --release` has not been recorded for
+  either configuration.
 
 The block is one flat level, so timing across a hierarchy has nothing to cover.
 
@@ -89,8 +101,9 @@ and the floorplan and scan targets), and `signoff run --early` on the placed dat
 `N passed, N failed`. CI runs it through `.ci/run`, which installs what it needs first.
 
 `make signoff` builds the base from synthesis to the GDS, runs the repair round, signs it off, runs the clock-tree,
-congestion and scan checks, and then builds and signs off the ECO revision with its own checks. It takes about
-two hours and runs outside CI.
+congestion and scan checks, and then builds and signs off the ECO revision with its own checks. From an empty
+build folder it took 1 h 39 min (r20), and it runs outside CI. It ends with an error while the congestion check
+fails.
 
 ## Tools
 
