@@ -180,3 +180,13 @@ run.
      -
      -
      - r20_release.rst
+   * - r22
+     - variant x2, not committed (72d7918 with the estimator in a placement region)
+     - global placement, diverged (GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20_release.rst

@@ -107,7 +107,22 @@ A fourth attempt (r21, variant x1, not committed) kept all cells out of the nort
 line of the north macros (a placement blockage west of u_sample0's halo), so that the estimator's ends would
 lie in the core's rows. Its global route reached zero overflow, but repair_timing in the global-route step
 printed nothing for over two hours at 4 threads and was stopped; its congestion and timing were not judged.
-A placement region for the estimator's cells, as the floorplan plans it, was not tried.
+A fifth (r22, variant x2, not committed) held the estimator where the floorplan plans it: its 556 registers
+and the fan-in cones of their inputs up to other registers, 1,707 cells, as one group in a region of
+500 x 214 um below the channelizer channel (x = 1,030 to 1,530 um, y = 285 to 499 um). Global placement
+stopped at once:
+
+.. code-block:: text
+
+   [INFO GPL-0015] Region area:                107000.000 um^2
+   [INFO GPL-0017] Fixed instances area:       125140.982 um^2
+   [INFO GPL-0018] Movable instances area:      31229.869 um^2
+   [INFO GPL-0019] Utilization:                  -172.151 %
+   [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The placer counted more fixed area into the region than the region has; no cause was traced, and no other
+region size or shape was run.
 
 The row stays in signoff/pending, with its best figure (90.0% in r18, 91.2% in r19 and r20), under the rule
 for a target that three well-founded attempts have missed (runs/r09_r19_closure.rst). Release 1.0 therefore
