@@ -172,7 +172,7 @@ run.
      - r20_release.rst
    * - r21
      - variant x1, not committed (72d7918 with the north-west corner blocked)
-     - global route, stopped in repair_timing
+     - global route, stopped in repair_timing (88.2% beside macros in a global route without repair)
      -
      -
      -

@@ -106,7 +106,23 @@ were read from r19's database and not traced further.
 A fourth attempt (r21, variant x1, not committed) kept all cells out of the north-west corner above the row
 line of the north macros (a placement blockage west of u_sample0's halo), so that the estimator's ends would
 lie in the core's rows. Its global route reached zero overflow, but repair_timing in the global-route step
-printed nothing for over two hours at 4 threads and was stopped; its congestion and timing were not judged.
+printed nothing for over two hours at 4 threads and was stopped. Its timing was not judged. Its congestion
+was then judged apart from the flow: the clock-tree databases (4_cts.odb) of r19 and r21 were each routed
+globally in an OpenROAD session of its own, with the flow's layer settings (flow/fastroute.tcl) and
+``global_route -congestion_iterations 30``, without the flow's port buffers and timing repair, and
+scripts/check_congestion.tcl read each result:
+
+.. code-block:: text
+
+   r19: FAIL: gcell at (1476.0, 518.4) um beside u_sample1.u_macro is 91.2% used
+        FAIL: gcell at (1886.0, 525.6) um beside u_sample1.u_macro is 91.2% used
+        6021 gcells beside macros, the most used 91.2% (u_sample1.u_macro at (1476.0, 518.4) um)
+        CHECK CONGESTION FAILED: 2
+   r21: 6021 gcells beside macros, the most used 88.2% (u_sample1.u_macro at (1894.0, 525.6) um)
+        CHECK CONGESTION PASSED
+
+With the corner blocked, the most used gcell beside a macro fell by 3 points on equal terms. That is a
+figure before timing repair, on a database that was never routed in detail or signed off.
 A fifth (r22, variant x2, not committed) held the estimator where the floorplan plans it: its 556 registers
 and the fan-in cones of their inputs up to other registers, 1,707 cells, as one group in a region of
 500 x 214 um below the channelizer channel (x = 1,030 to 1,530 um, y = 285 to 499 um). Global placement

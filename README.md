@@ -79,7 +79,9 @@ Open:
   pins (r10, r11: worse), estimate 0 at the west end (r14: 86.7%, but the tree builder then cloned the
   estimator's clock gate and port skew and removal failed, r14 to r16), rows cut one more row from the pin
   edges (r17: 91.7%, r18: 90.0%, r19: 91.2% after the port-register branches). A fourth, cells kept out of
-  the north-west corner (r21), was stopped unjudged when timing repair at global route hung. A fifth held
+  the north-west corner (r21), stopped when timing repair at global route hung; routed globally apart from the
+  flow, without timing repair, its clock-tree database gave 88.2% at worst, against 91.2% for r19's on equal
+  terms, so that is the lead for the next base run. A fifth held
   the estimator's cells in a placement region beside the input unit, as the floorplan plans it (r22), and
   global placement diverged at once (GPL-0305) with more fixed area counted into the region than it has. The
   row stands in signoff/pending.
