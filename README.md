@@ -16,8 +16,8 @@ This is release 1.0 of both revisions, and it is **not signed off**. A clean `ma
 (run r20, runs/r20_release.rst) rebuilt both revisions from an empty build folder: `signoff run` printed
 SIGNOFF PASS for the base (30 passed) and for the ECO revision (31 passed), in both modes at all three
 corners, and the clock-tree, scan, frozen-macro and pin-order checks passed. One of the project's own checks
-failed: `make check-congestion` finds 5 gcells beside u_sample1 at 91.2% of the 90% that the statement of
-work allows after global routing. Three well-founded attempts missed that target (r10 to r19), so it stays in
+failed: `make check-congestion` finds 5 gcells beside u_sample1 at 91.2%, above the 90% that the statement
+of work allows after global routing. Three well-founded attempts missed that target (r10 to r19), so it stays in
 signoff/pending with its best figure and cause, and hand-off went on from the r19/r20 layout. Because a row
 is pending, `signoff run --release` has not been recorded for either configuration. Every figure below comes
 from r19 (commit cc03d42 and its repair round) and e03, and r20 reproduced them from 72d7918; later commits
@@ -81,10 +81,10 @@ Open:
   edges (r17: 91.7%, r18: 90.0%, r19: 91.2% after the port-register branches). A fourth, cells kept out of
   the north-west corner (r21), stopped when timing repair at global route hung; routed globally apart from the
   flow, without timing repair, its clock-tree database gave 88.2% at worst, against 91.2% for r19's on equal
-  terms, so that is the lead for the next base run. A fifth held
-  the estimator's cells in a placement region beside the input unit, as the floorplan plans it (r22), and
-  global placement diverged at once (GPL-0305) with more fixed area counted into the region than it has. The
-  row stands in signoff/pending.
+  terms, which makes it the change to carry into the next base run. A fifth held the estimator's cells in
+  a placement region beside the input unit, as the floorplan plans it (r22), and global placement diverged
+  at once (GPL-0305), with more fixed area counted into the region than it has. The row stands in
+  signoff/pending.
 - Because of that row, the design is not signed off and `signoff run --release` has not been recorded for
   either configuration.
 
