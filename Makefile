@@ -139,7 +139,8 @@ signoff: $(STAMPS)/final.$(final_hash)
 
 # The ECO revision is a round on this base's final database, followed by the same repair round as the base, and is
 # judged by its own configuration, with the new flop's leaf, its chain, the frozen macros and the pin orders checked
-# by the project's own scripts.
+# by the project's own scripts. The congestion limit is checked on the global route of both rounds, each taken after
+# its incremental route.
 ECO_SIGNED = $(ECO_VARIANT)_repair
 
 signoff-eco:
@@ -152,6 +153,10 @@ signoff-eco:
 	$(MAKE) --no-print-directory eco-scan-sim BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_SIGNED) || status=1; \
 	$(MAKE) --no-print-directory check-macros-frozen BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_SIGNED) || status=1; \
 	$(MAKE) --no-print-directory check-pin-order ECO_VARIANT=$(ECO_SIGNED) || status=1; \
+	for round in $(ECO_VARIANT) $(ECO_SIGNED); do \
+	    $(MAKE) --no-print-directory check-congestion FLOW_VARIANT=$$round \
+	        ROUTED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$$round/5_1_grt.odb || status=1; \
+	done; \
 	exit $$status
 
 # Shift through all eight chains of a final netlist that the flow or a round has written.

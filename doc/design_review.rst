@@ -100,6 +100,28 @@ the fix. A row does not say that the run has passed.
      - Hold into the macros is budgeted from the Liberty tables at the tree's measured clock slew plus
        50 ps, and the hold cells are counted in the cell estimate.
      - first routed run (hold slack at both corners, hold cell count)
+   * - R12
+     - Estimate 0 moved to the west end of the north row for release 1.1. In r14, which made this move, the tree
+       builder cloned the estimator's one clock gate across its two groups of sinks, about 540 um apart (user
+       0's registers under estimate 0, user 1's above estimate 1). Clock latency rose from about 2.0 to 2.6 ns,
+       port skew reached 0.572 ns against 0.5 ns and removal in shift mode missed by 0.121 ns. The branches
+       that the flow builds for late port registers stop at a clock gate, and the westmost chain's end flops
+       would be estimator flops behind that gate.
+     - serious
+     - The estimator's gate is split into two on the same enable, one for each user's registers, an RTL change
+       after freeze. Each gate is put at the centre of its own registers, legalised and fixed before the tree,
+       because the tree builder clones only a gate that is not fixed. Chain ends are taken from flops that read
+       no SRAM and stand behind neither estimator gate, if need be from inside a neighbouring chain.
+     - first run with the tree on the new floorplan: port skew, removal in shift, the estimator's clock
+       latency (runs/r23_r25_estimate_west.rst)
+   * - R13
+     - With estimate 0 at the west end, sample 1's highest used DOUT pin moves about 321 um east while the
+       estimator stays at the west end, so the derotation path (A1 sample registers, side mux, 13-bit adder,
+       e2_rotated) gets about 0.13 ns more wire, against a sign-off setup margin of 0.042 ns in r19.
+     - serious unless a run shows margin
+     - A register stage goes ahead of the adder if the path has less than 0.2 ns of slack at the first placement
+       on the new floorplan, at the slow corner.
+     - first placement on the new floorplan, and sign-off, in the run record (runs/r23_r25_estimate_west.rst)
    * - C1
      - The decoders could not tell the final pass from the others, so their reply to pass 4 was taken as the
        a priori of the next burst's pass 2.

@@ -418,9 +418,13 @@ Clocks, resets and crossings
      - tester
      - scan chains
 
-Two clock gates (mud_clock_gate, a sg13g2_slgcp_1) derive the array clock and the estimator clock from
-clk_core. The array gate is enabled from the cycle before a demodulation pass starts until its last write at
-A10, and the estimator gate during the estimation pass.
+Three clock gates (mud_clock_gate, a sg13g2_slgcp_1) derive the array clock and the two estimator clocks
+from clk_core. The array gate is enabled from the cycle before a demodulation pass starts until its last
+write at A10. The two estimator gates, u_gate_estimator0 and u_gate_estimator1, share one enable, which is
+high during the estimation pass. The first clocks the estimator's user 0 registers and its shared
+derotation and control registers, and the second its user 1 registers, so that each gate stands among its
+own registers beside its own estimate buffer (section Floorplan). With one enable both clocks carry the same
+edges, and the estimator behaves as with one gate.
 
 Crossings
 ~~~~~~~~~
@@ -543,25 +547,42 @@ along each long edge, with their pins facing the logic at mid-strip.
      - macros, west to east
      - orientation
      - row width with halos
+     - clear channel
+     - row width with its channel
    * - north
-     - u_sample0, channelizer channel, u_sample1, u_estimate0
+     - u_estimate0, u_sample0, channelizer channel, u_sample1
      - R0, pins face south
      - 2,315.46 um
+     - 160 um
+     - 2,475.46 um
    * - south
      - u_estimate1, u_extrinsic0, u_apriori0, clk_core channel, u_apriori1, u_extrinsic1
      - MX, pins face north
      - 2,714.92 um
+     - 240 um
+     - 2,954.92 um
 
 A row width is the sum of its macro widths plus 80 um for each pair of neighbours (a 40 um halo on each
-side). The outer halos of the end macros fall on the core edge. The channels take what the core width
-leaves. The sample and a priori buffers, which are read in every cycle of a pass, stand nearest mid-strip,
-and the estimate buffers, read once a segment, stand at the far ends, one in each row. Both estimate buffers
-in one row would need 3,179.94 um, which does not leave a channel. The placer puts the channel estimator at the
-west end, in the corner beside sample 0, and not beside the input unit as planned below (no run has held it
-there), so its user 0 results cross the die to estimate 0 along the north halos. With estimate 0 at the
-west end instead, no gcell beside a macro exceeded 86.7% (r14), but the tree builder then cloned the
-estimator's clock gate and raised the clock latency by 0.7 ns, and the port registers' skew failed (r14 to
-r16). The east end is kept, and the run records give the figures.
+side), and the channel adds its clear width between two halos. The outer halos of the end macros fall on the
+core edge. Both rows fit the frozen core's 3,019.68 um, the north row with 544 um and the south row with
+65 um to spare. The sample and a priori buffers, which are read in every cycle of a pass, stand nearest
+mid-strip. The estimate buffers, read once a segment, stand at the west end, one in each row, one above the
+other, with the channel estimator between them: the estimator writes both and is one unit, and the lanes that
+read them stand at the west end of the array. Both estimate buffers in one row would need 3,179.94 um, which
+does not leave a channel. In the north row estimate 0 is flush with the west edge, sample 0 follows two
+halos east of it, and sample 1 stands the 160 um channel and two halos east of sample 0. The channelizer
+channel then lies 160 um east of mid-strip. In the south row estimate 1, extrinsic 0 and a priori 0 pack
+from the west edge, and the clk_core channel is centred on mid-strip where that leaves it 240 um wide.
+
+Release 1.1 moved estimate 0 from the east to the west end of the north row. At the east end its write data
+from the estimator, which the placer puts at the west end beside estimate 1, and its read data to the lanes at
+the west end ran the length of the die under the north halos, and the gcells beside sample 1 reached 91.2%
+after global routing (r19, r20). The move also moved the channelizer channel and its pins about 321 um east;
+the pin orders keep their order and change their coordinates. The first trial of this move (r14) reached
+86.7%, but the tree builder then cloned the estimator's single clock gate across its two groups of sinks,
+raised the clock latency by about 0.6 ns, and port skew and removal in shift mode failed. The estimator
+therefore has two clock gates on the same enable, one for each user's registers (section Clocks, resets and
+crossings), and the flow puts each gate at the centre of its own registers before the tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -588,13 +609,15 @@ until the first synthesis, and so is every figure in this table. The floorplan s
 from the LEFs, and the CI floorplan check compares them with the core width.
 
 - The channelizer pins (chn_* with clk_fe and rst_fe_n) are placed on the north edge in the channelizer
-  channel. The input unit sits below them and the estimator beside it.
+  channel. The input unit sits below them. The channel estimator sits at the west end between the two
+  estimate buffers, its user 0 registers under estimate 0 and its user 1 registers above estimate 1.
 - The decoder link pins are placed on the south edge in the clk_core channel, user 0's west of clk_core and
   rst_core_n and user 1's east of them. Each LLR link unit sits above its user's two macros.
 - The status pins are on the east edge and the scan and test pins on the west edge, both in the band
   between the rows. The status unit sits at the east end. Each scan chain starts and ends near the scan
-  ports' height on flops that read no SRAM, because the read registers at the macro edges hang on long
-  clock branches and the skew of port registers is limited to 0.5 ns.
+  ports' height on flops that read no SRAM and stand behind no clock gate, because the read registers at the
+  macro edges hang on long clock branches, a gated branch is balanced apart from the free ones, and the skew
+  of port registers is limited to 0.5 ns.
 - The array, the hypothesis generator and the max-log unit form one compact block at mid-strip. Every SRAM
   read register (the A1 sample, a priori and estimate registers and the link units' read words) is placed
   before global placement in the first rows beyond the halo, centred on its DOUT pin in pin order, in two
@@ -856,3 +879,12 @@ test, and CI runs coverage from here on. The figures that set the outline come f
 The core is narrower than the 3,270 um first estimated, because the cells came to about 316,000 um2 and not
 500,000. The south row of macros needs 2,955 um with its halos, so 65 um are left across the core, which the
 CI floorplan check holds on every landing.
+
+Changes after the freeze:
+
+- Release 1.1 splits the estimator's clock gate into two on the same enable, u_gate_estimator0 for its user 0
+  registers and its shared derotation and control registers, u_gate_estimator1 for its user 1 registers, and
+  copies the pilot-code register once for each. The reason is r14's report, in which the tree builder cloned
+  the one gate across its two groups of sinks and port skew and removal in shift mode failed, and the design
+  review's case R12. The function at the ports is unchanged, and the same bench, mutant and coverage runs
+  stand. The outline does not change.

@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 
+# The estimator's clock gates, fixed for the tree builder (flow/tree_prepare.tcl), may move again.
+foreach inst $::estimator_gates { $inst setPlacementStatus PLACED }
+
 # LONG TREE BRANCHES
 # The tree builder leaves some branch buffers at their parent's place, so their nets cross up to 1,000 um of wire and
 # reach 0.8 ns of slew at the slow corner. Loads more than 250 um from their driver are grouped by place, and each group
@@ -221,8 +224,9 @@ detailed_placement
 # Port budgets count from the mean clock arrival of the registers at the ports, and sign-off holds each of them within
 # 0.5 ns of that mean. The repeated long branches left the link units' port registers 0.7 to 0.8 ns late (r17). Each
 # group of late port registers on one leaf gets a leaf of its own, fed from the lowest net above its old leaf that is
-# early enough, with a repeater at least every 250 um. SRAM read registers keep their leaves, because their SRAM
-# ports are clocked ahead of them.
+# early enough, with a repeater at least every 250 um. After the move of estimate 0 some link registers came up to
+# 0.45 ns early (r23, r24), and each group of early ones gets a leaf of its own below its old leaf, through repeaters.
+# SRAM read registers keep their leaves, because their SRAM ports are clocked ahead of them.
 proc reads_sram {inst} {
     set d [$inst findITerm D]
     if {$d eq "NULL" || [$d getNet] eq "NULL"} { return 0 }
@@ -263,10 +267,45 @@ foreach clock {clk_core clk_fe} {
     set arrivals [port_register_arrivals $on_clock]
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     set late [dict create]
+    set early [dict create]
     dict for {name arrival} $arrivals {
         set inst [dict get $on_clock $name]
-        if {$arrival - $mean <= 0.25 || [reads_sram $inst]} continue
-        dict lappend late [[[$inst findITerm CLK] getNet] getName] $inst
+        if {[reads_sram $inst]} continue
+        if {$arrival - $mean > 0.25} { dict lappend late [[[$inst findITerm CLK] getNet] getName] $inst }
+        if {$mean - $arrival > 0.25} { dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst }
+    }
+
+    # Each group of early port registers on one leaf is hung from that leaf through as many repeaters as bring its
+    # mean arrival nearest the mean of all port registers.
+    dict for {leaf_name registers} $early {
+        set middle_x 0
+        set middle_y 0
+        set group_arrival 0.0
+        foreach inst $registers {
+            lassign [[$inst findITerm CLK] getAvgXY] found x y
+            set middle_x [expr {$middle_x + $x / [llength $registers]}]
+            set middle_y [expr {$middle_y + $y / [llength $registers]}]
+            set group_arrival [expr {$group_arrival + [dict get $arrivals [$inst getName]] / [llength $registers]}]
+        }
+        set count [expr {max(1, int(round(($mean - $group_arrival) / $repeater_delay)))}]
+        set previous [$block findNet $leaf_name]
+        set name "port_delay[incr branch_index]"
+        for {set k 1} {$k <= $count} {incr k} {
+            set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater$k]
+            $repeater setLocation [expr {round($middle_x)}] [expr {round($middle_y)}]
+            $repeater setPlacementStatus PLACED
+            [$repeater findITerm A] connect $previous
+            set previous [odb::dbNet_create $block ${name}_net$k]
+            $previous setSigType CLOCK
+            [$repeater findITerm X] connect $previous
+        }
+        foreach inst $registers {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $previous
+        }
+        utl::report [format "%d early port registers of %s on %s, %.3f ns before the mean, delayed by %d repeaters" \
+            [llength $registers] $clock $leaf_name [expr {$mean - $group_arrival}] $count]
     }
 
     dict for {leaf_name registers} $late {

@@ -189,6 +189,9 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 utl::report "nets rerouted $rerouted"
+# The global route after the round's incremental route is saved, so that the congestion limit of the statement of
+# work is checked on this revision as on the base (make check-congestion).
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
 elapsed "global route"
 
 # DETAILED ROUTE

@@ -63,13 +63,13 @@ proc put_macro {inst x y orient} {
 }
 
 # NORTH ROW
-# Estimate 0 is flush with the east end and sample 1 beside it. The channel between the sample buffers is centred
-# on mid-strip where that leaves it wide enough, and the west end of the row stays free for logic.
-set estimate0_x [expr {$core_right - [width_of $estimate0]}]
-set estimate0_x [snap_down $estimate0_x $core_left $site_width]
-set sample1_x [snap_down [expr {$estimate0_x - 2 * $halo - [width_of $sample1]}] $core_left $site_width]
-set sample0_right [expr {min(2 * $middle - $sample1_x, $sample1_x - 2 * $halo - $north_channel)}]
-set sample0_x [snap_down [expr {$sample0_right - [width_of $sample0]}] $core_left $site_width]
+# Estimate 0 is flush with the west end, above the channel estimator that writes both estimate buffers and below which
+# the lanes that read it stand. With estimate 0 at the east end its write and read data crossed the die along the sample
+# buffers' halos. Sample 0 follows, then the channelizer channel and sample 1, and the east end of the row stays free
+# for logic.
+set estimate0_x $core_left
+set sample0_x [snap_up [expr {$estimate0_x + [width_of $estimate0] + 2 * $halo}] $core_left $site_width]
+set sample1_x [snap_up [expr {$sample0_x + [width_of $sample0] + 2 * $halo + $north_channel}] $core_left $site_width]
 put_macro $sample0 $sample0_x [expr {$core_top - [height_of $sample0]}] R0
 put_macro $sample1 $sample1_x [expr {$core_top - [height_of $sample1]}] R0
 put_macro $estimate0 $estimate0_x [expr {$core_top - [height_of $estimate0]}] R0

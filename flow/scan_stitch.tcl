@@ -84,42 +84,85 @@ proc reads_sram {inst} {
     return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]}]
 }
 
-proc nearest_end {flops port_height upper} {
-    set west [lindex [[lindex $flops 0] getLocation] 0]
-    foreach inst $flops { set west [expr {min($west, [lindex [$inst getLocation] 0])}] }
+# Nor does a chain end on a flop behind one of the estimator's clock gates. Those gates stand among their registers at
+# the west end, away from the tree's trunk, and the port-register branches that flow/clock.tcl builds after the tree
+# stop at a gate.
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]
+        && [string match *gate_estimator* [[$driver getInst] getName]]}]
+}
+
+proc may_end {inst} { return [expr {![reads_sram $inst] && ![behind_gate $inst]}] }
+
+# The flop nearest the west end of the chain at the ports' height, in the half below or above it, among positions
+# first to last of the chain.
+proc nearest_end {flops west port_height upper first last} {
     set best -1
     set best_distance 0
-    set index 0
-    foreach inst $flops {
+    for {set index $first} {$index <= $last} {incr index} {
+        set inst [lindex $flops $index]
         lassign [$inst getLocation] x y
-        if {($y >= $port_height) == $upper && ![reads_sram $inst]} {
+        if {($y >= $port_height) == $upper && [may_end $inst]} {
             set distance [expr {abs($x - $west) + abs($y - $port_height)}]
             if {$best < 0 || $distance < $best_distance} {
                 set best $index
                 set best_distance $distance
             }
         }
-        incr index
     }
-    return $best
+    return [list $best $best_distance]
 }
 
+# A chain with no such flop of its own, as the westmost clk_core chain may be (estimate read registers and estimator
+# registers only), takes the nearest one from the inside of another clk_core chain and gives that chain its end flop in
+# exchange, so that every chain keeps its length and no chain's ends change.
 for {set chain 0} {$chain < 8} {incr chain} {
     set flops [lindex $chains $chain]
+    set west [lindex [[lindex $flops 0] getLocation] 0]
+    foreach inst $flops { set west [expr {min($west, [lindex [$inst getLocation] 0])}] }
     foreach {end upper} [list 0 0 [expr {[llength $flops] - 1}] 1] {
-        set index [nearest_end $flops $port_height $upper]
-        if {$index < 0 || $index == $end} continue
-        set moved [lindex $flops $index]
-        lset flops $index [lindex $flops $end]
+        set first [expr {$end == 0 ? 0 : 1}]
+        set last [expr {[llength $flops] - 1}]
+        set index [lindex [nearest_end $flops $west $port_height $upper $first $last] 0]
+        # The clk_fe chain lies mostly above the ports' height, and may end on the other side.
+        if {$index < 0 && $chain == 0} { set index [lindex [nearest_end $flops $west $port_height [expr {!$upper}] $first $last] 0] }
+        if {$index == $end} continue
+        if {$index >= 0} {
+            set moved [lindex $flops $index]
+            lset flops $index [lindex $flops $end]
+            lset flops $end $moved
+            continue
+        }
+        if {$chain == 0} { utl::error FLW 923 "the clk_fe chain has no flop that may end it" }
+        set donor -1
+        for {set other 1} {$other < 8} {incr other} {
+            if {$other == $chain} continue
+            set others [lindex $chains $other]
+            lassign [nearest_end $others $west $port_height $upper 1 [expr {[llength $others] - 2}]] found distance
+            if {$found >= 0 && ($donor < 0 || $distance < $donor_distance)} {
+                set donor $other
+                set donor_index $found
+                set donor_distance $distance
+            }
+        }
+        if {$donor < 0} { utl::error FLW 924 "no clk_core flop may end chain $chain" }
+        set others [lindex $chains $donor]
+        set moved [lindex $others $donor_index]
+        lset others $donor_index [lindex $flops $end]
+        lset chains $donor $others
         lset flops $end $moved
+        utl::report "chain $chain ends on [$moved getName], taken from chain $donor"
     }
     lset chains $chain $flops
 }
 
 # CHAIN TAILS
 # A chain must not end on a synchronizer's first stage, because the scan output would then be a second load on that
-# stage. Such a tail trades places with the nearest flop before it. A first stage takes its D from a flop on the other
-# clock, or from a constant in a reset synchronizer.
+# stage. Such a tail, or one behind a clock gate, trades places with the nearest flop before it. A first stage takes
+# its D from a flop on the other clock, or from a constant in a reset synchronizer.
 proc captures_foreign {register domain} {
     set name [get_full_name $register]
     set sources 0
@@ -141,7 +184,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set flops [lindex $chains $chain]
     set tail [expr {[llength $flops] - 1}]
     set index $tail
-    while {$index >= 0 && [captures_foreign [dict get $timing_of [[lindex $flops $index] getName]] $domain]} {
+    while {$index >= 0 && ([captures_foreign [dict get $timing_of [[lindex $flops $index] getName]] $domain]
+            || [behind_gate [lindex $flops $index]])} {
         incr index -1
     }
     if {$index < 0} { utl::error FLW 922 "chain $chain has no flop that can end it" }

@@ -84,7 +84,8 @@ module mardan_mud #(
   logic array_clock_enable;
   logic estimator_clock_enable;
   logic array_clk;
-  logic estimator_clk;
+  logic estimator_clk0;
+  logic estimator_clk1;
 
   mud_clock_gate u_gate_array (
     .clk         (clk_core),
@@ -93,11 +94,20 @@ module mardan_mud #(
     .gclk        (array_clk)
   );
 
-  mud_clock_gate u_gate_estimator (
+  // The estimator has one gate for each user's registers on the same enable, so that each gate stands among its own
+  // registers beside its own estimate buffer (specification, section Floorplan).
+  mud_clock_gate u_gate_estimator0 (
     .clk         (clk_core),
     .enable      (estimator_clock_enable),
     .test_enable (test_mode),
-    .gclk        (estimator_clk)
+    .gclk        (estimator_clk0)
+  );
+
+  mud_clock_gate u_gate_estimator1 (
+    .clk         (clk_core),
+    .enable      (estimator_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (estimator_clk1)
   );
 
   // INPUT UNIT
@@ -365,7 +375,8 @@ module mardan_mud #(
 
   // ESTIMATOR
   mud_estimator u_estimator (
-    .clk              (estimator_clk),
+    .clk_user0        (estimator_clk0),
+    .clk_user1        (estimator_clk1),
     .rst_n            (rst_core_sync_n),
     .pilot_code       (pilot_code),
     .a1_valid         (a1_pilot_valid),

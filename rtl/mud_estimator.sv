@@ -1,6 +1,10 @@
 // Pilot correlator writing one channel estimate a segment for each user.
+// Two gated clocks on the same enable clock the unit: clk_user0 its user 0 registers and the shared derotation and
+// control registers, clk_user1 its user 1 registers. The two groups stand beside their own estimate buffers, one in
+// each macro row, and each gate stands at the centre of its own registers.
 module mud_estimator (
-  input  logic        clk,
+  input  logic        clk_user0,
+  input  logic        clk_user1,
   input  logic        rst_n,
   input  logic [1:0]  pilot_code,
   input  logic        a1_valid,
@@ -25,7 +29,7 @@ module mud_estimator (
   logic signed [12:0] e2_rotated_i;
   logic signed [12:0] e2_rotated_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_user0) begin
     e2_first <= a1_segment_first;
     e2_last <= a1_segment_last;
     e2_segment <= a1_segment;
@@ -33,7 +37,7 @@ module mud_estimator (
     e2_rotated_q <= 13'($signed(a1_sample_q)) - 13'($signed(a1_sample_i));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_user0) begin
     if (a1_valid) begin
       e2_odd <= ~a1_segment_first & ~e2_odd;
     end
@@ -55,28 +59,34 @@ module mud_estimator (
   assign covered_i = 16'(e2_rotated_i) ^ {16{e2_odd}};
   assign covered_q = 16'(e2_rotated_q) ^ {16{e2_odd}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_user0) begin
     if (e2_valid && e2_first) begin
       user0_i <= 16'(e2_rotated_i);
       user0_q <= 16'(e2_rotated_q);
-      user1_i <= 16'(e2_rotated_i);
-      user1_q <= 16'(e2_rotated_q);
     end else if (e2_valid) begin
       user0_i <= user0_i + 16'(e2_rotated_i);
       user0_q <= user0_q + 16'(e2_rotated_q);
+    end
+  end
+
+  always_ff @(posedge clk_user1) begin
+    if (e2_valid && e2_first) begin
+      user1_i <= 16'(e2_rotated_i);
+      user1_q <= 16'(e2_rotated_q);
+    end else if (e2_valid) begin
       user1_i <= user1_i + covered_i + 16'(e2_odd);
       user1_q <= user1_q + covered_q + 16'(e2_odd);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_user0) begin
     e3_segment <= e2_segment;
   end
 
   logic       e4_done;
   logic [5:0] e4_segment;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_user0 or negedge rst_n) begin
     if (!rst_n) begin
       e2_valid <= 1'b0;
       e3_done <= 1'b0;
@@ -106,42 +116,61 @@ module mud_estimator (
   logic signed [13:0] user1_u;
   logic signed [13:0] user1_v;
 
-  // The pilot code is copied next to the shifters, because it comes from the sequencer's descriptor across
-  // the block and selects every bit. It is stable for the whole burst and the copy is loaded on the first
-  // gated edge, several cycles before the first pilot sum reaches the shifters.
-  logic [1:0] local_pilot_code;
+  // The pilot code is copied next to the shifters, once for each user, because it comes from the sequencer's
+  // descriptor across the block and selects every bit. It is stable for the whole burst and the copies are loaded on
+  // the first gated edge, several cycles before the first pilot sum reaches the shifters.
+  logic [1:0] local_pilot_code0;
+  logic [1:0] local_pilot_code1;
 
-  always_ff @(posedge clk) begin
-    local_pilot_code <= pilot_code;
+  always_ff @(posedge clk_user0) begin
+    local_pilot_code0 <= pilot_code;
+  end
+
+  always_ff @(posedge clk_user1) begin
+    local_pilot_code1 <= pilot_code;
   end
 
   always_comb begin
-    case (local_pilot_code)
+    case (local_pilot_code0)
       2'd0: begin
         user0_h_i = 13'(user0_i >>> 1);
         user0_h_q = 13'(user0_q >>> 1);
-        user1_h_i = 13'(user1_i >>> 1);
-        user1_h_q = 13'(user1_q >>> 1);
       end
       2'd1: begin
         user0_h_i = 13'(user0_i >>> 2);
         user0_h_q = 13'(user0_q >>> 2);
-        user1_h_i = 13'(user1_i >>> 2);
-        user1_h_q = 13'(user1_q >>> 2);
       end
       default: begin
         user0_h_i = 13'(user0_i >>> 3);
         user0_h_q = 13'(user0_q >>> 3);
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (local_pilot_code1)
+      2'd0: begin
+        user1_h_i = 13'(user1_i >>> 1);
+        user1_h_q = 13'(user1_q >>> 1);
+      end
+      2'd1: begin
+        user1_h_i = 13'(user1_i >>> 2);
+        user1_h_q = 13'(user1_q >>> 2);
+      end
+      default: begin
         user1_h_i = 13'(user1_i >>> 3);
         user1_h_q = 13'(user1_q >>> 3);
       end
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_user0) begin
     e4_segment <= e3_segment;
     e4_user0_h_i <= user0_h_i;
     e4_user0_h_q <= user0_h_q;
+  end
+
+  always_ff @(posedge clk_user1) begin
     e4_user1_h_i <= user1_h_i;
     e4_user1_h_q <= user1_h_q;
   end
@@ -152,9 +181,12 @@ module mud_estimator (
   assign user1_u = 14'(e4_user1_h_i) - 14'(e4_user1_h_q);
   assign user1_v = 14'(e4_user1_h_i) + 14'(e4_user1_h_q);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_user0) begin
     estimate_addr <= e4_segment;
     estimate0_data <= {16'(e4_user0_h_q), 16'(e4_user0_h_i), 16'(user0_v), 16'(user0_u)};
+  end
+
+  always_ff @(posedge clk_user1) begin
     estimate1_data <= {16'(e4_user1_h_q), 16'(e4_user1_h_i), 16'(user1_v), 16'(user1_u)};
   end
 

@@ -52,7 +52,7 @@ set ratio [expr {$core_height / $core_width}]
 if {abs($ratio - 0.25) > 0.01} { failed [format "core outline is %.3f high for 1 wide, not 0.25" $ratio] }
 
 # MACRO ROWS
-# The north row holds sample 0, the channelizer channel, sample 1 and estimate 0 at R0 on the core's top edge. The south
+# The north row holds estimate 0, sample 0, the channelizer channel and sample 1 at R0 on the core's top edge. The south
 # row holds estimate 1, extrinsic 0, a priori 0, the clk_core channel, a priori 1 and extrinsic 1 at MX on its bottom edge.
 proc find_macro {block master pattern} {
     foreach inst [$block getInsts] {
@@ -62,8 +62,8 @@ proc find_macro {block master pattern} {
     return ""
 }
 set north {}
-foreach {master pattern} {RM_IHPSG13_2P_512x32_c2_bm_bist *sample0* RM_IHPSG13_2P_512x32_c2_bm_bist *sample1*
-        RM_IHPSG13_1P_64x64_c2_bm_bist *estimate0*} {
+foreach {master pattern} {RM_IHPSG13_1P_64x64_c2_bm_bist *estimate0* RM_IHPSG13_2P_512x32_c2_bm_bist *sample0*
+        RM_IHPSG13_2P_512x32_c2_bm_bist *sample1*} {
     lappend north [find_macro $block $master $pattern]
 }
 set south {}
@@ -77,7 +77,9 @@ if {"" in $north || "" in $south} {
     exit 1
 }
 
-proc check_row {row name orient edge core halo core_width} {
+# Each row's pin channel lies between the two macros named by its index, and its clear width between their halos is the
+# one that flow/macros.tcl derives the row widths with (160 um north, 240 um south).
+proc check_row {row name orient edge core halo core_width channel_after channel} {
     set width 0.0
     set previous ""
     foreach inst $row {
@@ -88,19 +90,21 @@ proc check_row {row name orient edge core halo core_width} {
         if {$edge eq "bottom" && [$box yMin] != [$core yMin]} { failed "[$inst getName] is not on the core's bottom edge" }
         if {$previous ne ""} {
             set gap [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
-            if {$gap < 2 * $halo - 0.001} {
-                failed [format "%s stands %.2f um east of %s, less than two halos" [$inst getName] $gap [$previous getName]]
+            set least [expr {2 * $halo + ([lsearch -exact $row $previous] == $channel_after ? $channel : 0)}]
+            if {$gap < $least - 0.001} {
+                failed [format "%s stands %.2f um east of %s, less than %.2f um" [$inst getName] $gap [$previous getName] $least]
             }
         }
         set previous $inst
     }
-    set needed [expr {$width + 2 * $halo * ([llength $row] - 1)}]
+    set needed [expr {$width + 2 * $halo * ([llength $row] - 1) + $channel}]
     set span [microns [expr {[[[lindex $row end] getBBox] xMax] - [[[lindex $row 0] getBBox] xMin]}]]
-    puts [format "%s row: macros and halos %.2f um, placed span %.2f um, core %.2f um" $name $needed $span $core_width]
+    puts [format "%s row: macros, halos and a %.0f um channel %.2f um, placed span %.2f um, core %.2f um" $name $channel \
+        $needed $span $core_width]
     if {$needed > $core_width || $span > $core_width} { failed "$name row does not fit the core width" }
 }
-check_row $north north R0 top $core $halo $core_width
-check_row $south south MX bottom $core $halo $core_width
+check_row $north north R0 top $core $halo $core_width 1 160.0
+check_row $south south MX bottom $core $halo $core_width 2 240.0
 
 # KEEP-OUTS
 # No row may come within one halo of a macro, and once cells are legalized in rows no cell may either.

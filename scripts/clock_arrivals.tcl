@@ -1,0 +1,43 @@
+# Clock arrival at the slow corner, with the tree propagated, of the registers behind each clock gate and of the free
+# registers of each clock: count, least, mean and largest, in ns. Run with MODE=func TREE=1 PLACED=<database>.
+set ::clock_tree_built 1
+source $::env(MUD_ROOT)/flow/session.tcl
+if {[info exists ::env(SPEF)]} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
+    read_spef $::env(SPEF)
+} else { estimate_parasitics -placement }
+
+set block [ord::get_db_block]
+set groups [dict create]
+foreach clock {clk_fe clk_core} {
+    foreach register [all_registers -clock $clock -edge_triggered] {
+        set inst [sta::sta_to_db_inst $register]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        # The register's group is the clock gate above it, found by climbing the tree's buffers and inverters.
+        set group "$clock free"
+        set net [$clock_pin getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set master [[[$driver getInst] getMaster] getName]
+            if {[string match sg13g2_*lgcp_* $master]} {
+                set group "$clock behind [[$driver getInst] getName]"
+                break
+            }
+            if {![regexp {^sg13g2_(buf|inv|dly)} $master]} break
+            set input [[$driver getInst] findITerm A]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+        set pin [get_pins [get_full_name $register]/CLK]
+        set arrival [get_property $pin arrival_max_rise]
+        dict lappend groups $group $arrival
+    }
+}
+foreach group [lsort [dict keys $groups]] {
+    set values [dict get $groups $group]
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    utl::report [format "clock arrival, %s: %d registers, least %.3f, mean %.3f, largest %.3f ns" $group \
+        [llength $values] [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
