@@ -418,13 +418,14 @@ Clocks, resets and crossings
      - tester
      - scan chains
 
-Three clock gates (mud_clock_gate, a sg13g2_slgcp_1) derive the array clock and the two estimator clocks
-from clk_core. The array gate is enabled from the cycle before a demodulation pass starts until its last
-write at A10. The two estimator gates, u_gate_estimator0 and u_gate_estimator1, share one enable, which is
-high during the estimation pass. The first clocks the estimator's user 0 registers and its shared
-derotation and control registers, and the second its user 1 registers, so that each gate stands among its
-own registers beside its own estimate buffer (section Floorplan). With one enable both clocks carry the same
-edges, and the estimator behaves as with one gate.
+Four clock gates (mud_clock_gate, a sg13g2_slgcp_1) derive the array clock and three estimator clocks from
+clk_core. The array gate is enabled from the cycle before a demodulation pass starts until its last write at
+A10. The three estimator gates share one enable, which is high during the estimation pass:
+u_gate_estimator0 clocks the estimator's user 0 registers and its derotation registers, u_gate_estimator1
+its user 1 registers, and u_gate_estimator_control its segment, valid and write pipeline. Each group stands
+in a place of its own (the user 0 registers under estimate 0, the user 1 registers above estimate 1, the
+pipeline beside the sequencer), and each gate stands among its own registers (section Floorplan). With one
+enable all three clocks carry the same edges, and the estimator behaves as with one gate.
 
 Crossings
 ~~~~~~~~~
@@ -581,8 +582,12 @@ after global routing (r19, r20). The move also moved the channelizer channel and
 the pin orders keep their order and change their coordinates. The first trial of this move (r14) reached
 86.7%, but the tree builder then cloned the estimator's single clock gate across its two groups of sinks,
 raised the clock latency by about 0.6 ns, and port skew and removal in shift mode failed. The estimator
-therefore has two clock gates on the same enable, one for each user's registers (section Clocks, resets and
-crossings), and the flow puts each gate at the centre of its own registers before the tree is built.
+therefore has a clock gate for each user's registers and one for its segment and write pipeline, all on the
+same enable (section Clocks, resets and crossings). The flow puts each gate at the centre of its own
+registers, and legalises and fixes it before the tree is built, because the tree builder clones only a gate
+that is not fixed. With two gates, user 0's gate also clocked the pipeline, which the placer puts beside the
+sequencer 1,800 um east of user 0's registers, and its branch spread those registers' clock over 0.7 ns
+(r25); with the third gate each estimator group's clock lies within 0.04 ns (r28).
 
 .. list-table::
    :header-rows: 1
@@ -882,9 +887,10 @@ CI floorplan check holds on every landing.
 
 Changes after the freeze:
 
-- Release 1.1 splits the estimator's clock gate into two on the same enable, u_gate_estimator0 for its user 0
-  registers and its shared derotation and control registers, u_gate_estimator1 for its user 1 registers, and
-  copies the pilot-code register once for each. The reason is r14's report, in which the tree builder cloned
-  the one gate across its two groups of sinks and port skew and removal in shift mode failed, and the design
-  review's case R12. The function at the ports is unchanged, and the same bench, mutant and coverage runs
-  stand. The outline does not change.
+- Release 1.1 splits the estimator's clock gate into three on the same enable: u_gate_estimator0 for its
+  user 0 registers and its derotation registers, u_gate_estimator1 for its user 1 registers, and
+  u_gate_estimator_control for its segment, valid and write pipeline. The pilot-code register is copied once
+  for each user. The reasons are r14's report, in which the tree builder cloned the one gate across its two
+  groups of sinks and port skew and removal in shift mode failed, the design review's case R12, and r25, in
+  which a gate shared by user 0's registers and the pipeline spread their clock over 0.7 ns. The function at
+  the ports is unchanged, and the same bench, mutant and coverage runs stand. The outline does not change.

@@ -15,7 +15,8 @@ utl::report "[llength $::sram_clock_pins] SRAM clock pins taken off their clock 
 
 # ESTIMATOR CLOCK GATES
 # The estimator has one clock gate for each user's registers, which stand beside their own estimate buffers, one in each
-# macro row. Each gate is put at the centre of its own registers. The tree builder clones a gate whose sinks form groups
+# macro row, and one for its segment and write pipeline beside the sequencer. Each gate is put at the centre of its
+# own registers. The tree builder clones a gate whose sinks form groups
 # far apart unless the gate is fixed, and a clone balanced apart raised the clock latency and broke port skew (r14), so
 # each gate is legalised and fixed before the tree is built, and placed again after it (flow/clock.tcl).
 set block [ord::get_db_block]
@@ -42,7 +43,7 @@ foreach inst [$block getInsts] {
         [expr {$sum_x / double($sinks) / $dbu}] [expr {$sum_y / double($sinks) / $dbu}] [expr {$old_x / double($dbu)}] \
         [expr {$old_y / double($dbu)}]]
 }
-if {[llength $::estimator_gates] != 2} { utl::error FLW 932 "expected the estimator's two clock gates, found [llength $::estimator_gates]" }
+if {[llength $::estimator_gates] != 3} { utl::error FLW 932 "expected the estimator's three clock gates, found [llength $::estimator_gates]" }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $::estimator_gates {

@@ -86,6 +86,7 @@ module mardan_mud #(
   logic array_clk;
   logic estimator_clk0;
   logic estimator_clk1;
+  logic estimator_clk_control;
 
   mud_clock_gate u_gate_array (
     .clk         (clk_core),
@@ -94,8 +95,8 @@ module mardan_mud #(
     .gclk        (array_clk)
   );
 
-  // The estimator has one gate for each user's registers on the same enable, so that each gate stands among its own
-  // registers beside its own estimate buffer (specification, section Floorplan).
+  // The estimator has three gates on the same enable, one for each user's registers and one for its segment and write
+  // pipeline, so that no gated clock spans two groups of registers far apart (specification, section Floorplan).
   mud_clock_gate u_gate_estimator0 (
     .clk         (clk_core),
     .enable      (estimator_clock_enable),
@@ -108,6 +109,13 @@ module mardan_mud #(
     .enable      (estimator_clock_enable),
     .test_enable (test_mode),
     .gclk        (estimator_clk1)
+  );
+
+  mud_clock_gate u_gate_estimator_control (
+    .clk         (clk_core),
+    .enable      (estimator_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (estimator_clk_control)
   );
 
   // INPUT UNIT
@@ -377,6 +385,7 @@ module mardan_mud #(
   mud_estimator u_estimator (
     .clk_user0        (estimator_clk0),
     .clk_user1        (estimator_clk1),
+    .clk_control      (estimator_clk_control),
     .rst_n            (rst_core_sync_n),
     .pilot_code       (pilot_code),
     .a1_valid         (a1_pilot_valid),

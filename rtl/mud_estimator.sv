@@ -1,10 +1,11 @@
 // Pilot correlator writing one channel estimate a segment for each user.
-// Two gated clocks on the same enable clock the unit: clk_user0 its user 0 registers and the shared derotation and
-// control registers, clk_user1 its user 1 registers. The two groups stand beside their own estimate buffers, one in
-// each macro row, and each gate stands at the centre of its own registers.
+// Three gated clocks on the same enable clock the unit: clk_user0 its user 0 registers and the shared derotation
+// registers, clk_user1 its user 1 registers, and clk_control the segment, valid and write pipeline that runs beside
+// the sequencer. Each group has a gate of its own, so that no gated clock spans two groups far apart.
 module mud_estimator (
   input  logic        clk_user0,
   input  logic        clk_user1,
+  input  logic        clk_control,
   input  logic        rst_n,
   input  logic [1:0]  pilot_code,
   input  logic        a1_valid,
@@ -29,10 +30,13 @@ module mud_estimator (
   logic signed [12:0] e2_rotated_i;
   logic signed [12:0] e2_rotated_q;
 
-  always_ff @(posedge clk_user0) begin
-    e2_first <= a1_segment_first;
+  always_ff @(posedge clk_control) begin
     e2_last <= a1_segment_last;
     e2_segment <= a1_segment;
+  end
+
+  always_ff @(posedge clk_user0) begin
+    e2_first <= a1_segment_first;
     e2_rotated_i <= 13'($signed(a1_sample_i)) + 13'($signed(a1_sample_q));
     e2_rotated_q <= 13'($signed(a1_sample_q)) - 13'($signed(a1_sample_i));
   end
@@ -79,14 +83,14 @@ module mud_estimator (
     end
   end
 
-  always_ff @(posedge clk_user0) begin
+  always_ff @(posedge clk_control) begin
     e3_segment <= e2_segment;
   end
 
   logic       e4_done;
   logic [5:0] e4_segment;
 
-  always_ff @(posedge clk_user0 or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       e2_valid <= 1'b0;
       e3_done <= 1'b0;
@@ -164,8 +168,11 @@ module mud_estimator (
     endcase
   end
 
-  always_ff @(posedge clk_user0) begin
+  always_ff @(posedge clk_control) begin
     e4_segment <= e3_segment;
+  end
+
+  always_ff @(posedge clk_user0) begin
     e4_user0_h_i <= user0_h_i;
     e4_user0_h_q <= user0_h_q;
   end
@@ -181,8 +188,11 @@ module mud_estimator (
   assign user1_u = 14'(e4_user1_h_i) - 14'(e4_user1_h_q);
   assign user1_v = 14'(e4_user1_h_i) + 14'(e4_user1_h_q);
 
-  always_ff @(posedge clk_user0) begin
+  always_ff @(posedge clk_control) begin
     estimate_addr <= e4_segment;
+  end
+
+  always_ff @(posedge clk_user0) begin
     estimate0_data <= {16'(e4_user0_h_q), 16'(e4_user0_h_i), 16'(user0_v), 16'(user0_u)};
   end
 
