@@ -894,3 +894,9 @@ Changes after the freeze:
   groups of sinks and port skew and removal in shift mode failed, the design review's case R12, and r25, in
   which a gate shared by user 0's registers and the pipeline spread their clock over 0.7 ns. The function at
   the ports is unchanged, and the same bench, mutant and coverage runs stand. The outline does not change.
+- Release 1.1 copies the estimate readback's field select (request bits 8 to 6) into a register of its own in
+  the control and status unit, one cycle after the request is held. With the estimate buffers at the west
+  end, the select ran from the status unit at the east end to the multiplexer beside the estimate read
+  registers and its result ran back in one cycle, and that path missed setup by 0.94 ns in the flow and by
+  1.407 ns at sign-off's extraction (r26). The copy equals the held bits whenever the field is taken, because
+  the field is taken two states after the request is held, so the function at the ports is unchanged.

@@ -108,10 +108,21 @@ module mud_control_status (
     endcase
   end
 
-  assign estimate_word = request_data[6] ? estimate1 : estimate0;
+  // The estimate field select is a copy of the request's bits 8 to 6, taken one cycle after the request is held. The
+  // estimate read registers stand at the estimate buffers at the west end and this unit at the east end, so the select
+  // would otherwise cross the die to the multiplexer and its result cross back in one cycle (-0.94 ns in r26). The
+  // copy stands beside the multiplexer. The request is held from REQUEST_IDLE on and the field is taken no earlier
+  // than REQUEST_ESTIMATE, two states later, so the copy always equals the request's bits when it is used.
+  logic [2:0] readback_select;
+
+  always_ff @(posedge clk) begin
+    readback_select <= request_data[8:6];
+  end
+
+  assign estimate_word = readback_select[0] ? estimate1 : estimate0;
 
   always_comb begin
-    case (request_data[8:7])
+    case (readback_select[2:1])
       2'd0: estimate_field = estimate_word[15:0];
       2'd1: estimate_field = estimate_word[31:16];
       2'd2: estimate_field = estimate_word[47:32];
