@@ -161,8 +161,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
 # CHAIN TAILS
 # A chain must not end on a synchronizer's first stage, because the scan output would then be a second load on that
-# stage. Such a tail, or one behind a clock gate, trades places with the nearest flop before it. A first stage takes
-# its D from a flop on the other clock, or from a constant in a reset synchronizer.
+# stage. Such a tail trades places with the nearest flop before it that may end a chain, so that the trade brings in
+# no SRAM read register and no flop behind an estimator gate (in r30 it brought in a sample 1 read register, 0.52 ns
+# late on the port registers' mean). A first stage takes its D from a flop on the other clock, or from a constant in
+# a reset synchronizer.
 proc captures_foreign {register domain} {
     set name [get_full_name $register]
     set sources 0
@@ -185,7 +187,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set tail [expr {[llength $flops] - 1}]
     set index $tail
     while {$index >= 0 && ([captures_foreign [dict get $timing_of [[lindex $flops $index] getName]] $domain]
-            || [behind_gate [lindex $flops $index]])} {
+            || ![may_end [lindex $flops $index]])} {
         incr index -1
     }
     if {$index < 0} { utl::error FLW 922 "chain $chain has no flop that can end it" }
