@@ -221,10 +221,10 @@ foreach entry [lsort -index 1 -decreasing $::sram_clock_pins] {
 detailed_placement
 
 # PORT REGISTERS
-# Port budgets count from the mean clock arrival of the registers at the ports, and sign-off holds each of them within
-# 0.5 ns of that mean. The repeated long branches left the link units' port registers 0.7 to 0.8 ns late (r17). Each
-# group of late port registers on one leaf gets a leaf of its own, fed from the lowest net above its old leaf that is
-# early enough, with a repeater at least every 250 um. After the move of estimate 0 some link registers came up to
+# Port budgets count from the mean clock arrival of all of a clock's registers, and sign-off holds each register at the
+# ports within 0.5 ns of that mean. The repeated long branches left the link units' port registers 0.7 to 0.8 ns late
+# (r17). Each group of late port registers on one leaf gets a leaf of its own, fed from the lowest net above its old
+# leaf that is early enough, with a repeater at least every 250 um. After the move of estimate 0 some link registers came up to
 # 0.45 ns early (r23, r24), and each group of early ones gets a leaf of its own below its old leaf, through repeaters.
 # SRAM read registers keep their leaves, because their SRAM ports are clocked ahead of them.
 proc reads_sram {inst} {
@@ -256,27 +256,36 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
     if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} { dict set port_registers [$inst getName] $inst }
 }
 
+# Port registers further than this from the mean get a leaf of their own. Routing and extraction spread the arrivals
+# by up to 0.25 ns more than the placement estimate here.
+set port_margin 0.2
 set branch_index 0
 foreach clock {clk_core clk_fe} {
     set on_clock [dict create]
+    set all_on_clock [dict create]
     foreach register [all_registers -clock $clock -edge_triggered] {
-        set name [[sta::sta_to_db_inst $register] getName]
+        set inst [sta::sta_to_db_inst $register]
+        set name [$inst getName]
+        if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} { dict set all_on_clock $name $inst }
         if {[dict exists $port_registers $name]} { dict set on_clock $name [dict get $port_registers $name] }
     }
     if {![dict size $on_clock]} continue
     set arrivals [port_register_arrivals $on_clock]
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    # The mean is taken over every register of the clock, as sign-off takes it. The port registers' own mean was
+    # 0.34 ns later than that in r30, and 13 of them failed sign-off's 0.5 ns.
+    set all_arrivals [dict values [port_register_arrivals $all_on_clock]]
+    set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
     set late [dict create]
     set early [dict create]
     dict for {name arrival} $arrivals {
         set inst [dict get $on_clock $name]
         if {[reads_sram $inst]} continue
-        if {$arrival - $mean > 0.25} { dict lappend late [[[$inst findITerm CLK] getNet] getName] $inst }
-        if {$mean - $arrival > 0.25} { dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst }
+        if {$arrival - $mean > $port_margin} { dict lappend late [[[$inst findITerm CLK] getNet] getName] $inst }
+        if {$mean - $arrival > $port_margin} { dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst }
     }
 
     # Each group of early port registers on one leaf is hung from that leaf through as many repeaters as bring its
-    # mean arrival nearest the mean of all port registers.
+    # mean arrival nearest the mean of all the clock's registers.
     dict for {leaf_name registers} $early {
         set middle_x 0
         set middle_y 0

@@ -33,9 +33,11 @@ export REMOVE_ABC_BUFFERS = 1
 export POST_SYNTH_TCL = $(MUD_FLOW)/synth.tcl
 
 # FLOORPLAN
-export CORE_UTILIZATION = 47
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN = 10
+# The outline was set at RTL freeze by CORE_UTILIZATION 47, CORE_ASPECT_RATIO 0.25 and CORE_MARGIN 10 on that
+# synthesized netlist (r08), and is given here as it came out, so that later RTL changes do not move it: with the
+# utilization derived again, release 1.1's RTL grew the die to 2,359,300 um2, above its limit (r30).
+export DIE_AREA = 0 0 3040.155 775.04
+export CORE_AREA = 10.08 11.34 3029.76 763.56
 export MAKE_TRACKS = $(MUD_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(MUD_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(MUD_FLOW)/scan_replace.tcl

@@ -1,2 +1,2 @@
-# ABC's buffers are taken out before the floorplan, so that CORE_UTILIZATION sizes the core on logic cells alone.
+# ABC's buffers are taken out before the floorplan, so that the utilisation at the floorplan counts logic cells alone.
 remove_buffers

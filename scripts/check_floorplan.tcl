@@ -13,8 +13,8 @@ foreach line [split [read $file] \n] {
     if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} { dict set settings $name [string trim $value] }
 }
 close $file
-foreach {name expected} {CORE_UTILIZATION 47 CORE_ASPECT_RATIO 0.25 MACRO_PLACE_HALO {40 40} MIN_ROUTING_LAYER Metal2
-        MAX_ROUTING_LAYER Metal5} {
+foreach {name expected} {DIE_AREA {0 0 3040.155 775.04} CORE_AREA {10.08 11.34 3029.76 763.56} MACRO_PLACE_HALO {40 40}
+        MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
     if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
         failed "flow/config.mk sets $name to '[expr {[dict exists $settings $name] ? [dict get $settings $name] : ""}]', not '$expected'"
     }
@@ -37,7 +37,7 @@ set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
 puts [format "core %.2f x %.2f um" $core_width $core_height]
 
 # UTILISATION AT FLOORPLAN
-# The synthesized netlist, macros included, over the core area must give the flow's 47%.
+# The synthesized netlist, macros included, over the frozen core area must stay near the 47% that set the outline.
 set synthesized [odb::dbDatabase_create]
 odb::read_db $synthesized $::env(RESULTS)/1_synth.odb
 set area 0.0
