@@ -259,6 +259,9 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
 # Port registers further than this from the mean get a leaf of their own. Routing and extraction spread the arrivals
 # by up to 0.25 ns more than the placement estimate here.
 set port_margin 0.2
+# A repeater of these branches, with its wire, took 0.11 to 0.12 ns at the slow corner once routed (r26, r30), and
+# branches planned at 0.10 ns a repeater left the late groups up to 0.36 ns after the mean (r32 at the tree).
+set port_repeater_delay 0.12
 set branch_index 0
 foreach clock {clk_core clk_fe} {
     set on_clock [dict create]
@@ -296,7 +299,7 @@ foreach clock {clk_core clk_fe} {
             set middle_y [expr {$middle_y + $y / [llength $registers]}]
             set group_arrival [expr {$group_arrival + [dict get $arrivals [$inst getName]] / [llength $registers]}]
         }
-        set count [expr {max(1, int(round(($mean - $group_arrival) / $repeater_delay)))}]
+        set count [expr {max(1, int(round(($mean - $group_arrival) / $port_repeater_delay)))}]
         set previous [$block findNet $leaf_name]
         set name "port_delay[incr branch_index]"
         for {set k 1} {$k <= $count} {incr k} {
@@ -332,7 +335,7 @@ foreach clock {clk_core clk_fe} {
             lassign [$driver getAvgXY] found x y
             set count [expr {max(1, int(ceil(double(abs($x - $middle_x) + abs($y - $middle_y)) / $reach)))}]
             set source [list $net $x $y $count]
-            if {[pin_arrival $driver] + $count * $repeater_delay <= $mean} break
+            if {[pin_arrival $driver] + $count * $port_repeater_delay <= $mean} break
         }
         if {$source eq ""} {
             utl::report "no free sink above $leaf_name for its late port registers"
