@@ -114,7 +114,7 @@ the fix. A row does not say that the run has passed.
        tree, because the tree builder clones only a gate that is not fixed (r23). Chain ends are taken from flops that read
        no SRAM and stand behind neither estimator gate, if need be from inside a neighbouring chain.
      - first run with the tree on the new floorplan: port skew, removal in shift, the estimator's clock
-       latency (runs/r23_r28_estimate_west.rst)
+       latency (runs/r23_r33_release_1_1.rst)
    * - R13
      - With estimate 0 at the west end, sample 1's highest used DOUT pin moves about 321 um east while the
        estimator stays at the west end, so the derotation path (A1 sample registers, side mux, 13-bit adder,
@@ -122,7 +122,7 @@ the fix. A row does not say that the run has passed.
      - serious unless a run shows margin
      - A register stage goes ahead of the adder if the path has less than 0.2 ns of slack at the first placement
        on the new floorplan, at the slow corner.
-     - first placement on the new floorplan, and sign-off, in the run record (runs/r23_r28_estimate_west.rst)
+     - first placement on the new floorplan, and sign-off, in the run record (runs/r23_r33_release_1_1.rst)
    * - C1
      - The decoders could not tell the final pass from the others, so their reply to pass 4 was taken as the
        a priori of the next burst's pass 2.

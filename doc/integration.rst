@@ -39,8 +39,9 @@ section Crossings), so the chip should declare the clocks asynchronous and time 
      - 1.2 ns, 0.05 ns
 
 The figures are those of constraints/func/clocks.sdc and constraints/shift/clocks.sdc. Both modes derate cell
-and wire delays by 5% early and late for OCV. Inside, two clock gates (mud_clock_gate around a sg13g2_slgcp_1) switch the array and the
-estimator off clk_core, with their test enable on test_mode. The latency of each tree is carried by the
+and wire delays by 5% early and late for OCV. Inside, four clock gates (mud_clock_gate around a sg13g2_slgcp_1)
+switch the array and, on one enable, three groups of the estimator's registers off clk_core, with their test
+enable on test_mode. The latency of each tree is carried by the
 Liberty views (section Hand-off views), and the chip balances its clocks against it.
 
 Resets
@@ -124,6 +125,30 @@ registers. In the SDC views it counts from the clock edge at the port, and the L
 latency between them. What the budgets leave inside the block is derived in the Mardan-MUD specification,
 section Timing budgets.
 
+Changes since release 1.0
+-------------------------
+
+Release 1.1 moves estimate 0 from the east to the west end of the north row. The outline, the pins' names,
+order, layers and pitch, the supplies and the feed points do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - change since release 1.0
+   * - channelizer
+     - its 31 pins (clk_fe, chn_*, rst_fe_n) move 319.68 um east with the channel: x 1,637.76 to 1,724.16 um
+       (was 1,318.08 to 1,404.48); same edge, order and pitch
+   * - user 0's and user 1's decoders
+     - none: pins, order and places equal
+   * - status port
+     - none: pins, order and places equal
+   * - chip power and clocks
+     - no change to supplies or feed points; clk_core's latency into the block is higher (section Clocks and
+       the Liberty views of release 1.1), so the chip balances against the new views
+   * - chip test
+     - scan chains are restitched (their ends and lengths change); ports and shift timing are unchanged
+
 Pin orders
 ----------
 
@@ -145,7 +170,7 @@ the die origin.
      - north, west to east
      - 31 (clk_fe, chn_*, rst_fe_n)
      - Metal4, 2.88 um
-     - x 1,318.08 to 1,404.48
+     - x 1,637.76 to 1,724.16
    * - pins/decoder0.txt
      - user 0's decoder
      - south, west to east
@@ -172,7 +197,7 @@ The LEF abstract gives the place of every pin.
 
 The files are generated, not written by hand. ``make pin-order`` runs scripts/pin_order.tcl on a final
 database (by default the variant's 6_final.odb) and writes them, and the committed set comes from flow variant
-r19_repair, the signed-off base of run r19. ``make check-pin-order`` writes the ECO revision's orders afresh from its own
+base of run r33 (release 1.1). ``make check-pin-order`` writes the ECO revision's orders afresh from its own
 final database and compares them with pins/ (scripts/check_pin_order.py). It fails on any field or pin row
 that differs, so a pass shows that both revisions present the same pins.
 
@@ -192,7 +217,8 @@ net, on the 66 straps of each net west of x = 3,000 um, so each net has 264 poin
 east end are cut short and move with the core width, so they take none.
 ``make feed-points`` runs scripts/feed_points.tcl on the final database, fails when a point falls off its
 strap, and writes the points into signoff/mardan_mud_power.toml, which sign-off's static-drop analysis reads.
-The committed file comes from flow variant r19_repair.
+The committed file comes from flow variant base of run r33; its points equal those that r19_repair gave,
+because the outline and the straps did not change.
 
 With those points run r19 gave a static drop of 0.111% (1.33 mV) at 25.2 mW in the workload, against the
 limit of 3% a rail. The chip must place its TopMetal2 straps at these heights and via them down to every
