@@ -220,7 +220,7 @@ strap, and writes the points into signoff/mardan_mud_power.toml, which sign-off'
 The committed file comes from flow variant base of run r33; its points equal those that r19_repair gave,
 because the outline and the straps did not change.
 
-With those points run r19 gave a static drop of 0.111% (1.33 mV) at 25.2 mW in the workload, against the
+With those points run r33 gave a static drop of 0.059% (0.71 mV) at 26.3 mW in the workload, against the
 limit of 3% a rail. The chip must place its TopMetal2 straps at these heights and via them down to every
 TopMetal1 strap that they cross. A chip with another pitch or offset sets FEED_PITCH, FEED_VDD_OFFSET and
 FEED_VSS_OFFSET, reruns ``make feed-points`` and repeats the analysis. The 3% is the block's own share, and
@@ -239,15 +239,15 @@ height, and each scan_out is driven by a buffer of its own.
 
    * - chain k, from scan_in[k] to scan_out[k]
      - clock
-     - flops in run r19
+     - flops in run r33
    * - 0
      - clk_fe
      - 211
    * - 1 to 7
      - clk_core
-     - 364 or 365 each
+     - 365 or 366 each
 
-The lengths come from the scan shift simulation on run r19's final netlist, which passed through all eight
+The lengths come from the scan shift simulation on run r33's final netlist, which passed through all eight
 chains.
 
 .. list-table::
@@ -350,8 +350,8 @@ The SDC views are generated from the mode's constraint files (flow/views/port_sd
 cells inside the block stay in them only as comments, and drivers and loads at the ports are left out,
 because they belong to the chip. The manifest is written only when every view is present, the
 clock-to-output falls from the slow to the fast corner and the three SPEF files match. It lists the min and
-max clock-tree paths that the Liberty views carry, which for clk_core at the slow corner are 1.287 to 2.890 ns
-(views of run r19).
+max clock-tree paths that the Liberty views carry, which for clk_core at the slow corner are 1.912 to 3.507 ns
+(views of run r33; 1.287 to 2.890 ns in release 1.0).
 
 ECO revision
 ------------

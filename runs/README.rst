@@ -190,3 +190,93 @@ run.
      -
      -
      - r20_release.rst
+   * - r23
+     - variant m1, not committed (estimate 0 west, two estimator gates)
+     - global route; estimator gate cloned, port skew (flow) 0.693 ns
+     - -0.008 (global route)
+     -
+     -
+     - 0
+     -
+     -
+     - r23_r33_release_1_1.rst
+   * - r24
+     - variants g1 and g2, not committed (gates fixed)
+     - tree; port skew (flow) 0.693 and 0.696 ns, chains ending on SRAM read registers
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_r33_release_1_1.rst
+   * - r25
+     - variant g3 (content of ae8fa64)
+     - global route; port skew (flow) 0.216 ns, 83.3% beside macros
+     - -0.011 (global route)
+     -
+     -
+     - 0
+     -
+     -
+     - r23_r33_release_1_1.rst
+   * - r26
+     - ae8fa64 (clean ``make signoff``)
+     - routed; repair round stopped (RSZ-0074)
+     - -1.407 (before repair)
+     -
+     - -0.043
+     - 0
+     -
+     -
+     - r23_r33_release_1_1.rst
+   * - r27
+     - variant g4, not committed (gates at the array gate)
+     - tree; no better
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_r33_release_1_1.rst
+   * - r28
+     - variants h1 and h2 (content of ec69f78)
+     - tree; three estimator gates, port skew (flow) 0.254 and 0.196 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_r33_release_1_1.rst
+   * - r30
+     - 2225813 (clean ``make signoff``)
+     - sign-off, SIGNOFF FAIL (clocks, goals, record)
+     - +0.008
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 497,610
+     - r23_r33_release_1_1.rst
+   * - r32
+     - 67dc100 (clean ``make signoff``, stopped)
+     - tree; port skew (flow) 0.360 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_r33_release_1_1.rst
+   * - r33
+     - 9334dec (clean ``make signoff``: base, base_repair, eco, eco_repair)
+     - sign-off of both revisions; base passes all but the record check, then recorded and released
+     - +0.031 (ECO +0.068)
+     - 0
+     - +0.054 (ECO +0.055)
+     - 0
+     - 0
+     - 496,091 (ECO 497,309)
+     - r23_r33_release_1_1.rst

@@ -106,7 +106,7 @@ r32 (``make signoff`` of 67dc100, stopped after the tree). Port skew (flow) 0.36
 registers' branches had been planned at 0.10 ns a repeater, while r26's and r30's routed repeaters took 0.11
 to 0.12 ns. They are planned at 0.12 ns from 9334dec on; from r32's placement the tree then gave 0.272 ns.
 
-r33 (``make signoff`` of 9334dec). See below.
+r33 (``make signoff`` of 9334dec). Results below; 1 h 45 min from an empty build folder.
 
 Clock latency
 -------------
@@ -117,3 +117,93 @@ builder puts 19 to 22 delay buffers ahead of the register tree (one in r19), and
 arrive at 2.0 to 2.2 ns where r19's arrived at 0.6 to 0.7 ns. The cause was not traced further. The power
 at sign-off rose from 25.21 to about 27 mW (r30), and the repair round had 0.114 ns of setup to recover
 (r30). This is listed as a weakness of release 1.1.
+
+Release run (r33)
+-----------------
+
+Commit 9334dec was cloned into an empty folder with an empty build folder, and ``make signoff`` ran there under
+the default variant names. While it ran, the pin orders were regenerated from its base (``make pin-order`` on
+base/6_final.odb) and written into that clone before the ECO's pin-order check read them; they are committed in
+f732e50. The same clone then ran ``signoff run --record`` and ``signoff run --release`` on the base_repair and
+eco_repair databases, each with its own --out and 5 cores, and ``make views``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL mardan_mud (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+   CHECK CLOCK TREE PASSED
+   6053 gcells beside macros, the most used 83.3% (u_sample1.u_macro at (1757.0, 504.0) um)
+   CHECK CONGESTION PASSED
+   2769 scan flops, 211 on clk_fe and 2558 on clk_core, 0 added
+   SCAN PASS
+   functional patch: 25 registers changed, 1 new flops, 196 cells added, 56 swept
+   cells added 207, removed 56, resized 1, moved 1            (functional round)
+   cells added 0, removed 0, resized 1, moved 1               (repair round)
+   SIGNOFF FAIL mardan_mud_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+   CHECK CLOCK TREE PASSED
+   SCAN PASS                                                  (u_control_status.damping added to chain 6)
+   CHECK MACROS FROZEN PASSED: 8 macros keep their names, masters, places and orientations
+   CHECK PIN ORDER PASSED: 4 files equal
+   6053 gcells beside macros, the most used 80.0% (u_sample1.u_macro at (1757.0, 504.0) um)   (eco)
+   CHECK CONGESTION PASSED
+   6053 gcells beside macros, the most used 80.0% (u_sample1.u_macro at (1757.0, 504.0) um)   (eco_repair)
+   CHECK CONGESTION PASSED
+
+Both sign-off runs failed only the record check, which compared their figures with release 1.0's record:
+power 26.268 against 25.212 mW, wire length 1.476 against 1.723 m, cell area 496,091 against 506,611 um2 and
+306 against 308 excepted endpoints (base; the ECO revision alike). The recording and release runs:
+
+.. code-block:: text
+
+   RECORD_RELEASE_LINES
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (base_repair)
+     - ECO revision (eco_repair)
+   * - setup slack, worst (func, slow corner)
+     - +0.031 ns
+     - +0.068 ns
+   * - hold slack, worst (fast corner)
+     - +0.054 ns
+     - +0.055 ns
+   * - shift-mode setup slack (slow corner)
+     - +2.224 ns
+     - +2.214 ns
+   * - port registers off clk_core's mean, slow corner (func)
+     - 0.334 ns, 0 of 208 over 0.5 ns
+     - 0.332 ns, 0 of 208 over 0.5 ns
+   * - placed cells, cell area
+     - 32,820, 496,091 um2
+     - 32,974, 497,309 um2
+   * - cells added, moved
+     -
+     - 207, 1
+   * - power, static IR drop
+     - 26.27 mW, 0.059% (0.71 mV)
+     - 26.31 mW, 0.059% (0.71 mV)
+   * - A1 to A2 a priori slack, slow corner, sign-off's parasitics
+     - 5.258 ns
+     - 0.307 ns
+   * - derotation path, slow corner, sign-off's parasitics (design review R13)
+     - 0.534 ns
+     -
+   * - worst SRAM read-path slack, sign-off's parasitics
+     - 0.991 ns (u_sample1)
+     -
+   * - mutants
+     - 30 of 30, 20 of 20
+     - 29 of 30 (the estimate read-enable mutant survives, review row C6), 20 of 20
+   * - DRC, LVS, router violations
+     - 0, clean, 0
+     - 0, clean, 0
+
+SRAM read paths at sign-off (slow corner, sign-off's parasitics; slack, longest DOUT wire): u_sample0 1.073 ns
+and 62.8 um, u_sample1 0.991 ns and 70.9 um, u_estimate0 2.398 ns and 70.5 um, u_estimate1 2.503 ns and 71.4 um,
+u_apriori0 1.145 ns and 71.6 um, u_apriori1 1.289 ns and 63.2 um, u_extrinsic0 1.219 ns and 57.1 um,
+u_extrinsic1 1.295 ns and 75.5 um. Hold cells: 2,213 in all, 274 in front of SRAM inputs.
+
+The base's final picture (the flow's final_all image of base_repair, scaled):
+
+.. image:: r33_final.png

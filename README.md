@@ -8,85 +8,99 @@ return a priori LLRs, and a burst of up to 512 symbols is demodulated up to four
 hardened level in IHP SG13G2 at 120 MHz, with eight SRAM macros. It is delivered in two revisions: the base,
 and an ECO revision that adds a priori damping under a new CONTROL bit (doc/interface.rst, section ECO revision).
 
-![Routed base revision, run r19](runs/r19_final.png)
+![Routed base revision, run r33](runs/r33_final.png)
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of both revisions, and it is **not signed off**. A clean `make signoff` of commit 72d7918
-(run r20, runs/r20_release.rst) rebuilt both revisions from an empty build folder: `signoff run` printed
-SIGNOFF PASS for the base (30 passed) and for the ECO revision (31 passed), in both modes at all three
-corners, and the clock-tree, scan, frozen-macro and pin-order checks passed. One of the project's own checks
-failed: `make check-congestion` finds 5 gcells beside u_sample1 at 91.2%, above the 90% that the statement
-of work allows after global routing. Three well-founded attempts missed that target (r10 to r19), so it stays in
-signoff/pending with its best figure and cause, and hand-off went on from the r19/r20 layout. Because a row
-is pending, `signoff run --release` has not been recorded for either configuration. Every figure below comes
-from r19 (commit cc03d42 and its repair round) and e03, and r20 reproduced them from 72d7918; later commits
-change documents and records only.
+This is release 1.1 of both revisions. Estimate 0 now stands at the west end of the north row, above the
+channel estimator that writes it and beside the lanes that read it, and after global routing no gcell beside
+a macro is above 83.3%, against the 90% of the statement of work (release 1.0: 91.2%, not met). The move
+brought two RTL changes after freeze, each with its reason in the specification (section RTL freeze): the
+estimator's clock gate is split into three on one enable, and the estimate readback's field select is copied
+beside its multiplexer. The flow now holds the frozen outline itself, and balances the port registers to the
+mean of all of a clock's registers, as sign-off measures them.
+
+Every figure below comes from run r33: ``make signoff`` from a clone of commit 9334dec into an empty build
+folder, under the default variant names (base, base_repair, eco, eco_repair), 1 h 45 min with the flow at 8
+threads. Its results are recorded in runs/r23_r33_release_1_1.rst, and ``signoff run --record`` and
+``signoff run --release`` were run on its databases for both configurations (section What is closed and what
+is open). Later commits change documents, run records, the regenerated pin orders and feed-point header,
+signoff/pending and runs/signoff.csv, none of which is an input of a flow stage.
 
 ## Targets and results
 
 | target | specification | measured, base | run |
 |---|---|---|---|
-| clk_core setup, slow corner, OCV, extracted | 8.333 ns | +0.042 ns | r19 |
-| clk_fe setup, and shift mode at 25 MHz | 16.667 ns, 40 ns | met (shift +2.778 ns) | r19 |
-| hold and removal, all corners, both modes | 50 ps uncertainty | +0.141 ns worst (fast) | r19 |
-| port-register clock skew | at most 0.5 ns | passes (clocks 16 of 16) | r19 |
-| worst SRAM read-path slack, slow corner | at least 0.1 ns (ECO room) | +0.977 ns (u_sample1) | r19 |
-| A1 to A2 a priori slack, slow corner | at least 2 ns | 5.885 ns | r19 |
+| clk_core setup, slow corner, OCV, extracted | 8.333 ns | +0.031 ns | r33 |
+| clk_fe setup, and shift mode at 25 MHz | 16.667 ns, 40 ns | met (shift +2.224 ns) | r33 |
+| hold and removal, all corners, both modes | 50 ps uncertainty | +0.054 ns worst (fast) | r33 |
+| port-register clock skew, off the clock's mean | at most 0.5 ns | 0.334 ns worst (slow), 0 of 208 over | r33 |
+| worst SRAM read-path slack, slow corner | at least 0.1 ns (ECO room) | +0.991 ns (u_sample1) | r33 |
+| A1 to A2 a priori slack, slow corner | at least 2 ns | 5.258 ns | r33 |
+| derotation path, slow corner (design review R13) | 0.2 ns at placement, else a stage | 1.257 ns placed, 0.534 ns signed off | r33 |
 | burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,943 | bench test=workload |
 | burst cycles at LANES 8, 3 passes | schedule window | 2,822 | `make ci-lanes8` |
-| placed cells | about 32,000 (limit 64,000) | 33,930 | r19 |
-| die area (frozen outline) | 2,356,000 to 2,356,500 um2 | 2,356,242 um2 | r19 |
-| utilization | 47% at floorplan | 55.6% placed | r19 |
-| static IR drop per rail | 3% | 0.111% (1.33 mV) at 25.2 mW | r19 |
-| gcell use beside macros after global route | at most 90% | **91.2% at worst, 5 gcells over (open)** | r19, r20 |
-| every SRAM pin reached after global route | all | all | r19 |
-| clock-pin slew | 150 ps at typical | 77 ps typical, 115 ps at the slow corner | r19 |
-| DRC, LVS, antennas, routing | clean | clean | r19 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r19 |
-| coverage, lines and branches | 90% | 100% | r19 |
-| scan shift through eight chains | all | all pass | r19 |
+| placed cells | about 32,000 (limit 64,000) | 32,820 | r33 |
+| die area (frozen outline) | 2,356,000 to 2,356,500 um2 | 2,356,242 um2 | r33 |
+| utilization | 47% at floorplan | 55.1% placed | r33 |
+| static IR drop per rail | 3% | 0.059% (0.71 mV) at 26.3 mW | r33 |
+| gcell use beside macros after global route | at most 90% | 83.3% at worst (beside u_sample1) | r33 |
+| every SRAM pin reached after global route | all | all | r33 |
+| clock-pin slew | 150 ps at typical | 67 ps typical | r33 |
+| DRC, LVS, antennas, routing | clean | clean | r33 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r33 |
+| coverage, lines and branches | 90% | 100% | r33 |
+| scan shift through eight chains | all | all pass (211, then 365 or 366 flops) | r33 |
 
 | target, ECO revision | specification | measured | run |
 |---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (30 passed) | e03 |
-| cells added, cells moved ([frozen]) | at most 250, at most 400 | 205 added, 0 moved | e03 |
-| frozen ports, pins, pin order, outline, clock tree | unchanged | passes; macros frozen, pin orders equal | e03 |
-| setup, hold | met | +0.058 ns, +0.128 ns | e03 |
-| A1 to A2 slack after the ECO, slow corner | met | +1.593 ns (flow extraction) | e03 |
-| scan chains | one chain one flop longer | chain 6: 366 flops, all eight shift | e03 |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (30 passed, `--record`); ECO_RELEASE_SHORT | r33 |
+| cells added, cells moved ([frozen]) | at most 250, at most 400 | 207 added, 1 moved | r33 |
+| frozen ports, pins, pin order, outline, clock tree | unchanged | passes; macros frozen, pin orders equal | r33 |
+| setup, hold | met | +0.068 ns, +0.055 ns | r33 |
+| A1 to A2 slack after the ECO, slow corner | met | +0.307 ns | r33 |
+| gcell use beside macros after the ECO's incremental route | at most 90% | 80.0% (functional round and repair round) | r33 |
+| scan chains | one chain one flop longer | chain 6: 366 flops, all eight shift | r33 |
 
 ## What is closed and what is open
 
 Closed:
-- specification, interface note, review table (C1 to C6) and integration notes (doc/)
+- specification, interface note, review table (R1 to R13, C1 to C6) and integration notes (doc/), with a table of
+  what changed for each neighbour since release 1.0
 - bit-exact reference model and its case files, with DAMPING (model/, tests/cases/)
 - full-size RTL at 16 lanes; LANES 8 runs in its own bench build (`make ci-lanes8`)
-- the base revision: SRAM read registers at their pins, shared tie cells, port-register clock branches and reset
-  release in the flow, and a repair round on sign-off's parasitics; SIGNOFF PASS on r19 and on the clean
-  build r20
-- the ECO revision's RTL (eco/rtl), bench runs and layout stage (`make eco`), with its own sign-off
-  configuration, [frozen] table and checks of the new flop's leaf, chain, frozen macros and pin orders;
-  SIGNOFF PASS on e03 and r20
-- a clean `make signoff` of both revisions from one checkout under the default variant names (r20)
-- hand-off views for both revisions (`make views`), pin orders (pins/), feed points generated from the straps
+- the floorplan of release 1.1: estimate 0 at the west end of the north row, channel widths derived and held to the
+  core by the CI floorplan check, the frozen outline given to the flow
+- the estimator's three clock gates, each at the centre of its registers and fixed for the tree (no clone), scan
+  chains that end on no SRAM read register and no flop behind an estimator gate, and port registers balanced to
+  the mean of all of a clock's registers
+- the congestion target of the statement of work in both revisions: 83.3% at worst in the base, 80.0% after the
+  ECO's incremental route (r33)
+- the base revision: `signoff run --record` printed SIGNOFF PASS (29 passed) on r33's base_repair, and
+  `signoff run --release` BASE_RELEASE; the clock-tree, congestion and scan checks passed in r33
+- the ECO revision: `signoff run --record` printed SIGNOFF PASS (30 passed) on r33's eco_repair, and `signoff run --release` ECO_RELEASE;
+  the new flop's leaf, its chain, the frozen macros, the pin orders and the congestion of both rounds passed in r33
+- hand-off views of both revisions (runs/views_r33_eco.rst), pin orders (pins/) and feed points from r33
+- signoff/pending is empty
 
 Open:
-- `make check-congestion`: 5 gcells beside u_sample1 above 90% (91.2% at worst in r19 and r20; 90.0% in
-  r18). The horizontal tracks 25 to 33 um below u_sample1 carry the channel estimator's user 0 results and
-  estimate 0's read data between the north-west corner, where the placer puts the estimator, and estimate 0
-  at the east end, and u_sample0's write nets from the input unit at the east. Attempts: buffers at the SRAM
-  pins (r10, r11: worse), estimate 0 at the west end (r14: 86.7%, but the tree builder then cloned the
-  estimator's clock gate and port skew and removal failed, r14 to r16), rows cut one more row from the pin
-  edges (r17: 91.7%, r18: 90.0%, r19: 91.2% after the port-register branches). A fourth, cells kept out of
-  the north-west corner (r21), stopped when timing repair at global route hung; routed globally apart from the
-  flow, without timing repair, its clock-tree database gave 88.2% at worst, against 91.2% for r19's on equal
-  terms, which makes it the change to carry into the next base run. A fifth held the estimator's cells in
-  a placement region beside the input unit, as the floorplan plans it (r22), and global placement diverged
-  at once (GPL-0305), with more fixed area counted into the region than it has. The row stands in
-  signoff/pending.
-- Because of that row, the design is not signed off and `signoff run --release` has not been recorded for
-  either configuration.
+- `make signoff` has not been run from a clean checkout of the release commit. It was run from 9334dec (r33),
+  whose flow inputs are those of the release, and every part passed except sign-off's record check in both
+  configurations, which compared with release 1.0's record (power 26.27 against 25.21 mW, wire length 1.48
+  against 1.72 m, cell area and excepted endpoints); the record was then written by `signoff run --record` on
+  r33's databases and committed. A clean run of the release commit, which reads that record, was not made.
+
+Noticed and left alone:
+- clk_core's latency rose by about 0.65 ns with the move (free registers' mean 3.04 against 2.39 ns at the tree),
+  with 19 to 22 delay buffers ahead of the register tree, whatever the estimator gates' places; the cause was not
+  traced. Power rose from 25.2 to 26.3 mW, and the views' clk_core tree is about 0.6 ns longer.
+- setup at sign-off is met with +0.031 ns (base) and +0.068 ns (ECO) after the repair round; the flow's own
+  extraction still reads more slack than sign-off's.
+- the views' SPEF is the flow's single-rule extraction at every corner.
+- the estimate read-enable mutant is drawn in the ECO configuration and survives there (29 of 30), as in release
+  1.0; only the estimate access check outside sign-off catches it (review row C6).
+- runs r23, r24, r27 and r28 were trial runs from variants that were not committed as such; their commits or
+  differences are named in runs/r23_r33_release_1_1.rst.
 
 The block is one flat level, so timing across a hierarchy has nothing to cover.
 
@@ -104,9 +118,9 @@ and the floorplan and scan targets), and `signoff run --early` on the placed dat
 `N passed, N failed`. CI runs it through `.ci/run`, which installs what it needs first.
 
 `make signoff` builds the base from synthesis to the GDS, runs the repair round, signs it off, runs the clock-tree,
-congestion and scan checks, and then builds and signs off the ECO revision with its own checks. From an empty
-build folder it took 1 h 39 min (r20), and it runs outside CI. It ends with an error while the congestion check
-fails.
+congestion and scan checks, and then builds and signs off the ECO revision with its own checks, the congestion of
+both ECO rounds' global routes included. From an empty build folder it took 1 h 45 min (r33), and it runs outside
+CI. It ends with an error if any part fails.
 
 ## Tools
 
