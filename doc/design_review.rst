@@ -164,3 +164,4 @@ the fix. A row does not say that the run has passed.
        design, so the check that the estimate buffers are never read in a cycle that writes is bound into the
        macros by a bench build of its own.
      - estimate access check (``make ci-estimate-access``, part of CI); the mutant stays a survivor (29 of 30)
+       where it is drawn (the ECO configuration in r33; the base configuration's draw sets it aside by rule)

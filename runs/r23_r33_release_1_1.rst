@@ -154,7 +154,17 @@ power 26.268 against 25.212 mW, wire length 1.476 against 1.723 m, cell area 496
 
 .. code-block:: text
 
-   RECORD_RELEASE_LINES
+   signoff run signoff/mardan_mud.toml -D variant=base_repair --record
+   SIGNOFF PASS mardan_mud: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff run signoff/mardan_mud_eco.toml -D variant=eco_repair -D base=base --record
+   SIGNOFF PASS mardan_mud_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff run signoff/mardan_mud.toml -D variant=base_repair --release
+   SIGNOFF PASS mardan_mud: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/mardan_mud_eco.toml -D variant=eco_repair -D base=base --release
+   SIGNOFF PASS mardan_mud_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The release runs' DRC noted that the kit's extra rules were not run (a release of over 10,000 cells) and that
+density was not checked. ``make signoff`` was not run again from the commit that carries the new record.
 
 .. list-table::
    :header-rows: 1

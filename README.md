@@ -54,7 +54,7 @@ signoff/pending and runs/signoff.csv, none of which is an input of a flow stage.
 
 | target, ECO revision | specification | measured | run |
 |---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (30 passed, `--record`); ECO_RELEASE_SHORT | r33 |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (31 passed, `--release`) | r33 |
 | cells added, cells moved ([frozen]) | at most 250, at most 400 | 207 added, 1 moved | r33 |
 | frozen ports, pins, pin order, outline, clock tree | unchanged | passes; macros frozen, pin orders equal | r33 |
 | setup, hold | met | +0.068 ns, +0.055 ns | r33 |
@@ -77,8 +77,8 @@ Closed:
 - the congestion target of the statement of work in both revisions: 83.3% at worst in the base, 80.0% after the
   ECO's incremental route (r33)
 - the base revision: `signoff run --record` printed SIGNOFF PASS (29 passed) on r33's base_repair, and
-  `signoff run --release` BASE_RELEASE; the clock-tree, congestion and scan checks passed in r33
-- the ECO revision: `signoff run --record` printed SIGNOFF PASS (30 passed) on r33's eco_repair, and `signoff run --release` ECO_RELEASE;
+  `signoff run --release` printed SIGNOFF PASS (30 passed, the record check 16 of 16); the clock-tree, congestion and scan checks passed in r33
+- the ECO revision: `signoff run --record` printed SIGNOFF PASS (30 passed) on r33's eco_repair, and `signoff run --release` printed SIGNOFF PASS (31 passed, the record check included);
   the new flop's leaf, its chain, the frozen macros, the pin orders and the congestion of both rounds passed in r33
 - hand-off views of both revisions (runs/views_r33_eco.rst), pin orders (pins/) and feed points from r33
 - signoff/pending is empty
