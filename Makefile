@@ -20,11 +20,12 @@ all: place
 # A stage reruns when the hash of its own inputs or of the stage before it changes. File dates are never read.
 digest = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
 
-synth_hash := $(call digest,,$(DESIGN_FILE) $(VERILOG_FILES) flow/config.mk flow/synth.tcl flow/mardan_mud.sdc $(wildcard constraints/func/*.sdc))
+# A synthesis restricted to the spare set (make/eco.mk) gives its dont-use list in the environment.
+synth_hash := $(call digest,$(DONT_USE_CELLS),$(DESIGN_FILE) $(VERILOG_FILES) flow/config.mk flow/synth.tcl flow/mardan_mud.sdc $(wildcard constraints/func/*.sdc))
 floorplan_hash := $(call digest,$(synth_hash),flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
 	flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl)
-global_place_hash := $(call digest,$(floorplan_hash),flow/config.mk flow/macro_edge.tcl flow/macro_edge_stage.tcl \
-	flow/global_place_post.tcl flow/scan_stitch.tcl)
+global_place_hash := $(call digest,$(floorplan_hash),flow/config.mk flow/backend.mk flow/macro_edge.tcl \
+	flow/macro_edge_stage.tcl flow/global_place_post.tcl flow/spares.tcl flow/spare_reserve.tcl flow/scan_stitch.tcl)
 place_hash := $(call digest,$(global_place_hash),flow/place_repair.tcl)
 cts_hash := $(call digest,$(place_hash),flow/backend.mk flow/tree_prepare.tcl flow/clock.tcl)
 grt_hash := $(call digest,$(cts_hash),flow/route_prepare.tcl)
@@ -131,33 +132,28 @@ signoff: $(STAMPS)/final.$(final_hash)
 	@status=0; \
 	$(MAKE) --no-print-directory eco-repair BASE_VARIANT=$(FLOW_VARIANT) REPAIR_VARIANT=$(SIGNED_VARIANT) || exit 1; \
 	signoff run signoff/mardan_mud.toml -D variant=$(SIGNED_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory check-clock-tree \
+	$(MAKE) --no-print-directory check-clock-tree LEAF_FLOP="$(ECO_NEW_FLOPS)" \
 	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(SIGNED_VARIANT)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-congestion || status=1; \
 	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
 	exit $$status
 
-# The ECO revision is a round on this base's final database, followed by the same repair round as the base, and is
-# judged by its own configuration, with the new flop's leaf, its chain, the frozen macros and the pin orders checked
-# by the project's own scripts. The congestion limit is checked on the global route of both rounds, each taken after
-# its incremental route.
-ECO_SIGNED = $(ECO_VARIANT)_repair
-
+# The ECO revision is a metal-only round on this base's final database: the patch is made of the base's spares by
+# rewiring, and nothing is placed again. It is judged by its own configuration, which proves the shared base layers,
+# with the DAMPING spare's leaf, the chains, the frozen macros and the pin orders checked by the project's own
+# scripts, and the congestion limit checked on the global route taken after the round's incremental route.
 signoff-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory eco BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || exit 1; \
-	$(MAKE) --no-print-directory eco-repair BASE_VARIANT=$(ECO_VARIANT) REPAIR_VARIANT=$(ECO_SIGNED) || exit 1; \
-	signoff run signoff/mardan_mud_eco.toml -D variant=$(ECO_SIGNED) -D base=$(FLOW_VARIANT) || status=1; \
+	signoff run signoff/mardan_mud_eco.toml -D variant=$(ECO_VARIANT) -D base=$(FLOW_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree FLOW_VARIANT=$(ECO_VARIANT) LEAF_FLOP="$(ECO_NEW_FLOPS)" \
-	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_SIGNED)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory eco-scan-sim BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_SIGNED) || status=1; \
-	$(MAKE) --no-print-directory check-macros-frozen BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_SIGNED) || status=1; \
-	$(MAKE) --no-print-directory check-pin-order ECO_VARIANT=$(ECO_SIGNED) || status=1; \
-	for round in $(ECO_VARIANT) $(ECO_SIGNED); do \
-	    $(MAKE) --no-print-directory check-congestion FLOW_VARIANT=$$round \
-	        ROUTED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$$round/5_1_grt.odb || status=1; \
-	done; \
+	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_VARIANT)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory eco-scan-sim BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-macros-frozen BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-pin-order ECO_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-congestion FLOW_VARIANT=$(ECO_VARIANT) \
+	    ROUTED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_VARIANT)/5_1_grt.odb || status=1; \
 	exit $$status
 
 # Shift through all eight chains of a final netlist that the flow or a round has written.

@@ -95,7 +95,15 @@ proc behind_gate {inst} {
         && [string match *gate_estimator* [[$driver getInst] getName]]}]
 }
 
-proc may_end {inst} { return [expr {![reads_sram $inst] && ![behind_gate $inst]}] }
+# Nor on a spare flop, whose data input is tied (flow/spares.tcl): the chain's last flop would capture a constant.
+proc captures_tie {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc may_end {inst} { return [expr {![reads_sram $inst] && ![behind_gate $inst] && ![captures_tie $inst]}] }
 
 # The flop nearest the west end of the chain at the ports' height, in the half below or above it, among positions
 # first to last of the chain.

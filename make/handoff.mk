@@ -5,7 +5,7 @@ OPENROAD_VIEW = openroad -no_init -no_splash -threads 4 -exit
 FINAL ?= $(RESULTS)/6_final.odb
 
 .PHONY: pin-order check-pin-order feed-points count-hold-cells unit-picture congestion-picture clock-arrivals hold-gap \
-	trunk-spacing
+	trunk-spacing spare-picture spare-power
 
 # PIN ORDERS
 PIN_DIR ?= pins
@@ -52,6 +52,22 @@ unit-picture:
 	mkdir -p $(dir $(UNIT_PNG))
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PLACED_PICTURE) VARIANT=$(FLOW_VARIANT) WIDTH=$(PICTURE_WIDTH) PNG=$(UNIT_PNG) \
 	    $(OPENROAD_VIEW) scripts/unit_picture.tcl
+
+# Spare cells, free and used, with the base cells that a metal-only ECO left unused (UNUSED_LIST).
+SPARE_PNG ?= $(REPORTS)/spare_picture.png
+SPARE_DB ?= $(RESULTS)/6_final.odb
+UNUSED_LIST ?=
+
+spare-picture:
+	mkdir -p $(dir $(SPARE_PNG))
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(SPARE_DB) VARIANT=$(FLOW_VARIANT) WIDTH=$(PICTURE_WIDTH) PNG=$(SPARE_PNG) \
+	    UNUSED_LIST=$(UNUSED_LIST) $(OPENROAD_VIEW) scripts/spare_picture.tcl
+
+# The spares' share of sign-off's workload power, from its per-instance power of a run (SIGNOFF_OUT).
+SIGNOFF_OUT ?= build/signoff/mardan_mud
+spare-power:
+	python3 scripts/spare_power.py $(SIGNOFF_OUT)/power/instances.tsv \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 congestion-picture:
 	mkdir -p $(dir $(CONGESTION_PNG))

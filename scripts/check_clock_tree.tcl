@@ -63,45 +63,57 @@ puts "$tree_nets clock tree nets"
 puts [format "worst clock pin slew at the slow corner %.3f ns at %s" $worst $worst_pin]
 if {$worst > $slew_limit} { failed [format "clock pin slew %.3f ns is over %.3f ns" $worst $slew_limit] }
 
-# CONTROL REGISTER LEAF
-# The functional ECO's flop joins this leaf, so on the base it must have a free sink and hold the slew limit with one
-# more load. On the ECO revision (LEAF_FLOP names the new flop) the flop must be on that leaf, within the limits.
-set run [get_cells u_control_status.run*]
-if {[llength $run] != 1} {
-    failed "expected one CONTROL register flop u_control_status.run*, found [llength $run]"
+# SPARE FLOP LEAVES
+# Every spare flop hangs on a free leaf: its clock comes from clk_core through buffers alone, with no clock gate on the
+# way, so that an ungated change can use it (design review R20). The DAMPING spare (LEAF_FLOP, by default
+# u_control_status.damping) must be one flop on such a leaf, within the fanout and slew limits, in the base and in the
+# ECO revision.
+proc leaf_gate {net} {
+    set seen 0
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return "" }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "undriven [$net getName]" }
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { return [$inst getName] }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return "[$inst getName] ([[$inst getMaster] getName])" }
+        set net [[$inst findITerm A] getNet]
+        if {[incr seen] > 64} { return "a loop at [$net getName]" }
+    }
+    return "an open input"
+}
+
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    incr spare_flops
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL"} {
+        failed "spare flop [$inst getName] has no clock"
+        continue
+    }
+    set gate [leaf_gate $leaf]
+    if {$gate ne ""} { failed "spare flop [$inst getName] is clocked through $gate" }
+    if {[$inst isDoNotTouch]} { failed "spare flop [$inst getName] is dont_touch" }
+}
+puts "$spare_flops spare flops checked for free leaves"
+
+set leaf_flop [expr {[info exists ::env(LEAF_FLOP)] && $::env(LEAF_FLOP) ne "" ? $::env(LEAF_FLOP) : "u_control_status.damping"}]
+set found [get_cells $leaf_flop]
+if {[llength $found] != 1} {
+    failed "expected one DAMPING flop $leaf_flop, found [llength $found]"
 } else {
-    set flop [sta::sta_to_db_inst $run]
+    set flop [sta::sta_to_db_inst $found]
     set leaf [[$flop findITerm CLK] getNet]
     set count [llength [sinks $leaf]]
-    set before [worst_slew $leaf]
-    puts [format "CONTROL leaf %s: %d sinks, driven by %s, worst slew %.3f ns" [$leaf getName] $count \
-        [[[$leaf getFirstOutput] getInst] getName] $before]
-    if {[info exists ::env(LEAF_FLOP)] && $::env(LEAF_FLOP) ne ""} {
-        set added [get_cells $::env(LEAF_FLOP)]
-        if {[llength $added] != 1} {
-            failed "expected one flop $::env(LEAF_FLOP), found [llength $added]"
-        } elseif {[[[sta::sta_to_db_inst $added] findITerm CLK] getNet] ne $leaf} {
-            failed "$::env(LEAF_FLOP) is not on the CONTROL leaf [$leaf getName]"
-        }
-        if {$count > $fanout_limit} { failed "CONTROL leaf [$leaf getName] has $count sinks, over $fanout_limit" }
-        if {$before > $slew_limit} { failed [format "CONTROL leaf slew %.3f ns is over %.3f ns" $before $slew_limit] }
-    } else {
-        if {$count + 1 > $fanout_limit} { failed "CONTROL leaf [$leaf getName] has $count sinks and no free one" }
-
-        set load [odb::dbInst_create $block [$flop getMaster] control_leaf_spare_load]
-        lassign [$flop getLocation] x y
-        $load setLocation $x $y
-        $load setPlacementStatus PLACED
-        [$load findITerm CLK] connect $leaf
-        estimate_parasitics -placement
-        set after [worst_slew $leaf]
-        puts [format "CONTROL leaf with one more load: %d sinks, worst slew %.3f ns" [llength [sinks $leaf]] $after]
-        if {$after > $slew_limit} {
-            failed [format "CONTROL leaf slew with one more load %.3f ns is over %.3f ns" $after $slew_limit]
-        }
-        odb::dbInst_destroy $load
-        estimate_parasitics -placement
-    }
+    set slew [worst_slew $leaf]
+    set gate [leaf_gate $leaf]
+    puts [format "DAMPING flop %s on leaf %s: %d sinks, driven by %s, worst slew %.3f ns, %s" [$flop getName] \
+        [$leaf getName] $count [[[$leaf getFirstOutput] getInst] getName] $slew \
+        [expr {$gate eq "" ? "free" : "clocked through $gate"}]]
+    if {$gate ne ""} { failed "DAMPING flop [$flop getName] is clocked through $gate" }
+    if {$count > $fanout_limit} { failed "DAMPING leaf [$leaf getName] has $count sinks, over $fanout_limit" }
+    if {$slew > $slew_limit} { failed [format "DAMPING leaf slew %.3f ns is over %.3f ns" $slew $slew_limit] }
 }
 
 # SRAM CLOCK ARRIVAL

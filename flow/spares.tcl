@@ -1,0 +1,218 @@
+# SPARE CELLS
+# Spares stand in the base so that a later change of function is a change of the metal and via masks alone
+# (specification, section Spare cells). They are made here, after global placement and before the chains are stitched,
+# at places found by query, and the detailed placement legalises them with the rest.
+# - Spare gates have every input on a tie cell of their own group, their output open, and are dont_touch.
+# - Spare flops are the design's scan flop with reset, clocked from the clk_core port's net, so that the trunk takes
+#   them as free registers and the tree builder puts them into free leaves. Their data input is tied low and their
+#   reset tied inactive; the stitch takes them into the chains with their scan enable on scan_en. They are not
+#   dont_touch, since a dont_touch flop stops the tree builder.
+# - Diodes have their one pin open.
+# The damping reserve (flow/spare_reserve.tcl, derived from the ECO's patch by flow/spares.py) stands between the
+# a priori A1 read registers and the a2_apriori registers. The DAMPING spare, named as the register that it stands for,
+# stands at the CONTROL register. A general reserve of one fixed mix stands in each trunk band on the mid-line and
+# beside each port group.
+source $::env(MUD_FLOW)/spare_reserve.tcl
+# The flow sources this hook inside a procedure: what the procedures here share is global.
+global block db dbu core clock_net
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_net [[$block findBTerm clk_core] getNet]
+set ::spare_flop_master sg13g2_sdfrbpq_1
+set ::spare_tie_nets {}
+set ::spare_held {}
+
+proc spare_clamp {value low high} { return [expr {min(max($value, $low), $high)}] }
+
+proc spare_tie {block db name master} {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst getFirstOutput] connect $net
+    lappend ::spare_held $inst
+    lappend ::spare_tie_nets $net
+    return [list $inst $net]
+}
+
+# A spare's inputs: a flop's clock on clk_core, its data input low and its reset high; a gate's inputs low.
+proc spare_connect {inst low high} {
+    upvar #0 clock_net clock_net
+    set master [$inst getMaster]
+    if {[$master getName] eq $::spare_flop_master} {
+        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm D] connect $low
+        [$inst findITerm RESET_B] connect $high
+        return
+    }
+    if {[string match sg13g2_antenna* [$master getName]]} {
+        lappend ::spare_held $inst
+        return
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            [$inst findITerm [$mterm getName]] connect $low
+        }
+    }
+    lappend ::spare_held $inst
+}
+
+# One group: its tie cells at its centre and its spares in a grid over a box, the types taken in turn so that each
+# type spreads over the whole box.
+proc spare_group {name x y width height mix} {
+    upvar #0 block block
+    upvar #0 db db
+    upvar #0 dbu dbu
+    upvar #0 core core
+    lassign [spare_tie $block $db spare_${name}_tielo sg13g2_tielo] low_inst low
+    lassign [spare_tie $block $db spare_${name}_tiehi sg13g2_tiehi] high_inst high
+    set remaining [dict create]
+    dict for {master count} $mix { dict set remaining $master $count }
+    set order {}
+    while {[dict size $remaining]} {
+        dict for {master count} $remaining {
+            lappend order $master
+            if {$count <= 1} { dict unset remaining $master } else { dict set remaining $master [expr {$count - 1}] }
+        }
+    }
+    set rows [expr {max(1, int($height / 7.56))}]
+    set columns [expr {int(ceil([llength $order] / double($rows)))}]
+    set low_x [expr {[$core xMin] + 5 * $dbu}]
+    set high_x [expr {[$core xMax] - 10 * $dbu}]
+    set low_y [expr {[$core yMin] + 5 * $dbu}]
+    set high_y [expr {[$core yMax] - 5 * $dbu}]
+    set places [list [list $low_inst $x $y] [list $high_inst [expr {$x + 3.0}] $y]]
+    set index 0
+    set made [dict create]
+    foreach master $order {
+        set column [expr {$index / $rows}]
+        set row [expr {$index % $rows}]
+        set short [regsub {^sg13g2_} $master {}]
+        dict incr made $short
+        set number [dict get $made $short]
+        set inst [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${short}_$number]
+        spare_connect $inst $low $high
+        lappend places [list $inst [expr {$x - $width / 2.0 + ($column + 0.5) * $width / $columns}] \
+            [expr {$y - $height / 2.0 + ($row + 0.5) * $height / $rows}]]
+        incr index
+    }
+    foreach place $places {
+        lassign $place inst px py
+        $inst setLocation [expr {round([spare_clamp [expr {$px * $dbu}] $low_x $high_x])}] \
+            [expr {round([spare_clamp [expr {$py * $dbu}] $low_y $high_y])}]
+        $inst setPlacementStatus PLACED
+    }
+    utl::report [format "spare group %s: %d cells and two tie cells over %.0f x %.0f um at (%.1f, %.1f) um" $name \
+        $index $width $height $x $y]
+    return $index
+}
+
+proc centre_of {block pattern} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {!$count} { utl::error FLW 971 "no instance matches $pattern" }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+
+set spare_total 0
+
+# DAMPING RESERVE
+lassign [centre_of $block {u_sequencer.a1_apriori*}] a1_x a1_y a1_count
+lassign [centre_of $block {u_array.a2_apriori*}] a2_x a2_y a2_count
+set reserve_x [expr {($a1_x + $a2_x) / 2.0 / $dbu}]
+set reserve_y [expr {($a1_y + $a2_y) / 2.0 / $dbu}]
+set reserve_width [expr {abs($a1_x - $a2_x) / $dbu + 80.0}]
+utl::report [format "a priori A1 read registers: %d centred at (%.1f, %.1f) um; a2_apriori registers: %d centred at\
+    (%.1f, %.1f) um" $a1_count [expr {$a1_x / $dbu}] [expr {$a1_y / $dbu}] $a2_count [expr {$a2_x / $dbu}] \
+    [expr {$a2_y / $dbu}]]
+incr spare_total [spare_group damping $reserve_x $reserve_y $reserve_width 80.0 $::spare_damping_reserve]
+
+# DAMPING SPARE
+# The flop that the ECO makes the DAMPING register, at the CONTROL register, with tie cells of its own.
+set control [lindex [lmap inst [$block getInsts] {expr {[regsub {\$_[A-Z0-9_]+_$} [$inst getName] {}] eq \
+    "u_control_status.run" ? $inst : [continue]}}] 0]
+if {$control eq ""} { utl::error FLW 972 "no CONTROL register u_control_status.run" }
+lassign [$control getLocation] control_x control_y
+lassign [spare_tie $block $db spare_damping_flop_tielo sg13g2_tielo] low_inst low
+lassign [spare_tie $block $db spare_damping_flop_tiehi sg13g2_tiehi] high_inst high
+set damping [odb::dbInst_create $block [$db findMaster $::spare_flop_master] u_control_status.damping]
+spare_connect $damping $low $high
+foreach {inst offset} [list $damping 0 $low_inst 6 $high_inst 9] {
+    $inst setLocation [expr {$control_x + round($offset * $dbu)}] $control_y
+    $inst setPlacementStatus PLACED
+}
+incr spare_total
+utl::report [format "DAMPING spare u_control_status.damping at the CONTROL register, (%.1f, %.1f) um" \
+    [expr {$control_x / double($dbu)}] [expr {$control_y / double($dbu)}]]
+
+# GENERAL RESERVE IN THE TRUNK BANDS
+# The bands of flow/tree_prepare.tcl: stops every TRUNK_SPACING west and east of the clock entry, on the mid-line
+# between the macro rows. Each group stands a quarter band east of its stop, clear of the trunk's buffers.
+set spacing [expr {$::env(TRUNK_SPACING) * $dbu}]
+set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] + [$box yMax] < 2 * $core_middle_y} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+}
+set trunk_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
+lassign [[$block findBTerm clk_core] getFirstPinLocation] found entry_x entry_y
+set stops [list [list junction $entry_x]]
+for {set k 1} {$entry_x - $k * $spacing >= [$core xMin] + $spacing / 2} {incr k} {
+    lappend stops [list west$k [expr {$entry_x - $k * $spacing}]]
+}
+for {set k 1} {$entry_x + $k * $spacing <= [$core xMax] - $spacing / 2} {incr k} {
+    lappend stops [list east$k [expr {$entry_x + $k * $spacing}]]
+}
+foreach stop $stops {
+    lassign $stop name x
+    incr spare_total [spare_group band_$name [expr {($x + $spacing / 4.0) / $dbu}] $trunk_y 60.0 30.0 \
+        $::spare_general_mix]
+}
+
+# GENERAL RESERVE BESIDE THE PORT GROUPS
+# One group 30 um inside the core from the middle of each edge's pins.
+set die [$block getDieArea]
+foreach side {south north west east} {
+    set sum 0.0
+    set count 0
+    foreach bterm [$block getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        set edge [expr {5 * $dbu}]
+        set on [expr {$y <= [$die yMin] + $edge ? "south" : $y >= [$die yMax] - $edge ? "north" : \
+            $x <= [$die xMin] + $edge ? "west" : $x >= [$die xMax] - $edge ? "east" : ""}]
+        if {$on ne $side} continue
+        set sum [expr {$sum + ($side in {south north} ? $x : $y)}]
+        incr count
+    }
+    if {!$count} continue
+    set middle [expr {$sum / $count / $dbu}]
+    set inset 30.0
+    switch $side {
+        south { set place [list $middle [expr {[$core yMin] / double($dbu) + $inset}]] }
+        north { set place [list $middle [expr {[$core yMax] / double($dbu) - $inset}]] }
+        west { set place [list [expr {[$core xMin] / double($dbu) + $inset}] $middle] }
+        east { set place [list [expr {[$core xMax] / double($dbu) - $inset}] $middle] }
+    }
+    incr spare_total [spare_group ports_$side {*}$place 60.0 30.0 $::spare_general_mix]
+}
+# The spares join the supplies first, since the flow's later global connections skip dont_touch cells. The gates,
+# diodes, tie cells and tie nets are then dont_touch, so that no repair resizes, removes or buffers them.
+global_connect
+foreach inst $::spare_held { $inst setDoNotTouch 1 }
+foreach net $::spare_tie_nets { $net setDoNotTouch 1 }
+utl::report "$spare_total spare cells made"
