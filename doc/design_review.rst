@@ -74,7 +74,8 @@ the fix. A row does not say that the run has passed.
      - major
      - The base revision builds that leaf with at most seven sinks. A check after clock tree synthesis
        confirms the free sink and the slow-corner clock slew with one more load. The ECO script finds the
-       leaf by query.
+       leaf by query. From release 1.3 the DAMPING register is a spare flop that the base already holds on a free
+       leaf (R20), and the check holds that leaf to the fanout and slew limits instead.
      - post-tree leaf check in the base flow, and the electrical check of the ECO revision
    * - R9
      - Two estimate and two sample buffers in the north row need 3,179.94 um with 40 um halos against a
@@ -180,6 +181,61 @@ the fix. A row does not say that the run has passed.
        register and bounds the slow Liberty view's tree maximum at 2.9 ns.
      - the tree's record with latency by clock net before and after, and the views' tree figures
        (runs/r34_r38_release_1_2.rst, runs/views_r38_eco.rst)
+   * - R19
+     - Spares made after global placement with scan input and enable tied low are either seen by the stitch without
+       a clock, so that the scan flop count differs from the clocked flops and the stitch stops (FLW-0921), or made
+       after it, so that the CI floorplan check fails each one twice (on no chain, not on scan_en). The scan
+       simulation counts every clk_core scan flop into the expected chain lengths, so about 30 unchained spares
+       fail the base's scan simulation.
+     - serious
+     - Spare flops are made before the stitch, on the clk_core port's net, and the stitch takes them into the
+       chains with their scan enable on scan_en; only the data input and the reset stay tied. No chain ends on a
+       spare, whose data input is a constant. The ECO leaves every chain as it is.
+     - the CI floorplan check and the base's scan simulation with the spares in the chains, and the ECO revision's
+       scan simulation with the base's chain lengths (runs/r39_r41_release_1_3.rst)
+   * - R20
+     - The array's gated registers span x = 355 to 2,575 um with leaves at every trunk stop, and the westmost chain
+       holds estimator registers behind the estimator's gates, so the nearest leaf to a spare can be gated. A spare
+       on it is clocked only while its gate is enabled, and an ungated change that uses it fails equivalence on its
+       clock. The DAMPING spare added to the CONTROL leaf of seven sinks makes it eight.
+     - moderate
+     - Spare flops sit on the clk_core port's net before the trunk is built, so they are free registers for the
+       trunk and the tree builder puts them into free leaves of at most seven. The clock-tree check requires every
+       spare flop on an ungated leaf and the DAMPING spare on a free leaf within the fanout and slew limits; it
+       fails on r38's base, which has no DAMPING spare.
+     - the clock-tree check of the base and of the ECO revision, and equivalence of the ECO revision at sign-off
+       (runs/r39_r41_release_1_3.rst)
+   * - R21
+     - The ECO configuration kept except = ["u_control_status.damping*"]. If the spare keeps its name, the clock
+       tree shows no change and the unused pattern fails sign-off's listed item; if it is renamed, the old name
+       shows as removed, which the pattern does not cover. The ECO's clock-tree and scan checks were also given the
+       new flop's name.
+     - serious
+     - The DAMPING spare is made in the base as ``u_control_status.damping``, the register's own name, and keeps it
+       and its place in its chain. The except entry and its reason are gone, and the ECO's own checks point at the
+       spare. The ECO's size is the spares that it uses, with cells added, removed, resized and moved held at zero
+       by goals.
+     - sign-off's frozen check of the ECO revision and its figures, and the ECO's clock-tree and scan checks
+       (runs/r39_r41_release_1_3.rst)
+   * - R22
+     - base_layers compares each instance's master and place, fill included, and wires only on the layers named in
+       frozen layers, of which the plan named none. The router also moves neighbouring wires whatever their wire
+       type; the 1.2 ECO rerouted 424 nets. Metal5, Via4 and the grid's layers could change while sign-off passes.
+     - serious
+     - Frozen layers holds TopVia1 and TopMetal1. Holding Via4 and Metal5 as well, by routing the changed nets alone
+       with every other net held as special wiring, is the aim, and those layers are named once they hold.
+     - sign-off's frozen layer items of the ECO revision, and the run record's count of rerouted nets by layer
+       (runs/r39_r41_release_1_3.rst)
+   * - R23
+     - The only flop in the spare set is the scan flop with reset, and the synthesis flop mapping cannot put a
+       plain register on it, so a restriction of every cell type leaves the ECO's registers unmapped. The cone
+       script also expects common registers on the base's plain flop.
+     - moderate
+     - Only the combinational types are restricted to the spare set (flow/spares.py); flops, latches, clock gates
+       and tie cells stay free. DAMPING maps to the plain flop, and its scan twin is the spare. The reserve is
+       sized from that run.
+     - the ECO's synthesis on the spare set and its cone report (``make spare-reserve``), and the reserve's table
+       by type in the specification, section Spare cells
    * - C1
      - The decoders could not tell the final pass from the others, so their reply to pass 4 was taken as the
        a priori of the next burst's pass 2.

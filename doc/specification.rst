@@ -823,8 +823,8 @@ scan ports stand in the RTL with scan_out tied low until the flow stitches the c
 
 The chains are stitched after global placement, before the tree exists (design review R15). After the tree the
 flow reorders each chain inside itself, before the port-register branches are built: the members and both ends
-stay as stitched, so the chain lengths (211, then 365 or 366 flops), the chain-end rules and the ECO flop's join to
-chain 6 hold. From each flop the chain goes on to the nearest flop on the same leaf, and where none is left, to the
+stay as stitched, so the chain lengths (211, then 369 flops each with the 25 spare flops from release 1.3) and the
+chain-end rules hold. From each flop the chain goes on to the nearest flop on the same leaf, and where none is left, to the
 nearest flop whose clock is no later than its own, unless that is more than 50 um further than the nearest of all.
 A hop inside one leaf has almost no skew, and one from a later clock to an earlier one gains hold. Repair buffers
 left driving nothing by the new order are removed.
@@ -840,11 +840,11 @@ under one new configuration bit that resets to off. The base revision provides f
   confirms that the payload flop of bit 1 is in the netlist before freeze.
 - The A1 to A2 stage of the a priori words carries only wire and the pass-1 zero, and keeps at least 2 ns of
   slack at the slow corner in every run.
-- The control register's clock leaf is built with at most seven sinks, so that the ECO flop can join it
-  without a new buffer (the kit's fanout limit on clock nets is 8). A check after clock tree synthesis
-  confirms the free sink and the clock slew limit at the slow corner with one more load. The flop also joins
-  the control register's scan chain.
-- The ECO stays within 250 added and 400 moved cells, and the macros and the clock tree are frozen.
+- From release 1.3 the ECO is a change of the metal and via masks alone: the base carries spare cells, and the
+  ECO makes its patch of them by rewiring (section Spare cells). The DAMPING register is a spare flop that the base
+  already holds, named ``u_control_status.damping``, at the control register, on a free leaf of the tree and in a
+  scan chain. Releases 1.0 to 1.2 built the ECO as a placement change instead, within 250 added and 400 moved cells.
+- The macros, the clock tree, the outline and the pins are frozen, and in 1.3 every base layer too.
 
 ECO revision
 ------------
@@ -898,12 +898,151 @@ the flow and without wire.
      - 1.67
 
 The four scalers come to about 125 cells. The whole design gains 150, which includes ABC's own variation
-elsewhere in the flattened netlist. Both fit the room of about 150 cells kept near the A2 registers. The layout
-ECO adds at most 250 cells and moves at most 400, and the macros and the clock tree stay frozen. The flop joins
-the control register's clock leaf, which keeps a free sink, and its scan chain.
+elsewhere in the flattened netlist. Releases 1.0 to 1.2 kept room of about 150 cells near the A2 registers and
+added the patch there, within 250 added and 400 moved cells, with the flop on the control register's clock leaf.
+From release 1.3 the patch is made of spare cells that the base already holds (section Spare cells): synthesized
+on the spare set it is 231 cells, and the DAMPING register is a spare flop.
 
 The A1 to A2 stage had 5.43 ns of slack at the slow corner in run r06. The scaler adds about 1.3 ns, so we
 expect about 4 ns after the ECO, against the 2 ns that the stage must keep.
+
+Spare cells
+-----------
+
+Release 1.3. The base ships first and the damping may be ordered later, so the ECO revision reuses every base-layer
+mask of the base and changes only metal and via masks. Both revisions hold the same cells in the same places, taps,
+decaps and fill included.
+
+Spare set. Two-input NAND and NOR, the inverter, XOR, the two-input multiplexer, AND-OR-invert (a21oi), a buffer
+(buf_2), a delay cell (dlygate4sd3_1), the design's scan flop with reset (sdfrbpq_1) and the antenna diode. The
+single-drive cells keep the reserve small; a patch net that needs more drive takes a spare buffer.
+
+Making them. flow/spares.tcl runs after global placement, before the chains are stitched, and places each group by
+query; the detailed placement legalises the spares with the rest.
+
+- Spare gates have every input on a tie cell of their own group and their output open, and are dont_touch; they join
+  the supplies before dont_touch is set, since the flow's later global connections skip dont_touch cells. Diodes
+  have their pin open.
+- Spare flops are clocked from the clk_core port's net, so that the trunk takes them as free registers and the tree
+  builder puts them into free leaves of at most seven sinks. The data input is tied low and the reset high; the
+  stitch takes them into the chains with their scan enable on scan_en, and no chain ends on one. They are not
+  dont_touch, which would stop the tree builder.
+- The DAMPING spare stands at the CONTROL register. Its own output drives the damping net to the reserve through
+  spare buffers.
+
+Sizing. The ECO's RTL is synthesized with its combinational cells restricted to the spare set, and flops, latches,
+clock gates and tie cells left free, so that DAMPING maps to the plain flop and its scan twin is the spare (design
+review, R23; ``make eco-spare-synth``). The cone report of that netlist against the base's gives the patch by type
+(``make spare-reserve``, which writes flow/spare_reserve.tcl). Where a changed register's new next state is its old
+one ORed or ANDed with a small function, the patch keeps the old next state and adds that function and one or two
+gates (a delta form): the CONTROL readback's bit 1 so needs 14 cells near the control unit instead of 31 that reach
+the estimate readback registers across the die, and two sign bits of a2_apriori need a few cells instead of 57 and
+67. The cones come without their buffers, so a patch net of more than seven loads counts one buffer for each seven.
+The damping reserve holds every type at one and a half times the patch's count, and at least twelve buffers, eight
+delay cells and four diodes for the damping net, the CONTROL readback, hold and antennas. It stands in two halves,
+one over the span of each user's a priori A1 read registers and a2_apriori registers (bits 0 to 11 and 12 to 23). A
+general reserve of one fixed mix stands in each of the seven trunk bands on the mid-line, a quarter band east of its
+stop, and beside each of the four port groups, 30 um inside the core.
+
+.. list-table:: Spare cells by type and region (flow/spare_reserve.tcl and flow/spares.py)
+   :header-rows: 1
+
+   * - type
+     - patch
+     - damping reserve, each half
+     - one general group
+     - 11 general groups
+     - total
+   * - sg13g2_nand2_1
+     - 64
+     - 48
+     - 4
+     - 44
+     - 140
+   * - sg13g2_inv_1
+     - 51
+     - 39
+     - 4
+     - 44
+     - 122
+   * - sg13g2_nor2_1
+     - 41
+     - 31
+     - 4
+     - 44
+     - 106
+   * - sg13g2_a21oi_1
+     - 35
+     - 27
+     - 2
+     - 22
+     - 76
+   * - sg13g2_xor2_1
+     - 18
+     - 14
+     - 2
+     - 22
+     - 50
+   * - sg13g2_mux2_1
+     - 1
+     - 1
+     - 2
+     - 22
+     - 24
+   * - sg13g2_buf_2
+     - 6, for fanout
+     - 6
+     - 2
+     - 22
+     - 34
+   * - sg13g2_dlygate4sd3_1
+     - 0
+     - 4
+     - 2
+     - 22
+     - 30
+   * - sg13g2_sdfrbpq_1
+     - 1 (DAMPING)
+     - 1
+     - 2
+     - 22
+     - 25, with the DAMPING spare
+   * - sg13g2_antennanp
+     - 0
+     - 2
+     - 2
+     - 22
+     - 26
+   * - sg13g2_tielo and sg13g2_tiehi
+     - none new
+     - 2
+     - 2
+     - 22
+     - 28, with two at the DAMPING spare
+   * - all
+     - 216 and one flop
+     - 175
+     - 28
+     - 308
+     - 687
+
+The patch's cells are the synthesized cones after their buffers are merged, with cone nets proved equal to nets of
+the base reused. The general reserve is 308 cells, about 1% of the placed cells.
+
+The metal-only ECO. flow/eco_metal.tcl, on the base's routed database with its fill in place:
+
+- The DAMPING spare takes the core reset from the CONTROL register and the patch's net on its data input; its clock,
+  scan input, scan enable and place stay, so the tree and the chains do not change.
+- Each cone cell takes a free spare of its type, nearest first from the place that its connections ask for, then
+  swapped between cells of one type while the sum of distances falls (flow/eco_spares.tcl). A type with no free
+  spare within 600 um (ECO_SPARE_REACH) stops the round, and so does any cell added, removed, moved or resized.
+- Changed registers take their new cones on D. Base cells that the old cones leave unused are disconnected, their
+  inputs tied low at the nearest spare tie cell, and stay in place as spares.
+- A patch net of more than eight loads keeps its scan load and hands the rest, in groups of at most seven by place,
+  to spare buffers nearest each group.
+- Hold under 0.05 ns on a changed net takes a spare delay cell; antennas take a spare diode, in up to three rounds.
+- Only the nets whose pins changed lose their wires and are routed again, globally and in detail. Fill and the
+  grid stay as they are.
 
 Reference model and test cases
 ------------------------------

@@ -481,6 +481,8 @@ def main():
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--database-netlist", help="netlist of the start database, whose nets the cones may reuse")
     parser.add_argument("--neighbour", required=True, help="register whose clock leaf and reset a new flop joins")
+    parser.add_argument("--delta", action="store_true",
+                        help="patch a changed register by a multiplexer on its old next state where one serves")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -542,15 +544,58 @@ def main():
                     raise SystemExit(f"new flop {register} pin {pin} differs from {neighbour}'s")
         new_flops.append(register)
 
-    # CONES
+    # DELTA FORMS
+    # A changed register whose new next state is its old one ORed with a net W of the ECO netlist (the old next state
+    # implies the new, and W lies between the change and the new next state), or ANDed with one, takes W's cone and
+    # one or two gates on its old next state, where that is smaller than its whole new cone. The CONTROL readback is
+    # such a register: bit 1 reads DAMPING where it read zero, and its whole cone reaches the estimate readback
+    # registers across the die. The form is found on the random words; the proof of the whole revision is sign-off's
+    # equivalence check.
     reuse = None
     if arguments.database_netlist:
         text = open(arguments.database_netlist).read()
         names = set(name.replace("\\", "") for name in
                     re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?\\?(\S+)\s*;", text, re.M))
         reuse = Reuse(base, eco, names)
+    delta = {}
+    if arguments.delta and reuse:
+        for register in sorted(changed, key=natural):
+            old_net = base.resolve(base.cells[base.registers[register]][1]["D"])
+            if old_net not in names:
+                continue
+            new_net = eco.resolve(eco.cells[eco.registers[register]][1]["D"])
+            new_word = eco.word(new_net)
+            old_word = base.word(old_net)
+            diff = new_word ^ old_word
+            whole_cells, whole_leaves = set(), {}
+            eco.cone(new_net, whole_cells, whole_leaves, reuse)
+            best = None
+            for net in sorted(eco.driver, key=natural):
+                if eco.leaf(net) is not None:
+                    continue
+                word = eco.word(net)
+                for inverted, w in ((False, word), (True, MASK ^ word)):
+                    if not old_word & ~new_word & MASK and w & diff == diff and not w & ~new_word & MASK:
+                        form = "or"
+                    elif not new_word & ~old_word & MASK and not w & diff and new_word & ~w & MASK == 0:
+                        form = "and"
+                    else:
+                        continue
+                    cone_cells, cone_leaves = set(), {}
+                    eco.cone(net, cone_cells, cone_leaves, reuse)
+                    size = len(cone_cells) + 1
+                    if best is None or size < best[0]:
+                        best = (size, form, net, inverted)
+            if best and best[0] < len(whole_cells):
+                delta[register] = (old_net, best[1], best[2], best[3], len(whole_cells))
+
+    # CONES
     cells, leaves, roots = set(), {}, []
-    for register in sorted(changed) + new_flops:
+    for register, (old_net, form, net, inverted, whole) in sorted(delta.items()):
+        print(f"  delta {register}: old next state {old_net} {form.upper()} {'!' if inverted else ''}{net}, for "
+              f"{whole} cells of its whole cone")
+        eco.cone(net, cells, leaves, reuse)
+    for register in sorted(set(changed) - set(delta)) + new_flops:
         net = eco.resolve(eco.cells[eco.registers[register]][1]["D"])
         eco.cone(net, cells, leaves, reuse)
         roots.append((register, net))
@@ -573,6 +618,23 @@ def main():
         return net
 
     kept = [name for name in sorted(cells) if eco.resolve(eco.cells[name][1].get("X", "")) not in merged]
+    delta_cells = []
+    for register, (old_net, form, net, inverted, whole) in sorted(delta.items()):
+        # One multiplexer on the old next state: OR with W is W ? 1 : old, AND with W is W ? old : 0, and where W is the
+        # inverse of the net n, the select is n with the inputs swapped.
+        old_leaf = f"delta_old_{register}"
+        leaves[old_leaf] = f"net:{old_net}"
+        select = final(net)
+        constant = "const:1" if form == "or" else "const:0"
+        leaves[constant] = constant
+        when_set, when_clear = (constant, old_leaf) if form == "or" else (old_leaf, constant)
+        if inverted:
+            when_set, when_clear = when_clear, when_set
+        out = f"delta_{register}"
+        delta_cells.append((f"delta_mux_{register}", "sg13g2_mux2_1", {"S": select, "A1": when_set, "A0": when_clear,
+                            "X": out}))
+        roots.append((register, out))
+
     report = sys.stdout
     print(f"registers: {len(base.registers)} in the base, {len(eco.registers)} in the ECO", file=report)
     print(f"next state changed: {len(changed)} registers", file=report)
@@ -584,8 +646,10 @@ def main():
     masters = defaultdict(int)
     for name in kept:
         masters[eco.cells[name][0]] += 1
+    for name, master, pins in delta_cells:
+        masters[master] += 1
     reused = sum(1 for key in leaves.values() if key.startswith("net:"))
-    print(f"cone cells: {len(kept)} ({len(cells) - len(kept)} buffers merged), leaves: {len(leaves)}, of which "
+    print(f"cone cells: {len(kept) + len(delta_cells)} ({len(cells) - len(kept)} buffers merged), leaves: {len(leaves)}, of which "
           f"{reused} are base nets proved equal", file=report)
     print("  " + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())), file=report)
 
@@ -610,6 +674,9 @@ def main():
             master, connections = eco.cells[name]
             pins = " ".join(f"{pin} {tcl_word(final(eco.resolve(net)))}" for pin, net in sorted(connections.items()))
             out.write(f"    {{{tcl_word(name)} {master} {{{pins}}}}}\n")
+        for name, master, pins in delta_cells:
+            text = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(pins.items()))
+            out.write(f"    {{{tcl_word(name)} {master} {{{text}}}}}\n")
         out.write("}\n\nset eco_roots {\n")
         for register, net in roots:
             out.write(f"    {{{tcl_word(register)} {tcl_word(final(net))}}}\n")

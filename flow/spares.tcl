@@ -8,8 +8,8 @@
 #   reset tied inactive; the stitch takes them into the chains with their scan enable on scan_en. They are not
 #   dont_touch, since a dont_touch flop stops the tree builder.
 # - Diodes have their one pin open.
-# The damping reserve (flow/spare_reserve.tcl, derived from the ECO's patch by flow/spares.py) stands between the
-# a priori A1 read registers and the a2_apriori registers. The DAMPING spare, named as the register that it stands for,
+# The damping reserve (flow/spare_reserve.tcl, derived from the ECO's patch by flow/spares.py) stands in two halves,
+# each between one user's a priori A1 read registers and its a2_apriori registers. The DAMPING spare, named as the register that it stands for,
 # stands at the CONTROL register. A general reserve of one fixed mix stands in each trunk band on the mid-line and
 # beside each port group.
 source $::env(MUD_FLOW)/spare_reserve.tcl
@@ -107,33 +107,39 @@ proc spare_group {name x y width height mix} {
     return $index
 }
 
-proc centre_of {block pattern} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![string match $pattern [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-    }
-    if {!$count} { utl::error FLW 971 "no instance matches $pattern" }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
-}
-
 set spare_total 0
 
 # DAMPING RESERVE
-lassign [centre_of $block {u_sequencer.a1_apriori*}] a1_x a1_y a1_count
-lassign [centre_of $block {u_array.a2_apriori*}] a2_x a2_y a2_count
-set reserve_x [expr {($a1_x + $a2_x) / 2.0 / $dbu}]
-set reserve_y [expr {($a1_y + $a2_y) / 2.0 / $dbu}]
-set reserve_width [expr {abs($a1_x - $a2_x) / $dbu + 80.0}]
-utl::report [format "a priori A1 read registers: %d centred at (%.1f, %.1f) um; a2_apriori registers: %d centred at\
-    (%.1f, %.1f) um" $a1_count [expr {$a1_x / $dbu}] [expr {$a1_y / $dbu}] $a2_count [expr {$a2_x / $dbu}] \
-    [expr {$a2_y / $dbu}]]
-incr spare_total [spare_group damping $reserve_x $reserve_y $reserve_width 80.0 $::spare_damping_reserve]
+# The damping scales each user's two a priori LLRs between that user's A1 read registers, beside its a priori buffer,
+# and its half of the a2_apriori registers (bits 0 to 11 for user 0, 12 to 23 for user 1), so the reserve stands in
+# two halves, each over the span of one user's registers.
+proc bit_of {name} { return [expr {[regexp {\[(\d+)\]} $name -> bit] ? $bit : -1}] }
+set half_mix [dict create]
+dict for {master count} $::spare_damping_reserve { dict set half_mix $master [expr {($count + 1) / 2}] }
+foreach user {0 1} {
+    set low_x ""
+    set places {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match u_sequencer.a1_apriori${user}* $name]} {
+        } elseif {[string match u_array.a2_apriori* $name] && [bit_of $name] >= 12 * $user && \
+            [bit_of $name] < 12 * ($user + 1)} {
+        } else {
+            continue
+        }
+        lappend places [$inst getLocation]
+    }
+    if {![llength $places]} { utl::error FLW 971 "no A1 or A2 a priori register of user $user" }
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set low_x [tcl::mathfunc::min {*}$xs]
+    set high_x [tcl::mathfunc::max {*}$xs]
+    set mean_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    utl::report [format "user %d: %d A1 and A2 a priori registers from x %.1f to %.1f um, mean y %.1f um" $user \
+        [llength $places] [expr {$low_x / double($dbu)}] [expr {$high_x / double($dbu)}] [expr {$mean_y / $dbu}]]
+    incr spare_total [spare_group damping$user [expr {($low_x + $high_x) / 2.0 / $dbu}] [expr {$mean_y / $dbu}] \
+        [expr {max(($high_x - $low_x) / double($dbu), 100.0)}] 80.0 $half_mix]
+}
 
 # DAMPING SPARE
 # The flop that the ECO makes the DAMPING register, at the CONTROL register, with tie cells of its own.

@@ -1,0 +1,6 @@
+# The metal-only patch's assignment to spares alone, on a copy in memory of the base's final database (START): every
+# patch cell must find a free spare of its type within ECO_SPARE_REACH, or flow/eco_spares.tcl stops with FLW-0975 or
+# FLW-0976. ECO_SPARE_EXCLUDE takes spares out of the pool, to cut the reserve short on purpose. Nothing is written.
+read_db $::env(START)
+source $::env(MUD_ROOT)/flow/eco_spares.tcl
+puts "SPARE ASSIGNMENT PASSED: [dict size $::eco_spares_used] spares for the patch"
