@@ -354,8 +354,9 @@ foreach entry $eco_cells {
     dict set wanted $name [centre [dict get $spare_of $name]]
 }
 
-# A free spare of a type nearest a place, within reach, for the round's repair.
-proc take_spare {master place} {
+# A free spare of a type nearest a place, within reach, for the round's repair: find_spare gives "" where none is
+# left, take_spare stops the round.
+proc find_spare {master place} {
     upvar #0 pool pool
     upvar #0 taken taken
     upvar #0 reach reach
@@ -371,12 +372,19 @@ proc take_spare {master place} {
             }
         }
     }
-    if {$best eq ""} {
+    if {$best ne ""} { dict set taken $best 1 }
+    return $best
+}
+
+proc take_spare {master place} {
+    upvar #0 reach reach
+    upvar #0 dbu dbu
+    set spare [find_spare $master $place]
+    if {$spare eq ""} {
         utl::error FLW 978 [format "no free %s within %.0f um of (%.1f, %.1f) um" $master $reach \
             [expr {[lindex $place 0] / $dbu}] [expr {[lindex $place 1] / $dbu}]]
     }
-    dict set taken $best 1
-    return $best
+    return $spare
 }
 
 proc cost {name pins at} {
@@ -475,10 +483,38 @@ while {[llength $orphans]} {
 
 set ::eco_spares_used $used
 
-# FANOUT
+# FANOUT AND LONG NETS
 # The cones come without their buffers (flow/eco_cones.py merges them), so a patch net with more than eight loads, the
-# kit's fanout limit, keeps its scan loads and hands the rest, in groups of at most seven by place, to spare buffers
-# taken nearest each group.
+# kit's fanout limit, keeps its scan loads and hands the rest, in groups of at most seven, to spare buffers taken
+# nearest each group. The groups are cut at the widest gaps between the loads, so that no group spans both halves of
+# the damping reserve. A patch net that a spare or the new flop drives and that still spans more than ECO_LONG_NET um
+# (half perimeter, 400 by default) then gets a spare buffer nearest its driver, which takes all its loads: the single-drive spares and flops would drive the long wire
+# alone (run r41: the damping net's 0.214 pF gave its flop 1.35 ns of slew).
+proc bounds {places} {
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc cut_groups {loads} {
+    if {[llength $loads] <= 7} { return [list $loads] }
+    lassign [bounds [lmap entry $loads {lrange $entry 0 1}]] x0 y0 x1 y1
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set loads [lsort -real -index $axis $loads]
+    set best 1
+    set widest -1
+    # The cut keeps both sides at least a quarter of the loads, at the widest gap between neighbours.
+    set low [expr {max(1, [llength $loads] / 4)}]
+    for {set i $low} {$i <= [llength $loads] - $low} {incr i} {
+        set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set best $i
+        }
+    }
+    return [concat [cut_groups [lrange $loads 0 [expr {$best - 1}]]] [cut_groups [lrange $loads $best end]]]
+}
+
 proc split_fanout {net} {
     upvar #0 dbu dbu
     set loads {}
@@ -489,35 +525,74 @@ proc split_fanout {net} {
         lappend loads [list {*}[centre [$iterm getInst]] $iterm]
     }
     set count [expr {[llength $loads] + $kept + [llength [$net getBTerms]]}]
-    if {$count <= 8} { return 0 }
-    set groups [expr {int(ceil([llength $loads] / 7.0))}]
-    set loads [lsort -real -index 0 $loads]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-        set group [lrange $loads $first [expr {$first + $size - 1}]]
+    if {$count <= 8} { return {} }
+    set made {}
+    foreach group [cut_groups $loads] {
         set buffer [take_spare sg13g2_buf_2 [mean [lmap entry $group {lrange $entry 0 1}]]]
         set out [new_net]
         rewire [$buffer findITerm A] $net
         rewire [$buffer findITerm X] $out
         foreach entry $group { rewire [lindex $entry 2] $out }
         dict set ::eco_spares_used [$buffer getName] "fanout of [$net getName]"
+        lappend made $out
     }
-    utl::report "net [$net getName]: $count loads, $groups spare buffers"
-    return $groups
+    utl::report "net [$net getName]: $count loads, [llength $made] spare buffers"
+    return $made
 }
 
+proc span {net} {
+    set places {}
+    foreach iterm [$net getITerms] { lappend places [centre [$iterm getInst]] }
+    if {[llength $places] < 2} { return 0 }
+    lassign [bounds $places] x0 y0 x1 y1
+    return [expr {($x1 - $x0 + $y1 - $y0)}]
+}
+
+proc buffer_long {net} {
+    upvar #0 dbu dbu
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [span $net] <= $::env(ECO_LONG_NET) * $dbu} { return 0 }
+    # Only nets that a spare drives: a base driver keeps the long net that the base gave it.
+    set name [[$driver getInst] getName]
+    if {![string match spare_* $name] && ![dict exists $::eco_spares_used $name]} { return 0 }
+    set buffer [find_spare sg13g2_buf_2 [centre [$driver getInst]]]
+    if {$buffer eq ""} {
+        utl::warn FLW 979 "long net [$net getName] keeps its driver alone: no free spare buffer within reach"
+        return 0
+    }
+    set out [new_net]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    rewire [$buffer findITerm A] $net
+    rewire [$buffer findITerm X] $out
+    foreach iterm $loads { rewire $iterm $out }
+    dict set ::eco_spares_used [$buffer getName] "long net [$net getName]"
+    utl::report [format "net %s spans %.0f um: spare buffer %s at its driver" [$net getName] \
+        [expr {[span $out] / $dbu}] [$buffer getName]]
+    return 1
+}
+
+if {![info exists ::env(ECO_LONG_NET)]} { set ::env(ECO_LONG_NET) 400 }
 set patch_nets [lsort -unique [dict values $eco_net]]
 set fanout_buffers 0
+set long_buffers 0
+set all_nets $patch_nets
 foreach net $patch_nets {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    incr fanout_buffers [split_fanout $net]
+    set made [split_fanout $net]
+    incr fanout_buffers [llength $made]
+    lappend all_nets {*}$made
+}
+foreach net $all_nets {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    incr long_buffers [buffer_long $net]
 }
 
 # REPORT
 set by_master [dict create]
 dict for {spare name} $::eco_spares_used { dict incr by_master [[[$block findInst $spare] getMaster] getName] }
 utl::report "functional patch on spares: [llength $eco_changed] registers changed, [llength $eco_new_flops] new flops,\
-    [dict size $::eco_spares_used] spares used ($fanout_buffers buffers for fanout), [llength $unused] base cells left unused"
+    [dict size $::eco_spares_used] spares used ($fanout_buffers buffers for fanout, $long_buffers for long nets),\
+    [llength $unused] base cells left unused"
 dict for {master count} $by_master { utl::report "  spares used: $count $master" }
 foreach entry $unused { utl::report "  unused $entry" }
 set ::eco_unused $unused

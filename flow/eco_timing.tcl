@@ -20,7 +20,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend pins [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction == output"]
 }
 utl::report "[llength $pins] cells added by the round"
-if {![llength $pins]} { utl::error FLW 971 "no cell was added between $::env(START) and $::env(PLACED)" }
+# A metal-only round adds none: the spares that it put to use stand for them, those with a loaded output.
+if {![llength $pins]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]] || [$inst getFirstOutput] eq "NULL"} continue
+        set net [[$inst getFirstOutput] getNet]
+        if {$net eq "NULL" || [[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} continue
+        lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    }
+    utl::report "[llength $pins] spares in use"
+}
+if {![llength $pins]} { utl::error FLW 971 "no cell was added or put to use between $::env(START) and $::env(PLACED)" }
 report_checks -path_delay max -through [concat {*}$pins] -format full_clock_expanded -fields {slew cap fanout} \
     -digits 3
 report_checks -path_delay min -through [concat {*}$pins] -format full_clock_expanded -fields {slew cap fanout} \
