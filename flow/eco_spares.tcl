@@ -582,6 +582,94 @@ foreach net $patch_nets {
     incr fanout_buffers [llength $made]
     lappend all_nets {*}$made
 }
+# An inverter whose loads lie in places far apart is cloned from a free spare inverter nearest each far place, fed
+# from the nearest net that carries its input's signal through buffers, so that a signal shared by both halves of the
+# damping reserve (the damping flop's complement in r41) runs as one buffered tree and is inverted in each half.
+proc spatial_groups {loads limit} {
+    if {[llength $loads] < 2} { return [list $loads] }
+    lassign [bounds [lmap entry $loads {lrange $entry 0 1}]] x0 y0 x1 y1
+    if {$x1 - $x0 + $y1 - $y0 <= $limit} { return [list $loads] }
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set loads [lsort -real -index $axis $loads]
+    set best 1
+    set widest -1
+    for {set i 1} {$i < [llength $loads]} {incr i} {
+        set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set best $i
+        }
+    }
+    return [concat [spatial_groups [lrange $loads 0 [expr {$best - 1}]] $limit] \
+        [spatial_groups [lrange $loads $best end] $limit]]
+}
+
+proc signal_tree {net} {
+    set source $net
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [$source getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set source [[[$driver getInst] findITerm A] getNet]
+    }
+    set nets [list $source]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+            set out [[$iterm getInst] getFirstOutput]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+    }
+    return $nets
+}
+
+proc clone_spread {net} {
+    upvar #0 dbu dbu
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_inv_1" || ![dict exists $::eco_spares_used [$inst getName]]} { return 0 }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list {*}[centre [$iterm getInst]] $iterm] }
+    }
+    set groups [spatial_groups $loads [expr {$::env(ECO_LONG_NET) * $dbu}]]
+    if {[llength $groups] < 2} { return 0 }
+    set here [centre $inst]
+    set input_nets [signal_tree [[$inst findITerm A] getNet]]
+    set clones 0
+    foreach group $groups {
+        set place [mean [lmap entry $group {lrange $entry 0 1}]]
+        if {[distance $place $here] <= $::env(ECO_LONG_NET) * $dbu / 2} continue
+        set clone [find_spare sg13g2_inv_1 $place]
+        if {$clone eq ""} continue
+        set feed ""
+        foreach candidate $input_nets {
+            set feeder [$candidate getFirstOutput]
+            if {$feeder eq "NULL"} continue
+            set d [distance [centre [$feeder getInst]] $place]
+            if {$feed eq "" || $d < $feed_distance} {
+                set feed $candidate
+                set feed_distance $d
+            }
+        }
+        set out [new_net]
+        rewire [$clone findITerm A] $feed
+        rewire [$clone findITerm Y] $out
+        foreach entry $group { rewire [lindex $entry 2] $out }
+        dict set ::eco_spares_used [$clone getName] "clone of [$inst getName]"
+        incr clones
+        utl::report [format "inverter %s cloned as %s for %d loads at (%.1f, %.1f) um, fed from %s" [$inst getName] \
+            [$clone getName] [llength $group] [expr {[lindex $place 0] / $dbu}] [expr {[lindex $place 1] / $dbu}] \
+            [$feed getName]]
+    }
+    return $clones
+}
+
+set clones 0
+foreach net $all_nets {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    incr clones [clone_spread $net]
+}
 foreach net $all_nets {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     incr long_buffers [buffer_long $net]
@@ -591,7 +679,7 @@ foreach net $all_nets {
 set by_master [dict create]
 dict for {spare name} $::eco_spares_used { dict incr by_master [[[$block findInst $spare] getMaster] getName] }
 utl::report "functional patch on spares: [llength $eco_changed] registers changed, [llength $eco_new_flops] new flops,\
-    [dict size $::eco_spares_used] spares used ($fanout_buffers buffers for fanout, $long_buffers for long nets),\
+    [dict size $::eco_spares_used] spares used ($fanout_buffers buffers for fanout, $long_buffers for long nets, $clones inverter clones),\
     [llength $unused] base cells left unused"
 dict for {master count} $by_master { utl::report "  spares used: $count $master" }
 foreach entry $unused { utl::report "  unused $entry" }
