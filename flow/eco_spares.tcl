@@ -572,7 +572,10 @@ proc buffer_long {net} {
 }
 
 if {![info exists ::env(ECO_LONG_NET)]} { set ::env(ECO_LONG_NET) 400 }
-set patch_nets [lsort -unique [dict values $eco_net]]
+# Nets are taken in name order: a list of database handles sorts by address, which differs from run to run.
+set by_name [dict create]
+foreach net [dict values $eco_net] { dict set by_name [$net getName] $net }
+set patch_nets [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 set fanout_buffers 0
 set long_buffers 0
 set all_nets $patch_nets
