@@ -192,7 +192,7 @@ the fix. A row does not say that the run has passed.
        chains with their scan enable on scan_en; only the data input and the reset stay tied. No chain ends on a
        spare, whose data input is a constant. The ECO leaves every chain as it is.
      - the CI floorplan check and the base's scan simulation with the spares in the chains, and the ECO revision's
-       scan simulation with the base's chain lengths (runs/r39_r41_release_1_3.rst)
+       scan simulation with the base's chain lengths (runs/r39_r42_release_1_3.rst)
    * - R20
      - The array's gated registers span x = 355 to 2,575 um with leaves at every trunk stop, and the westmost chain
        holds estimator registers behind the estimator's gates, so the nearest leaf to a spare can be gated. A spare
@@ -204,7 +204,7 @@ the fix. A row does not say that the run has passed.
        spare flop on an ungated leaf and the DAMPING spare on a free leaf within the fanout and slew limits; it
        fails on r38's base, which has no DAMPING spare.
      - the clock-tree check of the base and of the ECO revision, and equivalence of the ECO revision at sign-off
-       (runs/r39_r41_release_1_3.rst)
+       (runs/r39_r42_release_1_3.rst)
    * - R21
      - The ECO configuration kept except = ["u_control_status.damping*"]. If the spare keeps its name, the clock
        tree shows no change and the unused pattern fails sign-off's listed item; if it is renamed, the old name
@@ -216,7 +216,7 @@ the fix. A row does not say that the run has passed.
        spare. The ECO's size is the spares that it uses, with cells added, removed, resized and moved held at zero
        by goals.
      - sign-off's frozen check of the ECO revision and its figures, and the ECO's clock-tree and scan checks
-       (runs/r39_r41_release_1_3.rst)
+       (runs/r39_r42_release_1_3.rst)
    * - R22
      - base_layers compares each instance's master and place, fill included, and wires only on the layers named in
        frozen layers, of which the plan named none. The router also moves neighbouring wires whatever their wire
@@ -225,7 +225,7 @@ the fix. A row does not say that the run has passed.
      - Frozen layers holds TopVia1 and TopMetal1. Holding Via4 and Metal5 as well, by routing the changed nets alone
        with every other net held as special wiring, is the aim, and those layers are named once they hold.
      - sign-off's frozen layer items of the ECO revision, and the run record's count of rerouted nets by layer
-       (runs/r39_r41_release_1_3.rst)
+       (runs/r39_r42_release_1_3.rst)
    * - R23
      - The only flop in the spare set is the scan flop with reset, and the synthesis flop mapping cannot put a
        plain register on it, so a restriction of every cell type leaves the ECO's registers unmapped. The cone

@@ -171,6 +171,31 @@ outline, the macros, the pins and their order, layers and pitch (the LEF abstrac
      - the chains keep their members, ends and lengths (211, then 365 or 366 flops) and are reordered inside;
        ports and shift timing are unchanged
 
+Changes since release 1.2
+-------------------------
+
+Release 1.3 adds spare cells to the base and makes the ECO revision a change of metal and via masks alone. The
+outline, the macros, the pins and their order, layers and pitch, the supplies, the feed points and the SDC views do
+not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - change since release 1.2
+   * - channelizer, both decoders, status port
+     - none at the pins; the Liberty views are written afresh from the new layout
+   * - chip power and clocks
+     - no change to supplies or feed points; 25 spare flops hang on free leaves of clk_core's tree
+       (specification, section Spare cells), and the spares' share of the workload power is given in the run
+       record
+   * - chip test
+     - chains 1 to 7 hold 369 flops each with the 25 spare flops (365 or 366 in release 1.2); chain 0 is
+       unchanged at 211; ports and shift timing are unchanged
+   * - mask shop
+     - the ECO revision shares every base layer with the base; only its metal and via layers differ (section
+       ECO revision)
+
 Pin orders
 ----------
 
@@ -261,16 +286,16 @@ height, and each scan_out is driven by a buffer of its own.
 
    * - chain k, from scan_in[k] to scan_out[k]
      - clock
-     - flops in run r33
+     - flops in run r42
    * - 0
      - clk_fe
      - 211
    * - 1 to 7
      - clk_core
-     - 365 or 366 each
+     - 369 each, the 25 spare flops among them
 
-The lengths come from the scan shift simulation on run r33's final netlist, which passed through all eight
-chains.
+The lengths come from the scan shift simulation on run r42's final netlist, which passed through all eight
+chains. No chain ends on a spare flop, whose data input is tied low.
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +320,9 @@ The chip must hold scan_en and test_mode low in operation, because the functiona
 (constraints/func/mode.sdc). The block's constraints have two modes, func and shift. Capture is not
 constrained as a mode of its own.
 
-In the ECO revision the DAMPING flop is stitched right after u_control_status.run, so the chain that holds
-that register is one flop longer than in the base. ``make eco-scan-sim`` shifts through every chain of the
-ECO netlist with that length.
+In the ECO revision the DAMPING register is the spare flop u_control_status.damping, which the base's chains
+already hold, so every chain keeps the base's length. ``make eco-scan-sim`` shifts through every chain of the ECO
+netlist with those lengths.
 
 SRAM BIST and delay pins
 ------------------------
@@ -385,15 +410,22 @@ resets to 0 with rst_core_n and keeps its value across rst_fe_n alone. With it c
 exactly as the base revision. The host changes it in two CONTROL writes around a burst report (the
 Mardan-MUD interface, section ECO revision).
 
-The layout is a round on the base's final database (``make eco``), not a new build:
+The layout is a metal-only round on the base's final database (``make eco``), not a new build:
 
-- One flop is added, u_control_status.damping, on the free sink of the CONTROL register's clock leaf and in
-  its scan chain.
-- The scaling cells stand between the A1 read registers and the A2 registers. The specification, section
-  ECO revision, estimates them at about 125 cells.
-- The round may add at most 250 cells and move at most 400 (signoff/mardan_mud_eco.toml).
-- Ports, pins, pin order, outline, macros and the clock tree are held frozen, and the grid and its feed
-  points are the base's.
+- The DAMPING register is the spare flop u_control_status.damping, which stands at the CONTROL register on a
+  free leaf of the tree and in a scan chain in the base. The round connects its data input and reset.
+- The scaling and the CONTROL readback are made of the base's spare cells by rewiring (specification, section
+  Spare cells). Base cells that the old logic leaves unused are disconnected and stay in place.
+- No cell is added, removed, resized or moved, and the fill and the power grid stay as they are; the ECO
+  configuration proves the shared base layers, the placement and TopVia1 and TopMetal1 (signoff/mardan_mud_eco.toml).
+- Ports, pins, pin order, outline, macros and the clock tree are held frozen, and the grid and its feed points
+  are the base's.
+
+Masks. The ECO revision's GDS differs from the base's on Metal1 to Metal5 and Via1 to Via4 alone, by an XOR of
+the two GDS files layer by layer (scripts/mask_changes.py on r41's databases, runs/r39_r42_release_1_3.rst). Metal1
+changes only where the router's pin patches and via enclosures meet the rewired pins. Every other layer, the base
+layers (wells, Activ, GatPoly, implants, Cont) and TopVia1 and TopMetal1, is the base's, so the ECO revision reuses
+those masks; the block draws nothing on TopVia2 or TopMetal2.
 
 For the chip the ECO revision is therefore a drop-in replacement. Its outline, pins, SDC views and power
 feed are those of the base, and ``make views`` writes its GDS, Liberty, netlists and SPEF in the same form.

@@ -934,10 +934,10 @@ Sizing. The ECO's RTL is synthesized with its combinational cells restricted to 
 clock gates and tie cells left free, so that DAMPING maps to the plain flop and its scan twin is the spare (design
 review, R23; ``make eco-spare-synth``). The cone report of that netlist against the base's gives the patch by type
 (``make spare-reserve``, which writes flow/spare_reserve.tcl). Where a changed register's new next state is its old
-one ORed or ANDed with a small function, the patch keeps the old next state and adds that function and one or two
-gates (a delta form): the CONTROL readback's bit 1 so needs 14 cells near the control unit instead of 31 that reach
-the estimate readback registers across the die, and two sign bits of a2_apriori need a few cells instead of 57 and
-67. The cones come without their buffers, so a patch net of more than seven loads counts one buffer for each seven.
+one ORed or ANDed with a small function, the patch keeps the old next state and adds that function and one
+multiplexer (a delta form): the CONTROL readback's bit 1 so takes its old next state, a cone of 11 cells in the control
+unit and one multiplexer, instead of a whole cone of 31 cells that reaches the estimate readback registers across the
+die, and two sign bits of a2_apriori take a multiplexer each instead of whole cones of 57 and 67 cells. The cones come without their buffers, so a patch net of more than seven loads counts one buffer for each seven.
 The damping reserve holds every type at one and a half times the patch's count, and at least twelve buffers, eight
 delay cells and four diodes for the damping net, the CONTROL readback, hold and antennas. It stands in two halves,
 one over the span of each user's a priori A1 read registers and a2_apriori registers (bits 0 to 11 and 12 to 23). A
@@ -954,23 +954,23 @@ stop, and beside each of the four port groups, 30 um inside the core.
      - 11 general groups
      - total
    * - sg13g2_nand2_1
-     - 64
+     - 63
      - 48
      - 4
      - 44
      - 140
    * - sg13g2_inv_1
-     - 51
-     - 39
+     - 46
+     - 35
      - 4
      - 44
-     - 122
+     - 114
    * - sg13g2_nor2_1
-     - 41
-     - 31
+     - 39
+     - 30
      - 4
      - 44
-     - 106
+     - 104
    * - sg13g2_a21oi_1
      - 35
      - 27
@@ -984,11 +984,11 @@ stop, and beside each of the four port groups, 30 um inside the core.
      - 22
      - 50
    * - sg13g2_mux2_1
-     - 1
-     - 1
+     - 4
+     - 3
      - 2
      - 22
-     - 24
+     - 28
    * - sg13g2_buf_2
      - 6, for fanout
      - 6
@@ -1020,11 +1020,11 @@ stop, and beside each of the four port groups, 30 um inside the core.
      - 22
      - 28, with two at the DAMPING spare
    * - all
-     - 216 and one flop
-     - 175
+     - 211 and one flop
+     - 172
      - 28
      - 308
-     - 687
+     - 655
 
 The patch's cells are the synthesized cones after their buffers are merged, with cone nets proved equal to nets of
 the base reused. The general reserve is 308 cells, about 1% of the placed cells.

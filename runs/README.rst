@@ -340,3 +340,43 @@ run.
      - 0
      - 462,641 (ECO 463,770)
      - r34_r38_release_1_2.rst
+   * - r39
+     - 5bc087e with one uncommitted damping group (working checkout, variants base, base_repair, eco)
+     - sign-off of the base (SIGNOFF PASS, 30 passed) and of a first metal-only ECO (setup missed)
+     - +0.527 (ECO -0.349)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 470,160
+     - r39_r42_release_1_3.rst
+   * - r40
+     - uncommitted variant of 5945488 (working checkout, variants s2_repair, s2_eco)
+     - ECO round only; the base on sign-off's parasitics read +0.566 ns, hold +0.078 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - r39_r42_release_1_3.rst
+   * - r41
+     - 5945488 (clean ``make signoff``), then ``make signoff-eco`` of 7ebf90d in the same clone
+     - base signed off (SIGNOFF PASS, 30 passed, against r36's record); ECO revision R41_ECO
+     - +0.467 (ECO R41_ECO_SETUP)
+     - 0
+     - +0.079 (ECO R41_ECO_HOLD)
+     - 0
+     - 0
+     - 469,510 (ECO R41_ECO_AREA)
+     - r39_r42_release_1_3.rst
+   * - r42
+     - RECORD_COMMIT (clean clone, r41's build folder, every stamp matched)
+     - sign-off of both revisions against the new record, ``--release`` of both; release 1.3
+     - R42_SETUP
+     - 0
+     - R42_HOLD
+     - 0
+     - 0
+     - R42_AREA
+     - r39_r42_release_1_3.rst

@@ -293,7 +293,7 @@ Before and after
      - 445, 1,459, 309, 2,213
      - 219, 62, 18, 299
      - 445, 1,459, 306, 2,210
-     - +0.057 nsCELLS
+     - 219, 62, 9, 290
    * - placed cells, cell area
      - 32,820, 496,091 um2
      - 30,929, 462,625 um2

@@ -45,8 +45,15 @@ foreach class $classes {
     dict set shared $class 0
 }
 set total 0
+set unused 0
 foreach inst [$block getInsts] {
     if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    # A metal-only ECO leaves the hold cells of a replaced cone in place with their outputs open: counted apart.
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+        incr unused
+        continue
+    }
     incr total
     set reached [endpoints $inst]
     if {![llength $reached]} { utl::error FLW 941 "[$inst getName] drives no endpoint" }
@@ -75,3 +82,4 @@ foreach class $classes {
         [llength [lsort -unique [dict get $pins $class]]] [join $used {, }]]
 }
 puts [format "%-12s %7d" total $total]
+puts [format "%-12s %7d  left in place with their outputs open" unused $unused]
