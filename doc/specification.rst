@@ -1033,13 +1033,18 @@ The metal-only ECO. flow/eco_metal.tcl, on the base's routed database with its f
 
 - The DAMPING spare takes the core reset from the CONTROL register and the patch's net on its data input; its clock,
   scan input, scan enable and place stay, so the tree and the chains do not change.
-- Each cone cell takes a free spare of its type, nearest first from the place that its connections ask for, then
-  swapped between cells of one type while the sum of distances falls (flow/eco_spares.tcl). A type with no free
-  spare within 600 um (ECO_SPARE_REACH) stops the round, and so does any cell added, removed, moved or resized.
+- The patch falls into parts joined by nets of at most four patch cells (each scaler, the readback). Each part takes
+  the spare group nearest its centre that holds enough free spares of every type it needs; inside it each cell takes
+  a free spare of its type, nearest first from the place that its connections ask for, and cells of one type then
+  swap spares while the sum of distances falls (flow/eco_spares.tcl). A type with no free spare within 600 um
+  (ECO_SPARE_REACH) stops the round, and so does any cell added, removed, moved or resized.
 - Changed registers take their new cones on D. Base cells that the old cones leave unused are disconnected, their
   inputs tied low at the nearest spare tie cell, and stay in place as spares.
-- A patch net of more than eight loads keeps its scan load and hands the rest, in groups of at most seven by place,
-  to spare buffers nearest each group.
+- A patch net of more than eight loads keeps its scan load and hands the rest, in groups of at most seven cut at the
+  widest gaps between loads, to spare buffers nearest each group. A spare inverter whose loads lie more than 400 um
+  apart is cloned from a free spare inverter near each far group, fed from the nearest net of its input's buffer
+  tree, and a spare-driven patch net that still spans more than 400 um gets a spare buffer at its driver.
+- The round takes nets and cells in name order, so that it repeats exactly at a fixed thread count.
 - Hold under 0.05 ns on a changed net takes a spare delay cell; antennas take a spare diode, in up to three rounds.
 - Only the nets whose pins changed lose their wires and are routed again, globally and in detail. Fill and the
   grid stay as they are.

@@ -362,21 +362,21 @@ run.
      - r39_r42_release_1_3.rst
    * - r41
      - 5945488 (clean ``make signoff``), then ``make signoff-eco`` of 7ebf90d in the same clone
-     - base signed off (SIGNOFF PASS, 30 passed, against r36's record); ECO revision R41_ECO
-     - +0.467 (ECO R41_ECO_SETUP)
+     - base signed off (SIGNOFF PASS, 30 passed, against r36's record); ECO revision: every check passed but the record (30 passed, against r36's record), then ``--record`` of both
+     - +0.467 (ECO +0.219)
      - 0
-     - +0.079 (ECO R41_ECO_HOLD)
+     - +0.079 (ECO +0.078)
      - 0
      - 0
-     - 469,510 (ECO R41_ECO_AREA)
+     - 469,510 (ECO 469,510)
      - r39_r42_release_1_3.rst
    * - r42
-     - RECORD_COMMIT (clean clone, r41's build folder, every stamp matched)
+     - f0e0b9b (clean clone, r41's build folder, every stamp matched)
      - sign-off of both revisions against the new record, ``--release`` of both; release 1.3
-     - R42_SETUP
+     - +0.467 (ECO +0.219)
      - 0
-     - R42_HOLD
+     - +0.079 (ECO +0.078)
      - 0
      - 0
-     - R42_AREA
+     - 469,510 (ECO 469,510)
      - r39_r42_release_1_3.rst

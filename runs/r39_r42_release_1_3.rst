@@ -215,4 +215,23 @@ The base's final picture (the flow's final_all image of base_repair, scaled) and
 The record and the release run
 ------------------------------
 
-R42_SECTION
+``signoff run --record`` on r41's databases, with its own --out for each configuration, printed SIGNOFF PASS for the
+base (29 passed) and the ECO revision (30 passed) and wrote runs/signoff.csv, committed as f0e0b9b. The cell area
+rose 1.5% (462,625 to 469,510 um2), within the record check's 2%, and the ECO's synth_cells figure is now that of its
+synthesis on the spare set (39,186 cells with ABC's buffers, against 24,935), so both were recorded again.
+
+r42 is ``make signoff`` of f0e0b9b in a clone whose build folder was r41's: make found nothing to do for any stage
+(the base, its repair round and the ECO round, each stamp matched), so it ran sign-off and the project's checks again:
+
+- base: SIGNOFF PASS, 30 passed, the record check against the new record included; ``make check-clock-tree`` passed
+  (24 spare flops on ungated leaves, the DAMPING spare on a leaf of 7 sinks at 0.037 ns, SRAM leads from 0.257 ns),
+  ``make check-congestion`` 83.3% at worst with every SRAM pin reached, ``make scan-sim`` shifted all eight chains
+  (211, then 369 flops);
+- ECO revision: SIGNOFF PASS, 31 passed, the record check included; the DAMPING spare's leaf (``make
+  check-clock-tree`` with LEAF_FLOP), the chains with the base's lengths (``make eco-scan-sim``), the frozen macros,
+  the pin orders against pins/ and the ECO's congestion (83.3%) passed; make exited 0 after 44 min 55 s.
+
+``signoff run --release`` on the same databases, each with its own --out: base SIGNOFF PASS (30 passed), ECO revision
+SIGNOFF PASS (31 passed).
+
+CI (.ci/run in an empty environment on a fresh clone of f0e0b9b) passed 9 of 9 parts in 14 min 27 s.

@@ -23,7 +23,7 @@ design (the LEF abstract is byte for byte that of 1.2) and changes two things:
   no cell is added, removed, resized or moved, fill and grid stay, and sign-off proves the shared base layers. Its
   GDS differs from the base's on Metal1 to Metal5 and Via1 to Via4 alone; every other mask is the base's.
 
-Every figure below comes from run r42: `make signoff` of FIGS_COMMIT in a clean clone whose build folder held
+Every figure below comes from run r42: `make signoff` of f0e0b9b in a clean clone whose build folder held
 run r41's stages (`make signoff` of 5945488 from an empty build folder, then `make signoff-eco` of 7ebf90d in the
 same clone), so that every stage's stamp matched and sign-off and the project's checks ran again on those
 databases; `signoff run --release` and `make views` ran on the same databases (runs/r39_r42_release_1_3.rst,
@@ -62,7 +62,7 @@ and committed first. Later commits change documents, run records and pictures on
 
 | target, ECO revision | specification | measured | run |
 |---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | ECO_VERDICT | r42 |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (31 passed, `--release`) | r42 |
 | cells added, removed, resized, moved ([frozen] goals) | 0 each | 0, 0, 0, 0; 223 spares used | r42 |
 | frozen base_layers, placement, TopVia1, TopMetal1, ports, pins, pin order, outline, clock tree | unchanged | all pass (9 of 9) | r42 |
 | setup, slow corner | at least +0.2 ns | +0.219 ns, on the damping flop to a2_apriori[16] (1.2: +0.325) | r42 |
@@ -94,11 +94,19 @@ Closed:
   cut short on purpose (`make eco-spare-check ECO_SPARE_EXCLUDE="spare_damping_*"`)
 - sign-off's frozen check on release 1.2's ECO database with base_layers added fails on 872 cell and fill changes,
   62 removed cells and one added flop; on release 1.3's ECO revision it passes
-- RECORD_LINE
+- both revisions recorded with `signoff run --record` on r41's databases (SIGNOFF PASS, 29 and 30 passed),
+  runs/signoff.csv (f0e0b9b); r42, `make signoff` of f0e0b9b on those databases: SIGNOFF PASS for the base (30 passed) and the ECO revision
+  (31 passed), each against the new record, every project check passed, and make exited 0 in 45 min;
+  `signoff run --release` printed SIGNOFF PASS for the base (30 passed) and the ECO revision
+  (31 passed); `make variant-views` for both revisions (runs/views_r41_eco.rst)
 - signoff/pending is empty
 
 Open:
-- OPEN_LINE
+- no `make signoff` of f0e0b9b ran from an empty build folder: r42 reused r41's build folder, whose stages had
+  been built by `make signoff` of 5945488 (the base) and `make signoff-eco` of 7ebf90d (the ECO revision), and
+  every stage's stamp matched, so r42 ran sign-off and the project's checks again but built nothing. The flow
+  inputs of f0e0b9b equal 7ebf90d's; the ECO round was run twice from them (eco and eco_d) with identical
+  databases.
 - Via4 and Metal5 are not held: routing the changed nets alone with every other net as special wiring (trial e1)
   did not converge, so only TopVia1 and TopMetal1 are under frozen layers; 95 nets have changed wires on Metal5 and Via4
   in r41's ECO revision, rerouted ones and neighbours that the router moved (runs/r39_r42_release_1_3.rst)
