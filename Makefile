@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 FLOW_VARIANT ?= base
+export MUD_GRADE ?= 144
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/mardan_mud/$(FLOW_VARIANT)
@@ -13,7 +14,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
 PHONY_CI = ci-model ci-four-state ci-four-state-eco ci-payload ci-signoff-eco
-.PHONY: all synth floorplan place cts check-clock-tree scan-sim grt check-congestion route final gds signoff signoff-eco $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow
+.PHONY: all synth floorplan place cts check-clock-tree scan-sim grt check-congestion route final gds signoff signoff-eco $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow \
+	ci-signoff-144 ci-signoff-144-eco grade-designs ci-grade-designs long-paths
 all: place
 
 # STAGE STAMPS
@@ -21,7 +23,8 @@ all: place
 digest = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
 
 # A synthesis restricted to the spare set (make/eco.mk) gives its dont-use list in the environment.
-synth_hash := $(call digest,$(DONT_USE_CELLS),$(DESIGN_FILE) $(VERILOG_FILES) flow/config.mk flow/synth.tcl flow/mardan_mud.sdc $(wildcard constraints/func/*.sdc))
+synth_hash := $(call digest,$(DONT_USE_CELLS) $(MUD_GRADE),$(DESIGN_FILE) $(VERILOG_FILES) flow/config.mk flow/synth.tcl flow/mardan_mud.sdc \
+	constraints/grade.tcl $(wildcard constraints/func/*.sdc))
 floorplan_hash := $(call digest,$(synth_hash),flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
 	flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl)
 global_place_hash := $(call digest,$(floorplan_hash),flow/config.mk flow/backend.mk flow/macro_edge.tcl \
@@ -126,11 +129,13 @@ $(STAMPS)/final.$(final_hash): $(STAMPS)/route.$(route_hash)
 # parasitics takes the last picoseconds (the flow's extraction reads up to 0.25 ns more setup slack than sign-off's on
 # the longest lane paths). The repaired database is the base revision, judged in full by the command and by the
 # project's own checks of the tree, the global route and the chains. Every part runs, and any failure fails the target.
+# The one layout is judged at both speed grades.
 SIGNED_VARIANT = $(FLOW_VARIANT)_repair
 
 signoff: $(STAMPS)/final.$(final_hash)
 	@status=0; \
 	$(MAKE) --no-print-directory eco-repair BASE_VARIANT=$(FLOW_VARIANT) REPAIR_VARIANT=$(SIGNED_VARIANT) || exit 1; \
+	signoff run signoff/mardan_mud_144.toml -D variant=$(SIGNED_VARIANT) || status=1; \
 	signoff run signoff/mardan_mud.toml -D variant=$(SIGNED_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree LEAF_FLOP="$(ECO_NEW_FLOPS)" \
 	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(SIGNED_VARIANT)/6_final.odb || status=1; \
@@ -146,6 +151,7 @@ signoff: $(STAMPS)/final.$(final_hash)
 signoff-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory eco BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || exit 1; \
+	signoff run signoff/mardan_mud_144_eco.toml -D variant=$(ECO_VARIANT) -D base=$(FLOW_VARIANT) || status=1; \
 	signoff run signoff/mardan_mud_eco.toml -D variant=$(ECO_VARIANT) -D base=$(FLOW_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree FLOW_VARIANT=$(ECO_VARIANT) LEAF_FLOP="$(ECO_NEW_FLOPS)" \
 	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_VARIANT)/6_final.odb || status=1; \
@@ -168,8 +174,9 @@ scan-sim:
 # The model's tests, sign-off's checks of the sources, the four-state reset simulation, and the flow through
 # global placement with its own checks and sign-off's early run on that database.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_PARTS = ci-model ci-signoff ci-signoff-eco ci-four-state ci-four-state-eco ci-payload ci-lanes8 ci-estimate-access \
-	ci-early
+CI_PARTS = ci-model ci-grade-designs ci-signoff ci-signoff-eco ci-signoff-144 ci-signoff-144-eco ci-four-state \
+	ci-four-state-eco ci-payload ci-lanes8 ci-estimate-access ci-early
+CI_CHECKS_144 ?= lock,design,bench
 
 # Every part runs even when an earlier one fails, so that one landing shows all of its faults.
 ci:
@@ -200,6 +207,21 @@ ci-signoff:
 ci-signoff-eco:
 	signoff run signoff/mardan_mud_eco.toml --only $(CI_CHECKS) --out build/signoff/mardan_mud_eco_ci
 
+ci-signoff-144:
+	signoff run signoff/mardan_mud_144.toml --only $(CI_CHECKS_144) --out build/signoff/mardan_mud_144_ci
+
+ci-signoff-144-eco:
+	signoff run signoff/mardan_mud_144_eco.toml --only $(CI_CHECKS_144) --out build/signoff/mardan_mud_144_eco_ci
+
+# The 144 MHz design files are written from the 120 MHz ones by scripts/grade_design.py (make grade-designs).
+GRADE_DESIGNS = design.json:design_144.json eco/design.json:eco/design_144.json
+
+grade-designs:
+	for pair in $(GRADE_DESIGNS); do python3 scripts/grade_design.py $${pair%%:*} $${pair##*:} --grade 144 || exit 1; done
+
+ci-grade-designs:
+	for pair in $(GRADE_DESIGNS); do python3 scripts/grade_design.py $${pair%%:*} $${pair##*:} --grade 144 --check || exit 1; done
+
 ci-flow: $(STAMPS)/global_place.$(global_place_hash)
 	$(MAKE) --no-print-directory ci-checks PLACED=$(RESULTS)/3_3_place_gp.odb
 
@@ -220,6 +242,13 @@ check-floorplan:
 # REPORTS
 timing: $(STAMPS)/place.$(place_hash)
 	MUD_ROOT=$(CURDIR) MODE=func PLACED=$(PLACED) $(OPENROAD) -log $(REPORTS)/place_timing.log flow/timing.tcl
+
+# Setup paths with less than LONG_PATH_SHARE of the clk_core period to spare, by the registers at both ends.
+LONG_PATH_SHARE ?= 0.05
+
+long-paths: $(STAMPS)/place.$(place_hash)
+	MUD_ROOT=$(CURDIR) MODE=func PLACED=$(PLACED) SHARE=$(LONG_PATH_SHARE) $(OPENROAD) -log $(REPORTS)/long_paths.log \
+	    scripts/long_paths.tcl
 
 early: $(STAMPS)/place.$(place_hash)
 	signoff run signoff/mardan_mud.toml --early $(PLACED)

@@ -23,7 +23,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Case analysis stays out of the flow's constraints, so that scan shift paths are repaired too.
 export SDC_FILE = $(MUD_FLOW)/mardan_mud.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# One layout serves both speed grades, so it is built to the faster one and signed off at both.
+export MUD_GRADE ?= 144
+export ABC_CLOCK_PERIOD_IN_PS := $(shell echo 'source $(MUD_ROOT)/constraints/grade.tcl; puts [expr {round(1000 * $$core_period)}]' | \
+    MUD_GRADE=$(MUD_GRADE) tclsh)
+$(if $(ABC_CLOCK_PERIOD_IN_PS),,$(error no speed grade $(MUD_GRADE) in constraints/grade.tcl))
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang

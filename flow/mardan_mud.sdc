@@ -12,7 +12,7 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # Only the release is timed here, as in shift mode, where test_mode lets each reset port release its flops directly,
 # so that the hold repair after the tree also meets removal there. The functional constraints have no hold check on
 # the reset ports, and sign-off missed removal in shift by up to 0.12 ns (r14, r17). Assertion reaches only the two
-# synchronizer stages of each domain in operation, and sign-off bounds it at 8 ns.
+# synchronizer stages of each domain in operation, and sign-off bounds it within one clk_core period.
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}[at_mean_arrival clk_fe] -min 0.0 [get_ports rst_fe_n]

@@ -11,11 +11,11 @@ read_db $::env(PLACED)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # The mode's file list is read from the sign-off configuration, so that both agree.
-set file [open $::env(MUD_ROOT)/signoff/mardan_mud.toml]
+set file [open $::env(MUD_ROOT)/signoff/mardan_mud_common.toml]
 set config [read $file]
 close $file
-if {![regexp "name = \"$::env(MODE)\"\\s*\\nsdc = \\\[(\[^\\\]\]*)\\\]" $config -> files]} {
-    error "signoff/mardan_mud.toml has no \[\[mode\]\] $::env(MODE)"
+if {![regexp "name = \"$::env(MODE)\"\\s*\\nvars = \[^\\n\]*\\nsdc = \\\[(\[^\\\]\]*)\\\]" $config -> files]} {
+    error "signoff/mardan_mud_common.toml has no \[\[mode\]\] $::env(MODE)"
 }
 # Once the tree is built, port budgets count from its mean arrival and every clock is propagated.
 if {[info exists ::env(TREE)] && $::env(TREE)} { set ::clock_tree_built 1 }

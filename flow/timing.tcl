@@ -17,9 +17,9 @@ report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
 
-# A PRIORI A1 TO A2
-# The stage carries only wire and the pass-1 zero, and keeps room for the damping of the functional ECO.
-report_checks -path_delay max -from [get_cells u_sequencer.a1_apriori*] -to [get_cells u_array.a2_apriori*] \
+# A PRIORI A1 TO A1P
+# The stage carries only wire, and keeps room for the damping of the functional ECO.
+report_checks -path_delay max -from [get_cells u_sequencer.a1_apriori*] -to [get_cells u_array.a1p_apriori*] \
     -format full_clock_expanded -digits 3
 
 # HOLD CELLS ON SRAM INPUTS

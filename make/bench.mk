@@ -3,6 +3,7 @@
 # estimate macros. Both builds take the sign-off bench with the RTL of BENCH_DESIGN, so that the ECO revision
 # runs with BENCH_DESIGN=eco/design.json.
 BENCH_DESIGN ?= design.json
+BENCH_PERIOD = $(shell python3 -c 'import json, sys; print(*(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"))' $(BENCH_DESIGN))
 BENCH_WORK := $(CURDIR)/build/bench
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(BENCH_DESIGN))
 BENCH_RUNS = $(shell python3 -c 'import json, sys; print(*(",".join(run.split()) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN))
@@ -35,7 +36,7 @@ LANES8_BURST_CYCLES ?= 2822
 
 ci-lanes8:
 	$(call bench_build,$(BENCH_WORK)/lanes8,$(BENCH_WORK)/lanes8_tb/mardan_mud_tb.sv)
-	$(BENCH_WORK)/lanes8/obj/bench +test=lanes8 +lanes=8 +burst_cycles=$(LANES8_BURST_CYCLES) +period_ns=8.333 \
+	$(BENCH_WORK)/lanes8/obj/bench +test=lanes8 +lanes=8 +burst_cycles=$(LANES8_BURST_CYCLES) +period_ns=$(BENCH_PERIOD) \
 	    > $(BENCH_WORK)/lanes8/lanes8.log 2>&1 || true
 	grep -v '^- ' $(BENCH_WORK)/lanes8/lanes8.log
 	grep -qx 'BENCH PASS' $(BENCH_WORK)/lanes8/lanes8.log
@@ -55,7 +56,7 @@ ci-estimate-access:
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_WORK)/access/$$(echo $$run | tr -d '+').log; \
-	    $(BENCH_WORK)/access/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=8.333 > $$log 2>&1; \
+	    $(BENCH_WORK)/access/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    if grep -qx 'BENCH PASS' $$log; then echo "$$run passed"; \
 	    else echo "$$run FAILED"; grep -m 3 'ERROR' $$log; status=1; fi; \
 	done; \

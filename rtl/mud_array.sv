@@ -10,7 +10,7 @@ module mud_array #(
   input  logic        a1_phase,
   input  logic [11:0] a1_sample_i,
   input  logic [11:0] a1_sample_q,
-  input  logic [11:0] a1_apriori0,
+  input  logic [11:0] a1_apriori0,   // one cycle ahead of the sample
   input  logic [11:0] a1_apriori1,
   input  logic        a1_zero_apriori,
   input  logic        a1_new_segment,
@@ -54,6 +54,33 @@ module mud_array #(
     return 4 * (c1 ^ c3) + 2 * (1 - (c2 ^ c3)) + (1 - (c0 ^ c1));
   endfunction
 
+  // SCALING COPIES
+  // The sequencer loads shift and gain when it takes a burst, long before a pass starts, so copies beside the
+  // lanes serve as well as the originals. One gain register for every lane drove some 200 gates a bit, so each
+  // group of four lanes has its own. Synthesis would merge equal copies, so each group loads from the one
+  // before it. The last is loaded at the fourth array clock edge of a pass, and the first symbol is scaled into
+  // its A6 register at the seventh.
+  localparam int GROUPS = (LANES + 3) / 4;
+
+  logic [2:0]             lane_shift;
+  logic [GROUPS-1:0][3:0] group_gain;
+
+  always_ff @(posedge clk) begin
+    lane_shift <= shift;
+    group_gain[0] <= gain;
+    for (int group = 1; group < GROUPS; group++) begin
+      group_gain[group] <= group_gain[group - 1];
+    end
+  end
+
+  // A PRIORI STAGE A1P
+  // The a priori words are read a cycle ahead of the sample and wait here, so that they meet it at A2.
+  logic [23:0] a1p_apriori;          // {LA3, LA2, LA1, LA0}
+
+  always_ff @(posedge clk) begin
+    a1p_apriori <= {a1_apriori1, a1_apriori0};
+  end
+
   // DISTRIBUTION REGISTERS
   // The a priori words reach A2 through the pass 1 zero and nothing else.
   logic        a2_valid;
@@ -70,7 +97,7 @@ module mud_array #(
     a2_last <= a1_last;
     a2_sample_i <= a1_sample_i;
     a2_sample_q <= a1_sample_q;
-    a2_apriori <= a1_zero_apriori ? 24'd0 : {a1_apriori1, a1_apriori0};
+    a2_apriori <= a1_zero_apriori ? 24'd0 : a1p_apriori;
   end
 
   logic [7:0][14:0] point;
@@ -222,8 +249,8 @@ module mud_array #(
       .ADD_POINT_Q(((lane / 2) % 2) == 1)
     ) u_lane (
       .clk(clk),
-      .shift(shift),
-      .gain(gain),
+      .shift(lane_shift),
+      .gain(group_gain[lane / 4]),
       .sample_i(a2_sample_i),
       .sample_q(a2_sample_q),
       .point_i(point_i),

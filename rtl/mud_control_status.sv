@@ -260,13 +260,38 @@ module mud_control_status (
   end
 
   // STATUS PORT
-  // A packet is chosen only between packets, and a waiting report is chosen first.
-  logic sending_report;
-  logic advance;
+  // A packet is chosen only between packets, and a waiting report is chosen first. The next word is formed from
+  // registers alone, so that sts_ready only selects between it and the word on the port.
+  logic        sending_report;
+  logic        advance;
+  logic        next_valid;
+  logic        next_last;
+  logic        next_report;
+  logic [15:0] next_data;
 
   assign advance = ~sts_valid | sts_ready;
   assign report_done = sts_valid & sts_ready & sts_last & sending_report;
   assign response_done = sts_valid & sts_ready & sts_last & ~sending_report;
+
+  always_comb begin
+    next_valid = 1'b0;
+    next_last = 1'b0;
+    next_report = sending_report;
+    next_data = sts_data;
+    if (sts_valid && !sts_last) begin
+      next_valid = 1'b1;
+      next_last = 1'b1;
+      next_data = sending_report ? {report_tail[8:1], 7'd0, report_tail[0]} : response_value;
+    end else if (!sts_valid && report_waiting) begin
+      next_valid = 1'b1;
+      next_report = 1'b1;
+      next_data = {4'b0010, report_fields};
+    end else if (!sts_valid && response_waiting) begin
+      next_valid = 1'b1;
+      next_report = 1'b0;
+      next_data = {4'b0001, 4'd0, response_address};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,32 +299,15 @@ module mud_control_status (
       sts_last <= 1'b0;
       sending_report <= 1'b0;
     end else if (advance) begin
-      if (sts_valid && !sts_last) begin
-        sts_last <= 1'b1;
-      end else if (!sts_valid && report_waiting) begin
-        sts_valid <= 1'b1;
-        sts_last <= 1'b0;
-        sending_report <= 1'b1;
-      end else if (!sts_valid && response_waiting) begin
-        sts_valid <= 1'b1;
-        sts_last <= 1'b0;
-        sending_report <= 1'b0;
-      end else begin
-        sts_valid <= 1'b0;
-        sts_last <= 1'b0;
-      end
+      sts_valid <= next_valid;
+      sts_last <= next_last;
+      sending_report <= next_report;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (sts_valid && !sts_last) begin
-        sts_data <= sending_report ? {report_tail[8:1], 7'd0, report_tail[0]} : response_value;
-      end else if (!sts_valid && report_waiting) begin
-        sts_data <= {4'b0010, report_fields};
-      end else if (!sts_valid && response_waiting) begin
-        sts_data <= {4'b0001, 4'd0, response_address};
-      end
+      sts_data <= next_data;
     end
   end
 

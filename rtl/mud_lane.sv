@@ -27,14 +27,17 @@ module mud_lane #(
     logic signed [15:0] twice_sample;
     logic signed [15:0] point_wide;
     logic signed [15:0] difference;
-    logic [14:0]        flipped;
+    logic               negative;
     logic [8:0]         by_four;
     logic [6:0]         by_two;
     logic [5:0]         window;
-    logic [13:6]        above;       // some flipped bit at this position or higher is set
-    logic               overflow;
+    logic [13:6]        above_set;   // some bit at this position or higher is set
+    logic [13:6]        above_clear; // some bit at this position or higher is clear
+    logic [5:0]         a3_window;
+    logic               a3_negative;
+    logic               a3_overflow;
     logic [6:0]         rounded;
-    logic [5:0]         magnitude;   // A3
+    logic [5:0]         magnitude;
 
     // DIFFERENCE
     assign twice_sample = {{3{sample[axis][11]}}, sample[axis], 1'b0};
@@ -46,32 +49,36 @@ module mud_lane #(
       assign difference = twice_sample - point_wide;
     end
 
-    // SHIFT AND SATURATE
+    // SHIFT
     // The shift floors, so a negative difference has the one's complement of the
-    // shifted value plus one as its magnitude. Only the six bits that reach the
-    // square are shifted, and the bits above them are ORed into the overflow.
-    // The plus one can carry to 64, which saturates like any larger value.
-    assign flipped = difference[14:0] ^ {15{difference[15]}};
-    assign by_four = shift[2] ? flipped[12:4] : flipped[8:0];
+    // shifted value plus one as its magnitude. The complement commutes with the
+    // bit selection, so the difference is shifted as it stands, and the complement,
+    // the plus one and the saturation follow the A3 register. Only the six bits
+    // that reach the square are shifted. The bits above them overflow when any is
+    // set in a positive difference or clear in a negative one.
+    assign negative = difference[15];
+    assign by_four = shift[2] ? difference[12:4] : difference[8:0];
     assign by_two = shift[1] ? by_four[8:2] : by_four[6:0];
     assign window = shift[0] ? by_two[6:1] : by_two[5:0];
 
-    assign above[13] = flipped[14] | flipped[13];
+    assign above_set[13] = difference[14] | difference[13];
+    assign above_clear[13] = ~(difference[14] & difference[13]);
 
     for (genvar position = 12; position >= 6; position--) begin : g_above
-      assign above[position] = above[position + 1] | flipped[position];
+      assign above_set[position] = above_set[position + 1] | difference[position];
+      assign above_clear[position] = above_clear[position + 1] | ~difference[position];
     end
-
-    assign overflow = above[6 + shift];
-    assign rounded = {1'b0, window} + {6'd0, difference[15]};
 
     always_ff @(posedge clk) begin
-      if (overflow || rounded[6]) begin
-        magnitude <= 6'd63;
-      end else begin
-        magnitude <= rounded[5:0];
-      end
+      a3_window <= window;
+      a3_negative <= negative;
+      a3_overflow <= negative ? above_clear[6 + shift] : above_set[6 + shift];
     end
+
+    // SATURATE
+    // The plus one can carry to 64, which saturates like any larger value.
+    assign rounded = {1'b0, a3_window ^ {6{a3_negative}}} + {6'd0, a3_negative};
+    assign magnitude = (a3_overflow || rounded[6]) ? 6'd63 : rounded[5:0];
 
     // FOLDED SQUARE
     // Each diagonal term x[i] shares its column with x[i-1] x[i], and the two are

@@ -144,15 +144,15 @@ module mud_llr_link (
     end
   end
 
+  // A word is written at the tail even when it passes the queue, since the queue is then empty, so that ex_ready
+  // reaches only the output register and the pointers.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (stage2_valid) begin
       queue_data[queue_tail] <= read_word;
       queue_last[queue_tail] <= stage2_last;
     end
-    if (from_queue) begin
-      ex_data <= queue_data[queue_head];
-    end else if (bypass) begin
-      ex_data <= read_word;
+    if (from_queue || bypass) begin
+      ex_data <= (queue_count != 2'd0) ? queue_data[queue_head] : read_word;
     end
   end
 

@@ -324,8 +324,14 @@ module mud_sequencer #(
   assign sample_read_enable[0] = sample_read & ~side;
   assign sample_read_enable[1] = sample_read & side;
   assign sample_read_addr = a0_sample_addr;
-  assign apriori_read_enable = a0_symbol_valid & ~a1_zero_apriori;
-  assign apriori_read_addr = a0_index;
+
+  // The a priori words are read one cycle ahead of the sample and wait at A1P, which leaves the A1 to A1P stage
+  // free for a scaler. The first read goes with pass_go, when the zero of pass 1 is not yet registered.
+  logic apriori_read_next;
+
+  assign apriori_read_next = a0_symbol_valid & ~(a0_phase_end & a0_symbol_end) & ~a1_zero_apriori;
+  assign apriori_read_enable = pass_go ? (pass != 3'd0) : apriori_read_next;
+  assign apriori_read_addr = pass_go ? 9'd0 : a0_index + {8'd0, a0_phase_end};
   assign estimate_read = a0_symbol_valid & a0_new_segment;
 
   // The estimator's writes and the pass's reads come first, readback takes any idle cycle.
@@ -393,7 +399,7 @@ module mud_sequencer #(
 
   // A1 READ REGISTERS
   // These capture DOUT in every cycle with nothing in front, because the read leaves
-  // too little of the period for any gate.
+  // too little of the period for any gate. The a priori words arrive one cycle ahead.
   logic [23:0] a1_sample0;
   logic [23:0] a1_sample1;
 

@@ -1,8 +1,9 @@
 # CLOCKS
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+source [file join [expr {[info exists ::env(MUD_ROOT)] ? $::env(MUD_ROOT) : [pwd]}] constraints grade.tcl]
+create_clock -name clk_core -period $::core_period [get_ports clk_core]
 create_clock -name clk_fe -period 16.667 [get_ports clk_fe]
 
-set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -setup $::core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.5 [get_clocks clk_fe]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_fe]

@@ -6,7 +6,7 @@ set_load 0.020 $test_outputs
 
 source /opt/signoff/sdc.tcl
 set fe_budget [expr {0.4 * 16.667}]
-set core_budget [expr {0.4 * 8.333}]
+set core_budget [expr {0.4 * $::core_period}]
 
 # chain 0
 set outside [at_mean_arrival clk_fe]

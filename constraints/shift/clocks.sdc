@@ -1,4 +1,5 @@
 # CLOCKS
+source [file join [expr {[info exists ::env(MUD_ROOT)] ? $::env(MUD_ROOT) : [pwd]}] constraints grade.tcl]
 # Both clocks come from the tester at 25 MHz in scan shift.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_fe -period 40.0 [get_ports clk_fe]
