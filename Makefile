@@ -30,7 +30,7 @@ floorplan_hash := $(call digest,$(synth_hash),flow/config.mk flow/tracks.tcl flo
 global_place_hash := $(call digest,$(floorplan_hash),flow/config.mk flow/backend.mk flow/macro_edge.tcl \
 	flow/macro_edge_stage.tcl flow/global_place_post.tcl flow/spares.tcl flow/spare_reserve.tcl flow/scan_stitch.tcl)
 place_hash := $(call digest,$(global_place_hash),flow/place_repair.tcl)
-cts_hash := $(call digest,$(place_hash),flow/backend.mk flow/tree_prepare.tcl flow/clock.tcl)
+cts_hash := $(call digest,$(place_hash),flow/backend.mk flow/tree_prepare.tcl flow/clock.tcl flow/sram_leads.tcl)
 grt_hash := $(call digest,$(cts_hash),flow/route_prepare.tcl)
 route_hash := $(call digest,$(grt_hash),)
 final_hash := $(call digest,$(route_hash),)
@@ -231,6 +231,7 @@ ci-early: ci-flow
 PLACED ?= $(RESULTS)/3_place.odb
 
 ci-checks:
+	python3 scripts/sram_leads.py --check
 	for mode in func shift; do \
 	    MUD_ROOT=$(CURDIR) MODE=$$mode PLACED=$(PLACED) $(OPENROAD) -log $(REPORTS)/ci_checks_$$mode.log flow/ci_checks.tcl || exit 1; \
 	done

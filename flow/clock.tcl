@@ -142,15 +142,17 @@ split_wide_nets $block
 
 # SRAM CLOCK PINS
 # Each SRAM port is clocked at least 0.2 ns ahead of the registers that read it, or for a write port of the registers
-# that drive its address. That adds to the read path's margin and takes hold time off the macro inputs, which have
-# nanoseconds of setup slack to give. The port gets a branch of its own from the lowest net of the registers' tree
-# that is early enough, with a repeater at least every 250 um.
+# that drive its address. That takes hold time off the macro inputs, which have nanoseconds of setup slack to give. A
+# read port must also lead by the least lead of its macro type and port (flow/sram_leads.tcl, derived in the
+# specification, section Clock tree), so that a 512-word read fits in the period. Routing takes up to 0.05 ns of a
+# lead, so the flow asks for that much more. The port gets a branch of its own from the latest net of the registers'
+# tree or of the trunk that is early enough, with a repeater at the trunk's spacing.
 proc clocked_by {iterm} {
     set inst [$iterm getInst]
     return [expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
 }
 
-proc port_registers {inst port} {
+proc read_registers {inst port} {
     set registers {}
     foreach iterm [$inst getITerms] {
         if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
@@ -158,7 +160,11 @@ proc port_registers {inst port} {
             if {[$load isInputSignal] && [clocked_by $load]} { lappend registers [$load getInst] }
         }
     }
-    if {[llength $registers]} { return $registers }
+    return $registers
+}
+
+proc address_registers {inst port} {
+    set registers {}
     foreach iterm [$inst getITerms] {
         if {![string match ${port}_ADDR* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set driver [[$iterm getNet] getFirstOutput]
@@ -210,8 +216,9 @@ set reach [expr {250 * $dbu}]
 # took 0.19 to 0.23 ns at the placement estimate that the clock-tree check reads (trial t04).
 set repeater_delay 0.21
 set sram_reach [expr {$::env(TRUNK_SPACING) * $dbu}]
-# The clock-tree check asks for 0.2 ns of lead; the plan keeps 0.05 ns more for routing.
-set lead 0.25
+source $::env(MUD_FLOW)/sram_leads.tcl
+set routing_margin 0.05
+set read_leads [dict create]
 set branches [dict create]
 
 # Read ports go first, so that a write port whose address registers sit behind a clock gate can use its read port's leaves.
@@ -220,7 +227,19 @@ foreach entry [lsort -index 1 -decreasing $::sram_clock_pins] {
     set inst [$block findInst $inst_name]
     set pin [$inst findITerm $pin_name]
     lassign [$pin getAvgXY] found pin_x pin_y
-    set registers [port_registers $inst [string index $pin_name 0]]
+    set port [string index $pin_name 0]
+    set master [[$inst getMaster] getName]
+    set lead [expr {0.2 + $routing_margin}]
+    set registers [read_registers $inst $port]
+    if {[llength $registers]} {
+        if {![dict exists $::sram_least_lead $master $port]} {
+            utl::error FLW 938 "$inst_name/$pin_name is read, but flow/sram_leads.tcl has no lead for $master $port"
+        }
+        set lead [expr {max(0.2, [dict get $::sram_least_lead $master $port]) + $routing_margin}]
+        dict set read_leads $inst_name $pin_name $lead
+    } else {
+        set registers [address_registers $inst $port]
+    }
     if {![llength $registers]} { utl::error FLW 931 "$inst_name/$pin_name has no registers to follow" }
     set earliest ""
     foreach register $registers {
@@ -253,14 +272,21 @@ foreach entry [lsort -index 1 -decreasing $::sram_clock_pins] {
     }
 
     # The candidates are the nets above the nearest leaf and the trunk's nets, whose free sinks are kept for these taps.
-    # The latest one that still leads by the margin is taken, with its repeaters; if none does, the earliest.
+    # The latest one that still leads by the port's lead is taken, with its repeaters; if none does, the earliest, and
+    # the read registers make up the rest below. The earliest is the trunk's entry net, one sg13g2_buf_16 after the
+    # port. The port's own net would gain that buffer's 0.12 ns, but each branch would add up to 400 um of wire to the
+    # one net that clocks the whole trunk.
     # Trunk nets serve only a port that clk_core clocks: the sample buffers' write ports run on clk_fe (run r34, in
     # which they were hung on the trunk and sign-off's equivalence check failed on their clock pins).
     set candidates [tree_path $leaf]
     if {[lindex $candidates end] eq [[$block findBTerm clk_core] getNet]} {
+        set trunk [dict create]
         foreach net [$block getNets] {
-            if {[string match clk_core_trunk_*_net [$net getName]] && $net ni $candidates} { lappend candidates $net }
+            if {[string match clk_core_trunk_*_net [$net getName]] && $net ni $candidates} {
+                dict set trunk [$net getName] $net
+            }
         }
+        foreach name [lsort [dict keys $trunk]] { lappend candidates [dict get $trunk $name] }
     }
     set source ""
     set source_arrival ""
@@ -281,7 +307,10 @@ foreach entry [lsort -index 1 -decreasing $::sram_clock_pins] {
             set fallback_arrival $arrival
         }
     }
-    if {$source eq ""} { set source $fallback }
+    if {$source eq ""} {
+        set source $fallback
+        set source_arrival $fallback_arrival
+    }
     if {$source eq ""} { utl::error FLW 933 "no free sink on the tree above $inst_name/$pin_name" }
 
     lassign $source previous x y count
@@ -300,68 +329,113 @@ foreach entry [lsort -index 1 -decreasing $::sram_clock_pins] {
     if {$root ne [lindex [tree_path [$block findNet $clock_net]] end]} {
         utl::error FLW 937 "$inst_name/$pin_name left its clock: now under [$root getName], was under $clock_net"
     }
-    utl::report [format "%s/%s from %s by %d repeaters, its %d registers from %.3f ns" $inst_name $pin_name \
-        [[lindex $source 0] getName] $count [llength $registers] $earliest]
+    utl::report [format "%s/%s from %s by %d repeaters at %.3f ns, its %d registers from %.3f ns, lead %.2f ns asked" \
+        $inst_name $pin_name [[lindex $source 0] getName] $count $source_arrival [llength $registers] $earliest $lead]
 }
 
 # READ REGISTERS BEHIND A LATE TAP
-# Where no trunk net reaches an SRAM port early enough, the read registers that arrive less than the lead after the port
-# are moved, group by leaf, behind one sg13g2_buf_16 of their own at their centre, fed from their leaf. A read register
-# that captures later gains on the read path, which binds. This is repeated up to three times.
-estimate_parasitics -placement
-for {set round 1} {$round <= 3} {incr round} {
-    set moved 0
-    foreach entry $::sram_clock_pins {
-        lassign $entry inst_name pin_name
-        set inst [$block findInst $inst_name]
-        set pin [$inst findITerm $pin_name]
-        set port [string index $pin_name 0]
-        set readers {}
-        foreach iterm [$inst getITerms] {
-            if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal] && [clocked_by $load]} { lappend readers [$load getInst] }
-            }
-        }
-        if {![llength $readers]} continue
-        set macro_arrival [pin_arrival $pin]
-        set groups [dict create]
-        set by_name [dict create]
-        foreach register $readers { dict set by_name [$register getName] $register }
-        foreach name [lsort [dict keys $by_name]] {
-            set register [dict get $by_name $name]
-            set clock_pin [$register findITerm CLK]
-            if {[pin_arrival $clock_pin] - $macro_arrival < $lead} { dict lappend groups [[$clock_pin getNet] getName] $register }
-        }
-        dict for {leaf_name registers} $groups {
-            set cx 0
-            set cy 0
-            foreach register $registers {
-                lassign [[$register findITerm CLK] getAvgXY] found x y
-                set cx [expr {$cx + $x / double([llength $registers])}]
-                set cy [expr {$cy + $y / double([llength $registers])}]
-            }
-            set name "[string map {. _} $inst_name]_[string tolower $pin_name]_readers[incr moved]_$round"
-            set buffer [odb::dbInst_create $block $repeater_master $name]
-            $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
-            $buffer setPlacementStatus PLACED
-            [$buffer findITerm A] connect [$block findNet $leaf_name]
-            set output [odb::dbNet_create $block ${name}_net]
-            $output setSigType CLOCK
-            [$buffer findITerm X] connect $output
-            foreach register $registers {
-                set clock_pin [$register findITerm CLK]
-                $clock_pin disconnect
-                $clock_pin connect $output
-            }
-            utl::report "[llength $registers] read registers of $inst_name/$pin_name on $leaf_name delayed by one buffer"
-        }
-    }
-    if {!$moved} break
+# A port far from the clock's entry cannot be clocked early enough, because its branch takes about 0.2 ns for every
+# 400 um from the entry while its read registers hang from a nearby stop. A read register that captures later gains on
+# the read path, which binds, and takes the time from the paths that it launches. So the read registers that arrive
+# less than the port's lead after it are moved together onto a delay branch of their own, fed from the leaf of the
+# latest of them: a chain of sg13g2_buf_2 at their centre, an sg13g2_buf_16 there to drive the groups, and one
+# sg13g2_buf_8 for each group of at most CTS_CLUSTER_SIZE of them along the macro's edge. A chain for each leaf took
+# 93 buffers, because the read registers of one macro lie on up to eleven leaves. The arrivals are estimated again,
+# and the move is repeated up to three times. The pass runs again after the port-register branches, which moved some
+# leaves' loads and left a lead up to 0.04 ns under the flow's aim.
+proc delay_read_registers {block read_leads pass} {
+    set chain_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set fanout_master [[ord::get_db] findMaster sg13g2_buf_16]
+    set group_master [[ord::get_db] findMaster sg13g2_buf_8]
+    # Each stage takes about 0.13 ns at the slow corner: an sg13g2_buf_2 that drives the next, or a group's buffer.
+    set stage_delay 0.13
     estimate_parasitics -placement
+    for {set round 1} {$round <= 3} {incr round} {
+        set moved 0
+        foreach entry $::sram_clock_pins {
+            lassign $entry inst_name pin_name
+            if {![dict exists $read_leads $inst_name $pin_name]} continue
+            set lead [dict get $read_leads $inst_name $pin_name]
+            set inst [$block findInst $inst_name]
+            set macro_arrival [pin_arrival [$inst findITerm $pin_name]]
+
+            # Read registers short of the lead, in the order of their places
+            set short {}
+            set by_name [dict create]
+            foreach register [read_registers $inst [string index $pin_name 0]] {
+                dict set by_name [$register getName] $register
+            }
+            foreach name [lsort [dict keys $by_name]] {
+                set register [dict get $by_name $name]
+                set clock_pin [$register findITerm CLK]
+                set arrival [pin_arrival $clock_pin]
+                if {$arrival - $macro_arrival >= $lead} continue
+                lassign [$clock_pin getAvgXY] found x y
+                lappend short [list $x $y $arrival $register]
+            }
+            if {![llength $short]} continue
+            set short [lsort -integer -index 0 [lsort -integer -index 1 $short]]
+            set latest [lindex [lsort -real -index 2 $short] end]
+            set source [[[lindex $latest 3] findITerm CLK] getNet]
+            set centre_x 0
+            set centre_y 0
+            foreach item $short {
+                set centre_x [expr {$centre_x + [lindex $item 0] / double([llength $short])}]
+                set centre_y [expr {$centre_y + [lindex $item 1] / double([llength $short])}]
+            }
+            set groups [expr {int(ceil([llength $short] / double($::env(CTS_CLUSTER_SIZE))))}]
+            set size [expr {int(ceil([llength $short] / double($groups)))}]
+            set fixed [expr {$groups > 1 ? 2 : 1}]
+            set needed [expr {$macro_arrival + $lead - [lindex $latest 2]}]
+            set count [expr {max(0, int(ceil($needed / $stage_delay)) - $fixed)}]
+
+            set name "[string map {. _} $inst_name]_[string tolower $pin_name]_readers${pass}_$round"
+            set previous $source
+            set chain {}
+            for {set k 1} {$k <= $count} {incr k} { lappend chain [list $chain_master ${name}_delay$k] }
+            if {$groups > 1} { lappend chain [list $fanout_master ${name}_fanout] }
+            foreach link $chain {
+                lassign $link master buffer_name
+                set buffer [odb::dbInst_create $block $master $buffer_name]
+                $buffer setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $previous
+                set previous [odb::dbNet_create $block ${buffer_name}_net]
+                $previous setSigType CLOCK
+                [$buffer findITerm X] connect $previous
+            }
+            for {set g 0} {$g < $groups} {incr g} {
+                set members [lrange $short [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+                set x 0
+                set y 0
+                foreach item $members {
+                    set x [expr {$x + [lindex $item 0] / double([llength $members])}]
+                    set y [expr {$y + [lindex $item 1] / double([llength $members])}]
+                }
+                set buffer [odb::dbInst_create $block $group_master ${name}_group[expr {$g + 1}]]
+                $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $previous
+                set output [odb::dbNet_create $block ${name}_group[expr {$g + 1}]_net]
+                $output setSigType CLOCK
+                [$buffer findITerm X] connect $output
+                foreach item $members {
+                    set clock_pin [[lindex $item 3] findITerm CLK]
+                    $clock_pin disconnect
+                    $clock_pin connect $output
+                }
+            }
+            incr moved
+            utl::report [format "%d read registers of %s/%s moved %.3f ns after %s, through %d buffers to %d groups" \
+                [llength $short] $inst_name $pin_name $needed [$source getName] [llength $chain] $groups]
+        }
+        if {!$moved} break
+        estimate_parasitics -placement
+    }
+    detailed_placement
 }
 
-detailed_placement
+delay_read_registers $block $read_leads 1
 
 # CHAIN ORDER
 # The chains were stitched after global placement, before the tree existed (flow/scan_stitch.tcl). Each chain keeps its
@@ -669,6 +743,7 @@ dict for {clock on_clock} $port_sets {
     utl::report [format "%s: %d port registers, mean clock arrival %.3f ns before, worst off that mean now %.3f ns" \
         $clock [dict size $on_clock] $mean $worst]
 }
+delay_read_registers $block $read_leads 2
 
 # CONSTRAINTS
 # Port budgets count from the mean clock arrival once the tree exists, so the constraints are read again. The flow

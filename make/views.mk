@@ -1,12 +1,16 @@
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty, netlists, SPEF and port constraints of one routed variant, read from its final database.
 VIEWS := build/views/$(FLOW_VARIANT)
-VIEW_CONFIG ?= signoff/mardan_mud.toml
+VIEW_CONFIG ?= signoff/mardan_mud_common.toml
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
+# One layout serves both speed grades, so each mode's port constraints come at both. The Liberty views are timed
+# with the faster grade's.
+VIEW_GRADES = 144 120
+VIEW_LIBERTY_GRADE = 144
 VIEW_FILES = gds/mardan_mud.gds lef/mardan_mud.lef netlist/mardan_mud.v netlist/mardan_mud_power.v \
 	$(foreach corner,$(VIEW_CORNERS),lib/mardan_mud_$(corner).lib spef/mardan_mud_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),sdc/mardan_mud_$(mode).sdc)
+	$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),sdc/mardan_mud_$(grade)_$(mode).sdc))
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 VIEW_ODB = $(RESULTS)/6_final.odb
@@ -27,7 +31,7 @@ variant-views: $(VIEWS)/manifest.txt
 # Both revisions: the base of FLOW_VARIANT and the ECO of ECO_VARIANT.
 views:
 	$(MAKE) --no-print-directory variant-views FLOW_VARIANT=$(FLOW_VARIANT)
-	$(MAKE) --no-print-directory variant-views FLOW_VARIANT=$(ECO_VARIANT) VIEW_CONFIG=signoff/mardan_mud_eco.toml
+	$(MAKE) --no-print-directory variant-views FLOW_VARIANT=$(ECO_VARIANT)
 
 # Views are only read from a finished layout, never built here.
 $(VIEW_ODB) $(VIEW_GDS):
@@ -52,9 +56,9 @@ $(VIEWS)/lef/mardan_mud.lef $(VIEWS)/netlist/mardan_mud.v $(VIEWS)/netlist/marda
 	    $(VIEWS_OPENROAD) -log $(VIEWS)/logs/abstract.log flow/views/abstract.tcl
 
 # PORT CONSTRAINTS
-$(VIEWS)/sdc/mardan_mud_%.sdc: flow/views/port_sdc.tcl $(VIEW_CONFIG) $(wildcard constraints/*/*.sdc)
+$(VIEWS)/sdc/mardan_mud_%.sdc: flow/views/port_sdc.tcl $(VIEW_CONFIG) constraints/grade.tcl $(wildcard constraints/*/*.sdc)
 	mkdir -p $(@D)
-	tclsh flow/views/port_sdc.tcl $(VIEW_CONFIG) $* $@
+	MUD_GRADE=$(firstword $(subst _, ,$*)) tclsh flow/views/port_sdc.tcl $(VIEW_CONFIG) $(lastword $(subst _, ,$*)) $@
 
 # PARASITICS
 # The platform has one set of extraction rules. As at sign-off's corners, the slow view takes its capacitance times
@@ -71,12 +75,12 @@ $(VIEWS)/spef/mardan_mud_%.spef: $(VIEW_ODB) $(VIEW_RCX_RULES) flow/views/extrac
 
 # LIBERTY
 # Each corner is written in a session of its own, from the functional constraints, which set no driving cell.
-$(VIEWS)/lib/mardan_mud_%.lib: $(VIEW_ODB) $(VIEWS)/sdc/mardan_mud_func.sdc $(VIEWS)/spef/mardan_mud_%.spef \
+$(VIEWS)/lib/mardan_mud_%.lib: $(VIEW_ODB) $(VIEWS)/sdc/mardan_mud_$(VIEW_LIBERTY_GRADE)_func.sdc $(VIEWS)/spef/mardan_mud_%.spef \
 	    flow/views/liberty.tcl
 	mkdir -p $(@D) $(VIEWS)/logs
 	test -n "$(VIEW_SRAM_LIBS_$*)" || { echo "views: flow/config.mk gives no SRAM Liberty for $*" >&2; exit 1; }
 	LIBERTY_FILES="$(VIEW_CELL_LIBS)/sg13g2_stdcell_$*.lib $(VIEW_SRAM_LIBS_$*)" ODB=$(VIEW_ODB) \
-	    SDC=$(VIEWS)/sdc/mardan_mud_func.sdc SPEF=$(VIEWS)/spef/mardan_mud_$*.spef LIBRARY=mardan_mud_$* \
+	    SDC=$(VIEWS)/sdc/mardan_mud_$(VIEW_LIBERTY_GRADE)_func.sdc SPEF=$(VIEWS)/spef/mardan_mud_$*.spef LIBRARY=mardan_mud_$* \
 	    LIBERTY=$@ $(VIEWS_OPENROAD) -log $(VIEWS)/logs/liberty_$*.log flow/views/liberty.tcl
 
 # MANIFEST

@@ -13,7 +13,6 @@ estimate_parasitics -placement
 # The kit's fanout limit of 8 binds clock nets. The slew bar is sign-off's clock-pin limit, held here at the slow corner.
 set fanout_limit 8
 set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT_NS)] ? $::env(CLOCK_SLEW_LIMIT_NS) : 0.150}]
-set sram_lead [expr {[info exists ::env(SRAM_LEAD_NS)] ? $::env(SRAM_LEAD_NS) : 0.2}]
 
 proc sinks {net} {
     set found {}
@@ -65,9 +64,9 @@ if {$worst > $slew_limit} { failed [format "clock pin slew %.3f ns is over %.3f 
 
 # SPARE FLOP LEAVES
 # Every spare flop hangs on a free leaf: its clock comes from clk_core through buffers alone, with no clock gate on the
-# way, so that an ungated change can use it (design review R20). The DAMPING spare (LEAF_FLOP, by default
-# u_control_status.damping) must be one flop on such a leaf, within the fanout and slew limits, in the base and in the
-# ECO revision.
+# way, so that an ungated change can use it (design review R20). Each DAMPING flop (LEAF_FLOP, a name or a glob, by
+# default u_control_status.damping) must stand on such a leaf, within the fanout and slew limits, in the base and in
+# the ECO revision.
 proc leaf_gate {net} {
     set seen 0
     while {$net ne "NULL"} {
@@ -99,11 +98,10 @@ foreach inst [$block getInsts] {
 puts "$spare_flops spare flops checked for free leaves"
 
 set leaf_flop [expr {[info exists ::env(LEAF_FLOP)] && $::env(LEAF_FLOP) ne "" ? $::env(LEAF_FLOP) : "u_control_status.damping"}]
-set found [get_cells $leaf_flop]
-if {[llength $found] != 1} {
-    failed "expected one DAMPING flop $leaf_flop, found [llength $found]"
-} else {
-    set flop [sta::sta_to_db_inst $found]
+set found [get_cells -quiet $leaf_flop]
+if {![llength $found]} { failed "no DAMPING flop matches $leaf_flop" }
+foreach cell $found {
+    set flop [sta::sta_to_db_inst $cell]
     set leaf [[$flop findITerm CLK] getNet]
     set count [llength [sinks $leaf]]
     set slew [worst_slew $leaf]
@@ -117,8 +115,11 @@ if {[llength $found] != 1} {
 }
 
 # SRAM CLOCK ARRIVAL
-# Each SRAM port that is read is clocked at least SRAM_LEAD_NS (0.2 ns) ahead of its earliest read register, at the late
-# arrival of both (design review R16). Write ports are only reported.
+# Each SRAM port that is read leads its earliest read register by at least the least lead of its macro type and port,
+# and by no more than the ceiling, at the late arrival of both (flow/sram_leads.tcl; design review R16 and R27). Write
+# ports are only reported.
+if {[catch {source $::env(MUD_ROOT)/flow/sram_leads.tcl} message]} { failed "flow/sram_leads.tcl: $message" }
+
 proc read_registers {inst port} {
     set registers {}
     foreach iterm [$inst getITerms] {
@@ -130,19 +131,24 @@ proc read_registers {inst port} {
     return $registers
 }
 
+set macros [dict create]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] $inst }
+}
+foreach name [lsort [dict keys $macros]] {
+    set inst [dict get $macros $name]
+    set master [[$inst getMaster] getName]
     foreach port {A B} {
         set clock [$inst findITerm ${port}_CLK]
         if {$clock eq "NULL"} continue
         if {[$clock getNet] eq "NULL"} {
-            failed "[$inst getName]/${port}_CLK is not connected"
+            failed "$name/${port}_CLK is not connected"
             continue
         }
         set macro [get_property [pin_of $clock] arrival_max_rise]
         set registers [read_registers $inst $port]
         if {![llength $registers]} {
-            puts [format "%s/%s_CLK at %.3f ns, write port" [$inst getName] $port $macro]
+            puts [format "%s/%s_CLK at %.3f ns, write port" $name $port $macro]
             continue
         }
         set earliest ""
@@ -150,11 +156,21 @@ foreach inst [$block getInsts] {
             set arrival [get_property [pin_of [$register findITerm CLK]] arrival_max_rise]
             if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
         }
-        puts [format "%s/%s_CLK at %.3f ns, its %d read registers from %.3f ns" [$inst getName] $port $macro \
-            [llength $registers] $earliest]
-        if {$earliest - $macro < $sram_lead} {
-            failed [format "[$inst getName]/${port}_CLK leads its read registers by %.3f ns, under %.3f ns" \
-                [expr {$earliest - $macro}] $sram_lead]
+        set lead [expr {$earliest - $macro}]
+        if {![info exists ::sram_least_lead] || ![dict exists $::sram_least_lead $master $port] ||
+            ![info exists ::sram_lead_ceiling] || ![dict exists $::sram_lead_ceiling $master $port]} {
+            failed "$name/${port}_CLK is read, but flow/sram_leads.tcl has no lead for $master port $port"
+            continue
+        }
+        set least [dict get $::sram_least_lead $master $port]
+        set ceiling [dict get $::sram_lead_ceiling $master $port]
+        puts [format "%s/%s_CLK at %.3f ns, its %d read registers from %.3f ns, lead %.3f ns (%.2f to %.2f)" \
+            $name $port $macro [llength $registers] $earliest $lead $least $ceiling]
+        if {$lead < $least} {
+            failed [format "$name/${port}_CLK leads its read registers by %.3f ns, under %.2f ns" $lead $least]
+        }
+        if {$lead > $ceiling} {
+            failed [format "$name/${port}_CLK leads its read registers by %.3f ns, over %.2f ns" $lead $ceiling]
         }
     }
 }
