@@ -80,8 +80,8 @@ $(STAMPS)/cts.$(cts_hash): $(STAMPS)/place.$(place_hash)
 	$(ORFS) do-cts
 	touch $@
 
-# Clock fanout and slew at the slow corner, the CONTROL register's free sink with one more load, and each SRAM clocked
-# no later than its read registers.
+# Clock fanout and slew at the slow corner, a free leaf for each DAMPING copy, and each SRAM read port clocked ahead of
+# its read registers by its least lead.
 CLOCKED ?= $(RESULTS)/4_cts.odb
 
 check-clock-tree:

@@ -9,9 +9,9 @@
 #   dont_touch, since a dont_touch flop stops the tree builder.
 # - Diodes have their one pin open.
 # The damping reserve (flow/spare_reserve.tcl, derived from the ECO's patch by flow/spares.py) stands in two halves,
-# each between one user's a priori A1 read registers and its a2_apriori registers. The DAMPING spare, named as the register that it stands for,
-# stands at the CONTROL register. A general reserve of one fixed mix stands in each trunk band on the mid-line and
-# beside each port group.
+# each over one user's a priori A1 read registers and its A1P registers. Each half has its own DAMPING spare, named as
+# the copy of the register that it stands for, at its centre. A general reserve of one fixed mix stands in each trunk
+# band on the mid-line and beside each port group.
 source $::env(MUD_FLOW)/spare_reserve.tcl
 # The flow sources this hook inside a procedure: what the procedures here share is global.
 global block db dbu core clock_net
@@ -111,53 +111,64 @@ set spare_total 0
 
 # DAMPING RESERVE
 # The damping scales each user's two a priori LLRs between that user's A1 read registers, beside its a priori buffer,
-# and its half of the a2_apriori registers (bits 0 to 11 for user 0, 12 to 23 for user 1), so the reserve stands in
-# two halves, each over the span of one user's registers.
-proc bit_of {name} { return [expr {[regexp {\[(\d+)\]} $name -> bit] ? $bit : -1}] }
+# and its half of the A1P registers (bits 0 to 11 for user 0, 12 to 23 for user 1), so the reserve stands in two
+# halves, each over the span of one user's registers. The database escapes the brackets in flop names, and each flop
+# without a reset has a tie cell named after it, so flops are taken by their clock pin and matched without the escapes.
 set half_mix [dict create]
 dict for {master count} $::spare_damping_reserve { dict set half_mix $master [expr {($count + 1) / 2}] }
-foreach user {0 1} {
-    set low_x ""
-    set places {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match u_sequencer.a1_apriori${user}* $name]} {
-        } elseif {[string match u_array.a2_apriori* $name] && [bit_of $name] >= 12 * $user && \
-            [bit_of $name] < 12 * ($user + 1)} {
-        } else {
-            continue
-        }
-        lappend places [$inst getLocation]
+set half_places [dict create 0 {} 1 {}]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_sequencer\.a1_apriori([01])\[\d+\]} $name -> user]} {
+    } elseif {[regexp {^u_array\.a1p_apriori\[(\d+)\]} $name -> bit]} {
+        set user [expr {$bit / 12}]
+    } else {
+        continue
     }
-    if {![llength $places]} { utl::error FLW 971 "no A1 or A2 a priori register of user $user" }
+    dict lappend half_places $user [$inst getLocation]
+}
+set half_centres [dict create]
+foreach user {0 1} {
+    set places [dict get $half_places $user]
+    if {[llength $places] != 24} {
+        utl::error FLW 971 "user $user has [llength $places] A1 and A1P a priori registers, expected 24"
+    }
     set xs [lmap place $places {lindex $place 0}]
     set ys [lmap place $places {lindex $place 1}]
     set low_x [tcl::mathfunc::min {*}$xs]
     set high_x [tcl::mathfunc::max {*}$xs]
-    set mean_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    utl::report [format "user %d: %d A1 and A2 a priori registers from x %.1f to %.1f um, mean y %.1f um" $user \
-        [llength $places] [expr {$low_x / double($dbu)}] [expr {$high_x / double($dbu)}] [expr {$mean_y / $dbu}]]
-    incr spare_total [spare_group damping$user [expr {($low_x + $high_x) / 2.0 / $dbu}] [expr {$mean_y / $dbu}] \
+    set centre_x [expr {($low_x + $high_x) / 2.0 / $dbu}]
+    set mean_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    dict set half_centres $user [list $centre_x $mean_y]
+    utl::report [format "user %d: %d A1 and A1P a priori registers from x %.1f to %.1f um, mean y %.1f um" $user \
+        [llength $places] [expr {$low_x / double($dbu)}] [expr {$high_x / double($dbu)}] $mean_y]
+    incr spare_total [spare_group damping$user $centre_x $mean_y \
         [expr {max(($high_x - $low_x) / double($dbu), 100.0)}] 80.0 $half_mix]
 }
 
-# DAMPING SPARE
-# The flop that the ECO makes the DAMPING register, at the CONTROL register, with tie cells of its own.
-set control [lindex [lmap inst [$block getInsts] {expr {[regsub {\$_[A-Z0-9_]+_$} [$inst getName] {}] eq \
-    "u_control_status.run" ? $inst : [continue]}}] 0]
-if {$control eq ""} { utl::error FLW 972 "no CONTROL register u_control_status.run" }
-lassign [$control getLocation] control_x control_y
-lassign [spare_tie $block $db spare_damping_flop_tielo sg13g2_tielo] low_inst low
-lassign [spare_tie $block $db spare_damping_flop_tiehi sg13g2_tiehi] high_inst high
-set damping [odb::dbInst_create $block [$db findMaster $::spare_flop_master] u_control_status.damping]
-spare_connect $damping $low $high
-foreach {inst offset} [list $damping 0 $low_inst 6 $high_inst 9] {
-    $inst setLocation [expr {$control_x + round($offset * $dbu)}] $control_y
-    $inst setPlacementStatus PLACED
+# DAMPING SPARES
+# One flop for each DAMPING copy, at the centre of the half that the copy drives, with tie cells of its own. The ECO
+# makes each the copy whose name it bears.
+if {[lsort [dict keys $::spare_damping_flops]] ne {0 1}} {
+    utl::error FLW 972 "flow/spare_reserve.tcl names DAMPING copies for users [dict keys $::spare_damping_flops]"
 }
-incr spare_total
-utl::report [format "DAMPING spare u_control_status.damping at the CONTROL register, (%.1f, %.1f) um" \
-    [expr {$control_x / double($dbu)}] [expr {$control_y / double($dbu)}]]
+dict for {user name} $::spare_damping_flops {
+    lassign [dict get $half_centres $user] centre_x centre_y
+    set x [expr {round($centre_x * $dbu)}]
+    set y [expr {round($centre_y * $dbu)}]
+    lassign [spare_tie $block $db spare_damping${user}_flop_tielo sg13g2_tielo] low_inst low
+    lassign [spare_tie $block $db spare_damping${user}_flop_tiehi sg13g2_tiehi] high_inst high
+    set damping [odb::dbInst_create $block [$db findMaster $::spare_flop_master] $name]
+    spare_connect $damping $low $high
+    foreach {inst offset} [list $damping 0 $low_inst 6 $high_inst 9] {
+        $inst setLocation [expr {$x + round($offset * $dbu)}] $y
+        $inst setPlacementStatus PLACED
+    }
+    incr spare_total
+    utl::report [format "DAMPING spare %s at the centre of user %d's damping half, (%.1f, %.1f) um" $name $user \
+        $centre_x $centre_y]
+}
 
 # GENERAL RESERVE IN THE TRUNK BANDS
 # The bands of flow/tree_prepare.tcl: stops every TRUNK_SPACING west and east of the clock entry, on the mid-line

@@ -64,9 +64,9 @@ if {$worst > $slew_limit} { failed [format "clock pin slew %.3f ns is over %.3f 
 
 # SPARE FLOP LEAVES
 # Every spare flop hangs on a free leaf: its clock comes from clk_core through buffers alone, with no clock gate on the
-# way, so that an ungated change can use it (design review R20). Each DAMPING flop (LEAF_FLOP, a name or a glob, by
-# default u_control_status.damping) must stand on such a leaf, within the fanout and slew limits, in the base and in
-# the ECO revision.
+# way, so that an ungated change can use it (design review R20). Each DAMPING copy (LEAF_FLOP, a name or a glob, by
+# default u_control_status.damping*, DAMPING_COPIES of them) must stand on such a leaf, within the fanout and slew
+# limits, in the base and in the ECO revision.
 proc leaf_gate {net} {
     set seen 0
     while {$net ne "NULL"} {
@@ -97,9 +97,10 @@ foreach inst [$block getInsts] {
 }
 puts "$spare_flops spare flops checked for free leaves"
 
-set leaf_flop [expr {[info exists ::env(LEAF_FLOP)] && $::env(LEAF_FLOP) ne "" ? $::env(LEAF_FLOP) : "u_control_status.damping"}]
+set leaf_flop [expr {[info exists ::env(LEAF_FLOP)] && $::env(LEAF_FLOP) ne "" ? $::env(LEAF_FLOP) : "u_control_status.damping*"}]
+set copies [expr {[info exists ::env(DAMPING_COPIES)] ? $::env(DAMPING_COPIES) : 2}]
 set found [get_cells -quiet $leaf_flop]
-if {![llength $found]} { failed "no DAMPING flop matches $leaf_flop" }
+if {[llength $found] != $copies} { failed "[llength $found] DAMPING flops match $leaf_flop, not $copies" }
 foreach cell $found {
     set flop [sta::sta_to_db_inst $cell]
     set leaf [[$flop findITerm CLK] getNet]

@@ -276,7 +276,8 @@ module mardan_mud #(
 
   // SEQUENCER
   logic        run;
-  logic        damping;
+  logic        damping0;
+  logic        damping1;
   logic        report_waiting;
   logic        report_push;
   logic [1:0]  report_code;
@@ -407,7 +408,8 @@ module mardan_mud #(
     .rst_n           (rst_core_sync_n),
     .shift           (shift),
     .gain            (gain),
-    .damping         (damping),
+    .damping0        (damping0),
+    .damping1        (damping1),
     .a1_valid        (a1_valid),
     .a1_phase        (a1_phase),
     .a1_sample_i     (a1_sample_i),
@@ -488,7 +490,8 @@ module mardan_mud #(
     .request_payload  (request_payload),
     .acknowledge      (acknowledge),
     .run              (run),
-    .damping          (damping),
+    .damping0         (damping0),
+    .damping1         (damping1),
     .busy             (busy),
     .side             (side),
     .pass             (pass),

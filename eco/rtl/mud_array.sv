@@ -6,12 +6,13 @@ module mud_array #(
   input  logic        rst_n,
   input  logic [2:0]  shift,
   input  logic [3:0]  gain,
-  input  logic        damping,
+  input  logic        damping0,      // user 0's LLRs
+  input  logic        damping1,      // user 1's LLRs
   input  logic        a1_valid,
   input  logic        a1_phase,
   input  logic [11:0] a1_sample_i,
   input  logic [11:0] a1_sample_q,
-  input  logic [11:0] a1_apriori0,
+  input  logic [11:0] a1_apriori0,   // one cycle ahead of the sample
   input  logic [11:0] a1_apriori1,
   input  logic        a1_zero_apriori,
   input  logic        a1_new_segment,
@@ -55,13 +56,35 @@ module mud_array #(
     return 4 * (c1 ^ c3) + 2 * (1 - (c2 ^ c3)) + (1 - (c0 ^ c1));
   endfunction
 
+  // SCALING COPIES
+  // The sequencer loads shift and gain when it takes a burst, long before a pass starts, so copies beside the
+  // lanes serve as well as the originals. One gain register for every lane drove some 200 gates a bit, so each
+  // group of four lanes has its own. Synthesis would merge equal copies, so each group loads from the one
+  // before it. The last is loaded at the fourth array clock edge of a pass, and the first symbol is scaled into
+  // its A6 register at the seventh.
+  localparam int GROUPS = (LANES + 3) / 4;
+
+  logic [2:0]             lane_shift;
+  logic [GROUPS-1:0][3:0] group_gain;
+
+  always_ff @(posedge clk) begin
+    lane_shift <= shift;
+    group_gain[0] <= gain;
+    for (int group = 1; group < GROUPS; group++) begin
+      group_gain[group] <= group_gain[group - 1];
+    end
+  end
+
   // A PRIORI DAMPING
   // trunc(3 x / 4) is taken as x less x / 4 rounded away from zero, so that each LLR needs one 6-bit adder
-  // with a carry-in. With damping clear the subtrahend is zero and the adder passes x.
+  // with a carry-in. With damping clear the subtrahend is zero and the adder passes x. Each user's two LLRs
+  // take the DAMPING copy that stands beside them.
   logic [23:0] a1_apriori;
   logic [23:0] a1_apriori_scaled;
+  logic [3:0]  llr_damping;
 
   assign a1_apriori = {a1_apriori1, a1_apriori0};
+  assign llr_damping = {damping1, damping1, damping0, damping0};
 
   for (genvar index = 0; index < 4; index++) begin : g_damping
     logic [5:0] llr;
@@ -69,13 +92,21 @@ module mud_array #(
     logic       round_up;
 
     assign llr = a1_apriori[6*index +: 6];
-    assign quarter = damping ? {{2{llr[5]}}, llr[5:2]} : 6'd0;
-    assign round_up = damping & ~llr[5] & (llr[1] | llr[0]);
+    assign quarter = llr_damping[index] ? {{2{llr[5]}}, llr[5:2]} : 6'd0;
+    assign round_up = llr_damping[index] & ~llr[5] & (llr[1] | llr[0]);
     assign a1_apriori_scaled[6*index +: 6] = llr + ~quarter + {5'd0, ~round_up};
   end
 
+  // A PRIORI STAGE A1P
+  // The a priori words are read a cycle ahead of the sample and wait here, so that they meet it at A2.
+  logic [23:0] a1p_apriori;          // {LA3, LA2, LA1, LA0}
+
+  always_ff @(posedge clk) begin
+    a1p_apriori <= a1_apriori_scaled;
+  end
+
   // DISTRIBUTION REGISTERS
-  // The a priori words reach A2 through the damping and the pass 1 zero only.
+  // The a priori words reach A2 through the pass 1 zero and nothing else.
   logic        a2_valid;
   logic        a2_phase;
   logic [8:0]  a2_index;
@@ -90,7 +121,7 @@ module mud_array #(
     a2_last <= a1_last;
     a2_sample_i <= a1_sample_i;
     a2_sample_q <= a1_sample_q;
-    a2_apriori <= a1_zero_apriori ? 24'd0 : a1_apriori_scaled;
+    a2_apriori <= a1_zero_apriori ? 24'd0 : a1p_apriori;
   end
 
   logic [7:0][14:0] point;
@@ -242,8 +273,8 @@ module mud_array #(
       .ADD_POINT_Q(((lane / 2) % 2) == 1)
     ) u_lane (
       .clk(clk),
-      .shift(shift),
-      .gain(gain),
+      .shift(lane_shift),
+      .gain(group_gain[lane / 4]),
       .sample_i(a2_sample_i),
       .sample_q(a2_sample_q),
       .point_i(point_i),

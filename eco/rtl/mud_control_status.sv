@@ -10,7 +10,8 @@ module mud_control_status (
 
   // control and state
   output logic        run,
-  output logic        damping,
+  output logic        damping0,          // user 0's half, read back in CONTROL
+  output logic        damping1,          // user 1's half
   input  logic        busy,
   input  logic        side,
   input  logic [2:0]  pass,
@@ -100,7 +101,7 @@ module mud_control_status (
     case (request_address)
       ADDRESS_GEOMETRY: register_value = request_data;
       ADDRESS_DEMOD: register_value = request_data;
-      ADDRESS_CONTROL: register_value = {14'd0, damping, run};
+      ADDRESS_CONTROL: register_value = {14'd0, damping0, run};
       ADDRESS_STATE: register_value = {11'd0, pass, side, busy};
       ADDRESS_DONE_COUNT: register_value = done_count;
       ADDRESS_REJECT_COUNT: register_value = reject_count;
@@ -136,11 +137,9 @@ module mud_control_status (
       acknowledge <= 1'b0;
       readback_request <= 1'b0;
       run <= 1'b1;
-      damping <= 1'b0;
     end else begin
       if (control_write) begin
         run <= request_data[0];
-        damping <= request_data[1];
       end
       if (readback_grant) begin
         readback_request <= 1'b0;
@@ -192,6 +191,20 @@ module mud_control_status (
           request_state <= REQUEST_IDLE;
         end
       endcase
+    end
+  end
+
+  // DAMPING COPIES
+  // DAMPING is held twice, one flop beside each user's a priori registers, so that no one net crosses between the
+  // halves. The copies are equal registers, which synthesis merges unless the block is kept.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      damping0 <= 1'b0;
+      damping1 <= 1'b0;
+    end else if (control_write) begin
+      damping0 <= request_data[1];
+      damping1 <= request_data[1];
     end
   end
 
@@ -262,13 +275,38 @@ module mud_control_status (
   end
 
   // STATUS PORT
-  // A packet is chosen only between packets, and a waiting report is chosen first.
-  logic sending_report;
-  logic advance;
+  // A packet is chosen only between packets, and a waiting report is chosen first. The next word is formed from
+  // registers alone, so that sts_ready only selects between it and the word on the port.
+  logic        sending_report;
+  logic        advance;
+  logic        next_valid;
+  logic        next_last;
+  logic        next_report;
+  logic [15:0] next_data;
 
   assign advance = ~sts_valid | sts_ready;
   assign report_done = sts_valid & sts_ready & sts_last & sending_report;
   assign response_done = sts_valid & sts_ready & sts_last & ~sending_report;
+
+  always_comb begin
+    next_valid = 1'b0;
+    next_last = 1'b0;
+    next_report = sending_report;
+    next_data = sts_data;
+    if (sts_valid && !sts_last) begin
+      next_valid = 1'b1;
+      next_last = 1'b1;
+      next_data = sending_report ? {report_tail[8:1], 7'd0, report_tail[0]} : response_value;
+    end else if (!sts_valid && report_waiting) begin
+      next_valid = 1'b1;
+      next_report = 1'b1;
+      next_data = {4'b0010, report_fields};
+    end else if (!sts_valid && response_waiting) begin
+      next_valid = 1'b1;
+      next_report = 1'b0;
+      next_data = {4'b0001, 4'd0, response_address};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,32 +314,15 @@ module mud_control_status (
       sts_last <= 1'b0;
       sending_report <= 1'b0;
     end else if (advance) begin
-      if (sts_valid && !sts_last) begin
-        sts_last <= 1'b1;
-      end else if (!sts_valid && report_waiting) begin
-        sts_valid <= 1'b1;
-        sts_last <= 1'b0;
-        sending_report <= 1'b1;
-      end else if (!sts_valid && response_waiting) begin
-        sts_valid <= 1'b1;
-        sts_last <= 1'b0;
-        sending_report <= 1'b0;
-      end else begin
-        sts_valid <= 1'b0;
-        sts_last <= 1'b0;
-      end
+      sts_valid <= next_valid;
+      sts_last <= next_last;
+      sending_report <= next_report;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (sts_valid && !sts_last) begin
-        sts_data <= sending_report ? {report_tail[8:1], 7'd0, report_tail[0]} : response_value;
-      end else if (!sts_valid && report_waiting) begin
-        sts_data <= {4'b0010, report_fields};
-      end else if (!sts_valid && response_waiting) begin
-        sts_data <= {4'b0001, 4'd0, response_address};
-      end
+      sts_data <= next_data;
     end
   end
 
