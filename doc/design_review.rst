@@ -236,6 +236,39 @@ the fix. A row does not say that the run has passed.
        sized from that run.
      - the ECO's synthesis on the spare set and its cone report (``make spare-reserve``), and the reserve's table
        by type in the specification, section Spare cells
+   * - R24
+     - In 1.3 the ECO's scaler used 4.80 ns of the A1 to A2 stage. At 6.944 ns the base's stage keeps about
+       4.82 ns, which would leave the ECO revision near +0.03 ns, and a metal-only change can add no stage.
+     - serious
+     - The base reads the a priori buffers a cycle ahead and registers the words at A1P, between the read
+       registers and the array, so that the A1 to A1P stage is wire in the base and the scaler's in the ECO.
+       DAMPING is held in one copy at each damping half, loaded by the same CONTROL write, each driving only
+       its half. The metal-only round repairs setup on spare cells.
+     - the ECO revision's setup at 144 MHz with its A1 to A1P slack (``make eco-timing``, run record), and the
+       damping runs of the ECO's bench at both grades
+   * - R25
+     - Budgets scaled with the period (2.75 ns on the links, 3.83 ns on the status port) would sign off a slice
+       with more time inside than a decoder built to 3.3 ns leaves it.
+     - moderate
+     - The 144 MHz limits keep 3.3 ns on the decoder links, 4.6 ns on the status port and 6.7 ns on the
+       channelizer port. The status and link ready inputs reach only the output registers' selects.
+     - sign-off's port budgets and port-register skew in mardan_mud_144 and mardan_mud_144_eco
+   * - R26
+     - Added stages and faster mapping could put the synthesized netlist outside the floorplan check's band of
+       half a point round 47% of the frozen core.
+     - moderate
+     - The outline stays. The band is the grade's area budget, tracked from the first 144 MHz synthesis, and
+       stages go only where the paths need them.
+     - the CI floorplan check's utilisation at floorplan on the 144 MHz netlist (47.16% in trial t144), and the
+       die area in both grades' sign-off
+   * - R27
+     - A lead derived without the clock derate leaves the 512x32 read paths about 0.12 ns short at sign-off.
+     - moderate
+     - The least lead of each macro type and port is derived from its Liberty table at the tree's slew, with the
+       derate on the macro and on both clock branches (flow/sram_leads.tcl, by scripts/sram_leads.py), built
+       into the trunk, and required by the clock-tree check.
+     - the clock-tree check's SRAM leads (``make check-clock-tree``), and the read paths' setup at sign-off at
+       144 MHz
    * - C1
      - The decoders could not tell the final pass from the others, so their reply to pass 4 was taken as the
        a priori of the next burst's pass 2.

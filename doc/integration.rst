@@ -25,8 +25,12 @@ section Crossings), so the chip should declare the clocks asynchronous and time 
      - period
      - source in the chip
      - uncertainty, setup and hold
-   * - clk_core
-     - 8.333 ns (120 MHz, twelve times the symbol rate)
+   * - clk_core, 144 MHz grade
+     - 6.944 ns (twelve times 12 MBd)
+     - chip clock
+     - 0.208 ns, 0.05 ns
+   * - clk_core, 120 MHz grade
+     - 8.333 ns (twelve times 10 MBd)
      - chip clock
      - 0.25 ns, 0.05 ns
    * - clk_fe
@@ -38,7 +42,8 @@ section Crossings), so the chip should declare the clocks asynchronous and time 
      - tester
      - 1.2 ns, 0.05 ns
 
-The figures are those of constraints/func/clocks.sdc and constraints/shift/clocks.sdc. Both modes derate cell
+One layout serves both grades and is signed off at both. The figures are those of constraints/grade.tcl,
+constraints/func/clocks.sdc and constraints/shift/clocks.sdc. Both modes derate cell
 and wire delays by 5% early and late for OCV. Inside, four clock gates (mud_clock_gate around a sg13g2_slgcp_1)
 switch the array and, on one enable, three groups of the estimator's registers off clk_core, with their test
 enable on test_mode. The latency of each tree is carried by the
@@ -195,6 +200,40 @@ not change.
    * - mask shop
      - the ECO revision shares every base layer with the base; only its metal and via layers differ (section
        ECO revision)
+
+Changes since release 1.3
+-------------------------
+
+Release 1.4 adds the 144 MHz grade on one layout with the 120 MHz grade of release 1.3. The outline, the macros
+and their places, the pins and their order, layers and pitch, the supplies and the feed points do not change, and
+every port budget keeps its value in nanoseconds, so a neighbour built to release 1.3 meets either grade as it
+stands. No port takes a cycle more or less than in release 1.3: A1P is inside the array, and the a priori read
+moves a cycle ahead to pay for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - change since release 1.3
+   * - channelizer
+     - none: clk_fe stays at 60 MHz with 6.7 ns on its port, which at 12 MBd carries a sample every five cycles
+   * - both decoders
+     - at 144 MHz the links run on a 6.944 ns clock with 3.3 ns outside the block, as at 120 MHz; the same
+       cycle counts take a sixth less time (1,944 cycles of block time for the workload's bursts, 13.5 us at 144
+       MHz against 16.2 us at 120 MHz)
+   * - status port
+     - at 144 MHz 4.6 ns outside the block, as at 120 MHz
+   * - chip clocks
+     - clk_core at 6.944 ns with 0.208 ns of setup uncertainty for the faster grade; the bound on crossings
+       and asynchronous inputs is 6.6 ns there; the SRAM read ports' clocks lead their read registers by at
+       least 0.85 ns (512x32) and 0.65 ns (512x16) inside the block, which the chip does not see
+   * - chip power
+     - the workload power rises with the clock (section Power)
+   * - chip test
+     - the chains hold the two DAMPING spare flops in place of one; ports and shift timing are unchanged
+   * - hand-off views
+     - the SDC views come for both grades, sdc/mardan_mud_<grade>_<mode>.sdc; the Liberty views are timed with
+       the 144 MHz constraints
 
 Pin orders
 ----------
@@ -387,8 +426,9 @@ no layout.
      - the kit's one set of extraction rules, with the capacitance times 1.12 at the slow corner and 0.88 at
        the fast one, as sign-off's corners take it
    * - SDC
-     - sdc/mardan_mud_func.sdc, sdc/mardan_mud_shift.sdc
-     - every command of the mode that names only ports and clocks
+     - sdc/mardan_mud_144_func.sdc, sdc/mardan_mud_144_shift.sdc, sdc/mardan_mud_120_func.sdc,
+       sdc/mardan_mud_120_shift.sdc
+     - every command of the mode that names only ports and clocks, at each speed grade
    * - manifest
      - manifest.txt
      - size and sha256 of every file and of the routed database, and the Liberty figures of each corner

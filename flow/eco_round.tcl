@@ -80,26 +80,40 @@ if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
 # Sign-off's extraction of the start database, one file a corner, over the estimate from placement. A net whose pins
 # the patch changed keeps its estimate, and so does every net that the repair changes. Estimates from the global
 # routes stopped repair_design on a net whose route missed one of its pins (RSZ-0074).
-estimate_parasitics -placement
-# Cells and nets that the patch swept are still in the files.
-suppress_message STA 1648
-suppress_message STA 1650
-foreach corner $::env(CORNERS) {
-    set files [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
-    if {[llength $files] != 1} { utl::error FLW 961 "expected one ${corner}_*.spef in $::env(ECO_PARASITICS)" }
-    read_spef -corner $corner [lindex $files 0]
+proc read_parasitics {} {
+    upvar #0 block block
+    upvar #0 start_pins start_pins
+    estimate_parasitics -placement
+    # Cells and nets that the patch swept are still in the files.
+    suppress_message STA 1648
+    suppress_message STA 1650
+    foreach corner $::env(CORNERS) {
+        set files [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
+        if {[llength $files] != 1} { utl::error FLW 961 "expected one ${corner}_*.spef in $::env(ECO_PARASITICS)" }
+        read_spef -corner $corner [lindex $files 0]
+    }
+    unsuppress_message STA 1648
+    unsuppress_message STA 1650
+    set estimated 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
+        est::estimate_parasitic_net [sta::find_net $name]
+        incr estimated
+    }
+    utl::report "$estimated changed nets estimated from placement"
 }
-unsuppress_message STA 1648
-unsuppress_message STA 1650
-set estimated 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
-    est::estimate_parasitic_net [sta::find_net $name]
-    incr estimated
+read_parasitics
+
+# Port budgets count from a register near the mean clock arrival, which at_mean_arrival picks with the parasitics
+# loaded when it runs. Read before the extraction, the status port's budget counted from a register 0.09 ns earlier
+# than sign-off's, and the round passed a path that sign-off timed at +0.074 ns against its +0.156 ns (r43). The
+# port files set loads too, after which the timer needs the parasitics read again.
+foreach name {clk_fe_channelizer clk_core_links clk_core_status test} {
+    source $::env(MUD_ROOT)/constraints/func/$name.sdc
 }
-utl::report "$estimated changed nets estimated from placement"
+read_parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 elapsed "parasitics"

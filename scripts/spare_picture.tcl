@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
         dict lappend members unused $name
         continue
     }
-    if {$name eq "u_control_status.damping"} {
+    if {[string match u_control_status.damping* $name]} {
         dict lappend members [expr {[tied [$inst findITerm D]] ? "damping" : "used"}] $name
         continue
     }

@@ -4,7 +4,7 @@
 Usage: scripts/spare_power.py INSTANCES_TSV LIBERTY [--period NS] [--voltage V]
 
 INSTANCES_TSV is sign-off's per-instance power (power/instances.tsv in its output folder). The spares are the cells
-named spare_* and the DAMPING spare u_control_status.damping. Their share is their own power (internal, switching of
+named spare_* and the DAMPING spares u_control_status.damping*. Their share is their own power (internal, switching of
 their outputs, leakage) plus the clock pins of the spare flops, whose charge the leaf buffers pay: pin capacitance
 from the Liberty, times the supply squared, times the clock frequency, since a clock pin charges once a cycle.
 A missing file, column or cell stops the script.
@@ -44,7 +44,7 @@ def main():
     if not rows or not needed <= set(rows[0]):
         raise SystemExit(f"{arguments.instances}: expected the columns {' '.join(sorted(needed))}")
     total = sum(float(row["total_w"]) for row in rows)
-    spares = [row for row in rows if row["instance"].startswith("spare_") or row["instance"] == "u_control_status.damping"]
+    spares = [row for row in rows if row["instance"].startswith("spare_") or row["instance"].startswith("u_control_status.damping")]
     if not spares:
         raise SystemExit(f"{arguments.instances}: no spare cell")
     sums = {key: sum(float(row[key]) for row in spares) for key in ("internal_w", "switching_w", "leakage_w", "total_w")}

@@ -276,7 +276,9 @@ module mud_control_status (
 
   // STATUS PORT
   // A packet is chosen only between packets, and a waiting report is chosen first. The next word is formed from
-  // registers alone, so that sts_ready only selects between it and the word on the port.
+  // registers alone, so that sts_ready only selects between it and the word on the port. Between packets the data
+  // and the report flag take values that nothing reads, because a flag or word held there would put the packet
+  // choice in front of every enable, behind sts_ready.
   logic        sending_report;
   logic        advance;
   logic        next_valid;
@@ -291,11 +293,12 @@ module mud_control_status (
   always_comb begin
     next_valid = 1'b0;
     next_last = 1'b0;
-    next_report = sending_report;
-    next_data = sts_data;
+    next_report = 1'b0;
+    next_data = 16'd0;
     if (sts_valid && !sts_last) begin
       next_valid = 1'b1;
       next_last = 1'b1;
+      next_report = sending_report;
       next_data = sending_report ? {report_tail[8:1], 7'd0, report_tail[0]} : response_value;
     end else if (!sts_valid && report_waiting) begin
       next_valid = 1'b1;
