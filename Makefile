@@ -174,19 +174,29 @@ scan-sim:
 # The model's tests, sign-off's checks of the sources, the four-state reset simulation, and the flow through
 # global placement with its own checks and sign-off's early run on that database.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_PARTS = ci-model ci-grade-designs ci-signoff ci-signoff-eco ci-signoff-144 ci-signoff-144-eco ci-four-state \
-	ci-four-state-eco ci-payload ci-lanes8 ci-estimate-access ci-early
 CI_CHECKS_144 ?= lock,design,bench
+
+# Three groups run side by side, each part of a group in turn. The flow's parts share one build and stay together.
+CI_GROUP_flow = ci-payload ci-early
+CI_GROUP_checks = ci-signoff ci-signoff-eco
+CI_GROUP_benches = ci-model ci-grade-designs ci-signoff-144 ci-signoff-144-eco ci-four-state ci-four-state-eco \
+	ci-lanes8 ci-estimate-access
+CI_GROUPS = flow checks benches
 
 # Every part runs even when an earlier one fails, so that one landing shows all of its faults.
 ci:
-	@passed=0; failed=0; \
-	for part in $(CI_PARTS); do \
-	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); echo "CI PART $$part passed"; \
-	    else failed=$$((failed + 1)); echo "CI PART $$part FAILED"; fi; \
-	done; \
+	@rm -rf build/ci && mkdir -p build/ci; \
+	for group in $(CI_GROUPS); do $(MAKE) --no-print-directory ci-group-$$group > build/ci/$$group.log 2>&1 & done; \
+	wait; \
+	for group in $(CI_GROUPS); do echo "=== CI GROUP $$group"; cat build/ci/$$group.log; done; \
+	passed=$$(cat build/ci/*.log | grep -c '^CI PART .* passed$$'); failed=$$(cat build/ci/*.log | grep -c '^CI PART .* FAILED$$'); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group))))
+
+ci-group-%:
+	@for part in $(CI_GROUP_$*); do \
+	    if $(MAKE) --no-print-directory $$part; then echo "CI PART $$part passed"; else echo "CI PART $$part FAILED"; fi; \
+	done
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -226,7 +236,7 @@ ci-flow: $(STAMPS)/global_place.$(global_place_hash)
 	$(MAKE) --no-print-directory ci-checks PLACED=$(RESULTS)/3_3_place_gp.odb
 
 ci-early: ci-flow
-	signoff run signoff/mardan_mud.toml --early $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/mardan_mud.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/mardan_mud_early
 
 PLACED ?= $(RESULTS)/3_place.odb
 
