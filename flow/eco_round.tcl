@@ -129,7 +129,13 @@ elapsed "parasitics"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# A move on a net whose global route misses one of its pins stops the repair (RSZ-0074, on the status port's enable
+# and on the estimate write enable in r43's rounds), so the repair runs again with fewer kinds of move.
+foreach skipped {{} {-skip_buffering} {-skip_buffering -skip_gate_cloning -skip_buffer_removal}} {
+    if {![catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$skipped -verbose} \
+            message]} break
+    utl::warn FLW 962 "setup repair with [expr {[llength $skipped] ? $skipped : "every move"}] stopped ($message)"
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
