@@ -129,18 +129,28 @@ $(STAMPS)/final.$(final_hash): $(STAMPS)/route.$(route_hash)
 # parasitics takes the last picoseconds (the flow's extraction reads up to 0.25 ns more setup slack than sign-off's on
 # the longest lane paths). The repaired database is the base revision, judged in full by the command and by the
 # project's own checks of the tree, the global route and the chains. Every part runs, and any failure fails the target.
-# The one layout is judged at both speed grades.
+# The one layout is judged at both speed grades, side by side, each run's output in build/signoff/NAME.log.
 SIGNED_VARIANT = $(FLOW_VARIANT)_repair
+
+# $(1) and $(2) the two configurations, $(3) their -D settings, $(4) the project's own checks that run meanwhile.
+define signoff_grades
+	mkdir -p build/signoff; \
+	signoff run signoff/$(1).toml $(3) > build/signoff/$(1).log 2>&1 & first=$$!; \
+	signoff run signoff/$(2).toml $(3) > build/signoff/$(2).log 2>&1 & second=$$!; \
+	$(4) \
+	wait $$first || status=1; wait $$second || status=1; \
+	for name in $(1) $(2); do echo "=== signoff run signoff/$$name.toml"; grep -v '^        ' build/signoff/$$name.log; done;
+endef
 
 signoff: $(STAMPS)/final.$(final_hash)
 	@status=0; \
 	$(MAKE) --no-print-directory eco-repair BASE_VARIANT=$(FLOW_VARIANT) REPAIR_VARIANT=$(SIGNED_VARIANT) || exit 1; \
-	signoff run signoff/mardan_mud_144.toml -D variant=$(SIGNED_VARIANT) || status=1; \
-	signoff run signoff/mardan_mud.toml -D variant=$(SIGNED_VARIANT) || status=1; \
+	$(call signoff_grades,mardan_mud_144,mardan_mud,-D variant=$(SIGNED_VARIANT), \
 	$(MAKE) --no-print-directory check-clock-tree LEAF_FLOP="$(ECO_NEW_FLOPS)" \
 	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(SIGNED_VARIANT)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-congestion || status=1; \
 	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory eco BASE_VARIANT=$(SIGNED_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1;) \
 	$(MAKE) --no-print-directory signoff-eco FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
 	exit $$status
 
@@ -151,15 +161,14 @@ signoff: $(STAMPS)/final.$(final_hash)
 signoff-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory eco BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || exit 1; \
-	signoff run signoff/mardan_mud_144_eco.toml -D variant=$(ECO_VARIANT) -D base=$(FLOW_VARIANT) || status=1; \
-	signoff run signoff/mardan_mud_eco.toml -D variant=$(ECO_VARIANT) -D base=$(FLOW_VARIANT) || status=1; \
+	$(call signoff_grades,mardan_mud_144_eco,mardan_mud_eco,-D variant=$(ECO_VARIANT) -D base=$(FLOW_VARIANT), \
 	$(MAKE) --no-print-directory check-clock-tree FLOW_VARIANT=$(ECO_VARIANT) LEAF_FLOP="$(ECO_NEW_FLOPS)" \
 	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_VARIANT)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory eco-scan-sim BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-macros-frozen BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-pin-order ECO_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-congestion FLOW_VARIANT=$(ECO_VARIANT) \
-	    ROUTED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_VARIANT)/5_1_grt.odb || status=1; \
+	    ROUTED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_VARIANT)/5_1_grt.odb || status=1;) \
 	exit $$status
 
 # Shift through all eight chains of a final netlist that the flow or a round has written.
@@ -177,7 +186,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CHECKS_144 ?= lock,design,bench
 
 # Three groups run side by side, each part of a group in turn. The flow's parts share one build and stay together.
-CI_GROUP_flow = ci-payload ci-early
+CI_GROUP_flow = ci-payload ci-early ci-lanes8-144
 CI_GROUP_checks = ci-signoff ci-signoff-eco
 CI_GROUP_benches = ci-model ci-grade-designs ci-signoff-144 ci-signoff-144-eco ci-four-state ci-four-state-eco \
 	ci-lanes8 ci-estimate-access

@@ -31,23 +31,33 @@ endef
 
 # LANES 8
 # Four 512-symbol bursts of three passes, with every extrinsic LLR checked, the block time of each burst held to
-# the schedule's window at two cycles a symbol, and the largest to the figure below.
-LANES8_BURST_CYCLES ?= 2822
+# the schedule's window at two cycles a symbol, and the largest to the figure below for the bench's clk_core period.
+# The channelizer paces the bursts on clk_fe, so the faster grade counts one cycle more.
+LANES8_BURST_CYCLES_8.333 = 2822
+LANES8_BURST_CYCLES_6.944 = 2823
+LANES8_BURST_CYCLES ?= $(LANES8_BURST_CYCLES_$(BENCH_PERIOD))
+
+.PHONY: ci-lanes8-144
+ci-lanes8-144:
+	$(MAKE) --no-print-directory ci-lanes8 BENCH_DESIGN=design_144.json
+
+LANES8_WORK = $(BENCH_WORK)/lanes8_$(BENCH_PERIOD)
 
 ci-lanes8:
-	$(call bench_build,$(BENCH_WORK)/lanes8,$(BENCH_WORK)/lanes8_tb/mardan_mud_tb.sv)
-	$(BENCH_WORK)/lanes8/obj/bench +test=lanes8 +lanes=8 +burst_cycles=$(LANES8_BURST_CYCLES) +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_WORK)/lanes8/lanes8.log 2>&1 || true
-	grep -v '^- ' $(BENCH_WORK)/lanes8/lanes8.log
-	grep -qx 'BENCH PASS' $(BENCH_WORK)/lanes8/lanes8.log
+	test -n "$(LANES8_BURST_CYCLES)" || { echo "no LANES 8 burst figure for a $(BENCH_PERIOD) ns clk_core"; exit 1; }
+	$(call bench_build,$(LANES8_WORK),$(LANES8_WORK)_tb/mardan_mud_tb.sv)
+	$(LANES8_WORK)/obj/bench +test=lanes8 +lanes=8 +burst_cycles=$(LANES8_BURST_CYCLES) +period_ns=$(BENCH_PERIOD) \
+	    > $(LANES8_WORK)/lanes8.log 2>&1 || true
+	grep -v '^- ' $(LANES8_WORK)/lanes8.log
+	grep -qx 'BENCH PASS' $(LANES8_WORK)/lanes8.log
 
 # The sign-off bench instantiates the design with its default LANES, so its copy here sets 8.
-$(BENCH_WORK)/lanes8_tb/mardan_mud_tb.sv: tb/mardan_mud_tb.sv
+$(LANES8_WORK)_tb/mardan_mud_tb.sv: tb/mardan_mud_tb.sv
 	mkdir -p $(@D)
 	sed 's/^  mardan_mud dut (/  mardan_mud #(.LANES(8)) dut (/' $< > $@
 	grep -q 'LANES(8)) dut' $@
 
-ci-lanes8: $(BENCH_WORK)/lanes8_tb/mardan_mud_tb.sv
+ci-lanes8: $(LANES8_WORK)_tb/mardan_mud_tb.sv
 
 # ESTIMATE BUFFER ACCESS
 # Every run of BENCH_DESIGN's bench with the access check bound into both estimate macros.
