@@ -585,6 +585,61 @@ foreach net $patch_nets {
     incr fanout_buffers [llength $made]
     lappend all_nets {*}$made
 }
+
+# A base net that the patch reads gains loads, and a base driver at the fanout limit would pass it (run r44: a
+# placement buffer of eight loads took two of the scaler's). The patch's loads on such a net move behind spare
+# buffers of their own, in groups of at most seven, and the base's loads keep their driver.
+proc split_added {net} {
+    upvar #0 start_pins start_pins
+    set before [dict get $start_pins [$net getName]]
+    set added {}
+    set kept {}
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr count
+        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $before} {
+            lappend added [list {*}[centre [$iterm getInst]] $iterm]
+        } else {
+            lappend kept [list {*}[centre [$iterm getInst]] $iterm]
+        }
+    }
+    if {$count <= 8 || ![llength $added]} { return {} }
+    # The buffers count as loads of the base driver, so the base loads nearest the first group join it until the
+    # driver is back within the limit.
+    set groups [cut_groups $added]
+    set over [expr {$count - [llength $added] + [llength $groups] - 8}]
+    if {$over > 0} {
+        set at [mean [lmap entry [lindex $groups 0] {lrange $entry 0 1}]]
+        set kept [lsort -real -index 0 [lmap entry $kept {list [distance $at [lrange $entry 0 1]] {*}$entry}]]
+        lset groups 0 [concat [lindex $groups 0] [lmap entry [lrange $kept 0 [expr {$over - 1}]] {lrange $entry 1 end}]]
+    }
+    set made {}
+    foreach group $groups {
+        set buffer [take_spare sg13g2_buf_2 [mean [lmap entry $group {lrange $entry 0 1}]]]
+        set out [new_net]
+        rewire [$buffer findITerm A] $net
+        rewire [$buffer findITerm X] $out
+        foreach entry $group { rewire [lindex $entry 2] $out }
+        dict set ::eco_spares_used [$buffer getName] "patch loads of [$net getName]"
+        lappend made $out
+    }
+    utl::report "base net [$net getName]: $count loads, the patch's [llength $added] behind [llength $made] spare buffers"
+    return $made
+}
+
+set base_nets [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ![dict exists $start_pins $name] || $net in $all_nets} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    dict set base_nets $name $net
+}
+foreach name [lsort [dict keys $base_nets]] {
+    set made [split_added [dict get $base_nets $name]]
+    incr fanout_buffers [llength $made]
+    lappend all_nets {*}$made
+}
 # An inverter whose loads lie in places far apart is cloned from a free spare inverter nearest each far place, fed
 # from the nearest net that carries its input's signal through buffers, so that a signal shared by both halves of the
 # damping reserve (the damping flop's complement in r41) runs as one buffered tree and is inverted in each half.

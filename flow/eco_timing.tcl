@@ -5,8 +5,8 @@ utl::report "corner $corner, mode $::env(MODE)"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# A PRIORI A1 TO A2
-report_checks -path_delay max -from [get_cells u_sequencer.a1_apriori*] -to [get_cells u_array.a2_apriori*] \
+# A PRIORI A1 TO A1P
+report_checks -path_delay max -from [get_cells u_sequencer.a1_apriori*] -to [get_cells u_array.a1p_apriori*] \
     -format full_clock_expanded -digits 3
 
 # CELLS THAT THE ROUND ADDED

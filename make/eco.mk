@@ -7,7 +7,8 @@ REPAIR_VARIANT ?= $(BASE_VARIANT)_repair
 ECO_DESIGN ?= eco/design.json
 ECO_NEIGHBOUR ?= u_control_status.run
 ECO_NEW_FLOPS ?= u_control_status.damping*
-ECO_SETUP_MARGIN ?= 0.05
+# The rounds repair setup to 0.15 ns on sign-off's parasitics, which left 0.127 ns at sign-off at 144 MHz (r44).
+ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 20
 ECO_THREADS ?= 4
@@ -67,13 +68,13 @@ base_hash := $(call digest,$(BASE_VARIANT),/dev/null $(wildcard $(BASE_RESULTS)/
 parasitics_hash := $(call digest,$(base_hash),signoff/mardan_mud.toml signoff/mardan_mud.limits.toml)
 patch_hash := $(call digest,$(eco_synth_hash) $(base_hash) $(ECO_NEIGHBOUR),flow/eco_cones.py)
 round_files := flow/eco_round.tcl flow/config.mk flow/backend.mk flow/fastroute.tcl flow/mardan_mud.sdc \
-	$(wildcard constraints/func/*.sdc)
+	constraints/grade.tcl $(wildcard constraints/func/*.sdc)
 metal_files := flow/eco_metal.tcl flow/eco_spares.tcl flow/config.mk flow/backend.mk flow/fastroute.tcl \
-	flow/mardan_mud.sdc $(wildcard constraints/func/*.sdc)
-eco_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(ECO_HOLD_MARGIN) $(ECO_SPARE_REACH),$(metal_files))
-placement_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+	flow/mardan_mud.sdc constraints/grade.tcl $(wildcard constraints/func/*.sdc)
+eco_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(MUD_GRADE) $(ECO_HOLD_MARGIN) $(ECO_SPARE_REACH),$(metal_files))
+placement_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(MUD_GRADE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
 	$(ECO_SLEW_MARGIN),$(round_files) flow/eco_patch.tcl)
-repair_hash := $(call digest,$(parasitics_hash) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(round_files))
+repair_hash := $(call digest,$(parasitics_hash) $(MUD_GRADE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(round_files))
 
 # SIGN-OFF PARASITICS OF THE BASE
 $(WORK_HOME)/stamps/$(BASE_VARIANT)/eco_parasitics.$(parasitics_hash):
@@ -145,7 +146,7 @@ $(WORK_HOME)/stamps/$(REPAIR_VARIANT)/repair.$(repair_hash): \
 endif
 
 # CHECKS AND REPORTS
-# Timing of a round's final database on the flow's extraction, at the slow and fast corners: the A1 to A2 stage and
+# Timing of a round's final database on the flow's extraction, at the slow and fast corners: the A1 to A1P stage and
 # the worst paths through the cells that the round added.
 ROUND_VARIANT ?= $(ECO_VARIANT)
 
