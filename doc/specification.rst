@@ -298,21 +298,26 @@ a valid bit travels with the data from A1 to A9.
      - registers at the end of the stage
      - module
    * - A0
-     - sample, a priori and estimate buffer addresses and read enables
+     - sample and estimate buffer addresses and read enables, and the a priori address and read enable of
+       the next cycle's symbol
      - mud_sequencer
    * - A1
      - read registers on DOUT, with no logic in front of them, and the token (valid, index, last, new
-       segment, phase, zero a priori)
+       segment, phase, zero a priori). The a priori read registers hold the next cycle's words.
      - mud_sequencer
+   * - A1P
+     - the four a priori LLRs of the symbol at A1
+     - mud_array
    * - A2
      - sample and four a priori LLRs broadcast to every lane, with the pass-1 zero, and the joint points
        when the symbol opens a segment
      - mud_array, mud_hypothesis_gen
    * - A3
-     - differences of each lane, a priori penalty sum of each hypothesis
+     - shifted differences of each lane with their signs and overflow flags, a priori penalty sum of each
+       hypothesis
      - mud_lane
    * - A4
-     - squares
+     - squares of the rounded, saturated magnitudes
      - mud_lane
    * - A5
      - q
@@ -330,8 +335,9 @@ a valid bit travels with the data from A1 to A9.
      - write into both extrinsic buffers
      - mud_sram_llr
 
-From the a priori read at A0 to the extrinsic write at A10 is 10 cycles, within the limit of 12, which
-leaves two stages for timing repair in the RTL. From A1 to A9 is 8 cycles.
+The a priori buffers are read one cycle ahead of the sample, so from the a priori read to the extrinsic
+write at A10 is 11 cycles, within the limit of 12, which leaves one stage for timing repair in the RTL. From
+A1 to A9 is 8 cycles, and a pass takes no more cycles than before.
 
 - Estimates are read together with the first data symbol of each segment. A0 drives the segment's address
   into both estimate buffers in the cycle in which it reads that symbol's sample, and A1 marks the symbol as
@@ -339,8 +345,13 @@ leaves two stages for timing repair in the RTL. From A1 to A9 is 8 cycles.
   into the A2 point registers with that symbol, and holds them for the rest of the segment. The symbol
   before it, one stage ahead, still sees the previous segment's points, so one set of point registers is
   enough.
-- The a priori words take only wire and the pass-1 zero from A1 to A2. The max-log unit subtracts the A2
-  copy of LA, delayed to A9, so that every stage sees one a priori value.
+- The a priori words wait at A1P, which stands between the a priori read registers and the array, so
+  that the A1 to A1P stage carries nothing but wire and is left to a scaler of the a priori LLRs. From A1P to
+  A2 they take only the pass-1 zero. The first read of a pass goes with the pass start, and the last
+  symbol's cycle reads nothing. The max-log unit subtracts the A2 copy of LA, delayed to A9, so that every
+  stage sees one a priori value.
+- The lanes take shift and gain from local copies in mud_array, loaded in every cycle from the sequencer's
+  registers, which change only when a burst is taken.
 - At LANES 8 each symbol takes two cycles (phase 0, then phase 1). Lane j computes hypothesis j + 8 x phase,
   so phase 0 holds the hypotheses with c3 = 0. The min trees keep the phase-0 minima and combine them with
   phase 1, and A9 is valid once a symbol.
@@ -468,12 +479,12 @@ from the entry reached its clock through 22 buffers, by way of x = 909 um.
   user gates from the west end's stop, the pipeline gate from the junction), and no gate is left for the tree
   builder to clone.
 - **SRAM taps.** Each SRAM port is clocked at least 0.2 ns ahead of its earliest read register (or, for a write
-  port, of the registers that drive its address), and the clock-tree check fails below that (design review R16).
-  The trunk nets carry two to four loads, so their free sinks serve these taps and the port-register branches. The
-  flow hangs each port from the latest trunk net or net above its registers that still leads by 0.25 ns, with a
-  repeater every 400 um at 0.21 ns each. Where no net does, because the port's earliest read register sits in a
-  band nearer the entry than its clock pin, those read registers move, group by leaf, behind one buffer of their
-  own until the lead is met: estimate 0's port A and sample 0's port B in trial t07.
+  port, of the registers that drive its address), and a read port also by the least lead of its macro type
+  (section SRAM leads below). The trunk nets carry two to four loads, so their free sinks serve these taps and
+  the port-register branches. The flow asks 0.05 ns more than the larger figure and hangs each port from the
+  latest trunk net or net above its registers that still leads by that much, with a repeater every 400 um at
+  0.21 ns each. Where no net does, the read registers that are short of the lead move onto a delay branch of
+  their own.
 - **A1 to A2.** A1's read registers are free and A2's are on the spine, so A2 comes after A1
   (trial t07: A1 1.000 to 1.447 ns, A2 1.252 to 1.524 ns, 0.15 ns apart on average), where r33 had A2 0.6 ns
   before A1 at the tree. The
@@ -486,6 +497,162 @@ from the entry reached its clock through 22 buffers, by way of x = 909 um.
   its own. At the tree on r33's placement the mean is 1.672 ns and the latest register 2.144 ns (trial t07). On
   the routed base at sign-off's extracted parasitics the mean is 1.583 ns and the latest register 1.972 ns, the
   slow Liberty view's tree runs from 0.425 to 1.876 ns and port skew is 0.293 ns (run r38).
+
+SRAM leads
+^^^^^^^^^^
+
+At 144 MHz a 512-word read cannot be captured at equal clock latency, so each read port's clock pin leads its
+read registers (design review R27). scripts/sram_leads.py derives the least lead of each macro type and read port
+from the Liberty views and writes it, with a ceiling, to flow/sram_leads.tcl, which the flow and the clock-tree
+check read. The script fails on a view or table that it cannot find or read, and with ``--check`` it fails when
+the file differs from what the views give.
+
+A lead is measured as the clock-tree check measures it: the late arrival of the earliest read register less that
+of the macro's clock pin, at the slow corner with the mode's derates. The macro's branch is derated late (1.05)
+and the register's early (0.95), so setup at a read register holds when
+
+  lead >= 1.05 (t_read + t_wire) + t_setup + 0.208 - 6.944 + 0.10 L
+
+where L is the register's clock branch below the point that it shares with the macro. We take the terms as
+follows:
+
+- t_read is the larger of the rise and fall CLK to DOUT delays of the slow view at 0.15 ns of clock slew. That is
+  the clock-pin slew limit of the clock-tree check and of sign-off, so the figure holds for any tree that passes
+  the check. Each branch ends in a repeater at the pin, and the tree gives about 0.04 ns there, which would take
+  about 0.035 ns off the figures.
+- The DOUT load is the D pin of sg13g2_sdfrbpq_1 (2.6 fF) and 80 um of the flow's signal wire estimate, 16.5 fF in
+  all. The read registers stand at the DOUT pins, and the longest DOUT net of the routed 1.3 base is 71 um.
+  t_wire is the Elmore delay of that wire.
+- t_setup is the larger of the rise and fall setup of sg13g2_sdfrbpq_1 at the DOUT transition, for any clock slew
+  up to 0.15 ns.
+- L is 2.4 ns, the limit on the mean clock arrival. Pessimism removal gives back the common path, so the real
+  branch is shorter.
+
+The ceiling keeps hold at the read register at the fast corner. With the fastest CLK to DOUT of the fast view
+(t_fast, at the table's lowest slew with the D pin alone: 2.355, 2.291 and 1.850 ns for the three macros), the
+register's hold (t_hold, -0.073 ns) and 0.05 ns of hold uncertainty, the lead at the fast corner must stay under
+(0.95 t_fast - t_hold - 0.05 - 0.10 L) / 0.95. A tree's lead is shorter at the fast corner than at the slow one,
+so the check holds the slow lead to 1.05 times that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - read port
+     - CLK to DOUT, slow, 0.15 ns slew (ns)
+     - derated (ns)
+     - setup (ns)
+     - wire, derated (ns)
+     - least lead (ns)
+     - ceiling (ns)
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - B
+     - 6.642
+     - 6.974
+     - 0.370
+     - 0.002
+     - 0.85
+     - 2.23
+   * - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - B
+     - 6.444
+     - 6.766
+     - 0.370
+     - 0.002
+     - 0.65
+     - 2.16
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - A
+     - 5.245
+     - 5.507
+     - 0.370
+     - 0.002
+     - none (-0.62)
+     - 1.70
+
+Port A of the two-port macros is only written. The estimate buffers need no lead for their reads, and their port
+keeps the 0.2 ns of the SRAM taps.
+
+The lead is made in two steps:
+
+- Each read port hangs from the latest net that still leads by its least lead, or 0.2 ns if that is more, and
+  0.05 ns for routing. The earliest net is the trunk's entry net (0.14 ns), one sg13g2_buf_16 after the port.
+  The port's own net would save that buffer, but each branch would add up to 400 um of wire to the net that
+  clocks the whole trunk.
+- A branch takes about 0.2 ns for every 400 um from the entry. Sample 0's port B is 1,258 um from the entry and
+  cannot be clocked before about 0.9 ns, while its read registers hang from the nearby stops and arrive from
+  about 1.2 ns. The read registers that are still short of the lead are therefore moved onto a delay branch of
+  their own, fed from the leaf of the latest of them: a chain of sg13g2_buf_2 at 0.13 ns a stage, an
+  sg13g2_buf_16 that drives the groups, and an sg13g2_buf_8 for each group of up to seven registers along the
+  macro's edge. The move runs again after the port-register branches.
+
+A read register that captures later takes the time from the paths that it launches. The a priori read registers
+come 0.12 to 0.32 ns later than under the single 0.25 ns rule of release 1.3, and that time comes out of the A1 to
+A1P stage that the ECO's scaler uses.
+
+At the tree on the first 144 MHz placement, timed at the placement estimate at the slow corner, every read port
+meets its least lead and every read path has setup slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read port
+     - least lead (ns)
+     - lead, single 0.25 ns rule (ns)
+     - lead (ns)
+     - read path slack, single rule (ns)
+     - read path slack (ns)
+   * - u_sample0 B
+     - 0.85
+     - 0.275
+     - 1.104
+     - -0.289
+     - 0.466
+   * - u_sample1 B
+     - 0.85
+     - 0.335
+     - 1.066
+     - -0.240
+     - 0.420
+   * - u_apriori0 B
+     - 0.65
+     - 0.503
+     - 0.788
+     - 0.103
+     - 0.358
+   * - u_apriori1 B
+     - 0.65
+     - 0.394
+     - 0.738
+     - 0.003
+     - 0.310
+   * - u_extrinsic0 B
+     - 0.65
+     - 0.488
+     - 0.736
+     - 0.071
+     - 0.290
+   * - u_extrinsic1 B
+     - 0.65
+     - 0.407
+     - 0.768
+     - 0.021
+     - 0.319
+   * - u_estimate0 A
+     - 0
+     - 0.276
+     - 0.396
+     - 1.150
+     - 1.282
+   * - u_estimate1 A
+     - 0
+     - 0.576
+     - 0.590
+     - 1.377
+     - 1.387
+
+The delay branches hold 27 buffers (753 um2), against 11 (499 um2) under the single rule. The read paths have
+not yet been timed after routing or with extracted parasitics.
 
 Crossings
 ~~~~~~~~~
@@ -712,23 +879,30 @@ OCV and a 150 ps clock slew:
    * - macro
      - CLK to DOUT (ns, 10 fF)
      - with 5% OCV (ns)
-     - left for wire and setup (ns)
+     - left at 120 MHz (ns)
+     - left at 144 MHz (ns)
    * - RM_IHPSG13_2P_512x32_c2_bm_bist
      - 6.63
      - 6.96
      - 0.92
+     - -0.42
    * - RM_IHPSG13_2P_512x16_c2_bm_bist
      - 6.43
      - 6.75
      - 1.13
+     - -0.21
    * - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 5.23
      - 5.49
      - 2.39
+     - 1.04
 
-The last column is 8.333 ns less the derated delay, 0.25 ns of setup uncertainty and 0.2 ns for OCV on a
-clock latency of about 2 ns, with the macro and its read registers at equal latency. A1 therefore has no
-logic and sits at the pins, and each macro's clock must arrive no later than its read registers' clock.
+The last two columns are the period less the derated delay, the setup uncertainty (0.25 ns at 120 MHz,
+0.208 ns at 144 MHz) and 0.2 ns for OCV on a clock latency of about 2 ns, with the macro and its read
+registers at equal latency, and before wire and setup. A1 therefore has no logic and sits at the pins. At
+144 MHz the 512-word macros can't be read at equal latency, so each read port's clock pin leads its read
+registers by the least lead that section Clock tree derives for its macro type. The lead is taken from the
+input side of the macro, where address, data and enables have nanoseconds of setup slack.
 
 Hold into the macros is budgeted from the Liberty tables at the tree's measured clock slew, plus 50 ps of
 uncertainty. At a 150 ps clock slew and 62 ps data slew the tables give:
@@ -799,14 +973,42 @@ corners; the repair round on sign-off's own parasitics takes the rest. The SRAM 
 0.15 ns of hold uncertainty in the flow's constraints after the tree, against the clock's 0.05 ns. Sign-off does
 not read those constraints, and the repair round keeps its own 0.05 ns margin on sign-off's parasitics.
 
-The port budgets leave, inside the block, 4.8 ns on the decoder links (8.333 - 3.3 - 0.25), 3.5 ns on the
-status port (8.333 - 4.6 - 0.25) and 9.5 ns on the channelizer port (16.667 - 6.7 - 0.5). The first and
-last registers of the decoder links and the status port stand near their pins. Test ports have 40% of the
-period of their clock.
+The port budgets keep their values in nanoseconds at both grades, so a neighbour built to release 1.3's
+budgets meets the faster slice as it stands. Inside the block they leave:
 
-Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in, must come within
-0.4 ns (about 5% of the period) before routing starts. Long paths are cut by pipelining in the RTL while that
-is cheap.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget (ns)
+     - inside at 120 MHz (ns)
+     - inside at 144 MHz (ns)
+   * - decoder links (ap0, ap1, ex0, ex1)
+     - 3.3
+     - 4.78
+     - 3.44
+   * - status port
+     - 4.6
+     - 3.48
+     - 2.14
+   * - channelizer (clk_fe, 60 MHz at both grades)
+     - 6.7
+     - 9.47
+     - 9.47
+
+The first and last registers of the decoder links and the status port stand near their pins. At 144 MHz
+the status port's ready reaches only a select in front of its output registers, and the link's ready only the
+output register and the queue pointers. Test ports have 40% of the period of their clock. The bound on
+crossings and asynchronous inputs is 8.0 ns at 120 MHz and 6.6 ns at 144 MHz, under one clk_core period.
+
+The grade's figures (clk_core period, setup uncertainty and that bound) are set once, in
+constraints/grade.tcl, for the grade that MUD_GRADE names. The flow builds at 144 MHz, and sign-off judges
+the one layout at both grades.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in, must come within 5%
+of the period (0.35 ns at 144 MHz) before routing starts. Long paths are cut by pipelining in the RTL while
+that is cheap. The SRAM read paths are left out of that bound, since their lead exists only once the tree is
+built.
 
 Test
 ----
@@ -832,18 +1034,20 @@ left driving nothing by the new order are removed.
 Functional ECO provision
 ------------------------
 
-The ECO scales each of the four a priori LLRs by three quarters, rounded toward zero, between A1 and A2,
+The ECO scales each of the four a priori LLRs by three quarters, rounded toward zero, between A1 and A1P,
 under one new configuration bit that resets to off. The base revision provides for it:
 
 - The spare bit is CONTROL bit 1. It reads zero and is carried by the existing decode in request payload
   bit 1, so the new flop needs one enable and one readback input. A check in the flow's synthesis stage
   confirms that the payload flop of bit 1 is in the netlist before freeze.
-- The A1 to A2 stage of the a priori words carries only wire and the pass-1 zero, and keeps at least 2 ns of
-  slack at the slow corner in every run.
+- The A1 to A1P stage of the a priori words carries only wire, and keeps at least 2 ns of slack at the slow
+  corner in every run. Release 1.4 added A1P for the 144 MHz grade, because the A1 to A2 stage would have left
+  the patch about 0.03 ns at 6.944 ns (design review R24). A1P to A2 carries the pass-1 zero.
 - From release 1.3 the ECO is a change of the metal and via masks alone: the base carries spare cells, and the
-  ECO makes its patch of them by rewiring (section Spare cells). The DAMPING register is a spare flop that the base
-  already holds, named ``u_control_status.damping``, at the control register, on a free leaf of the tree and in a
-  scan chain. Releases 1.0 to 1.2 built the ECO as a placement change instead, within 250 added and 400 moved cells.
+  ECO makes its patch of them by rewiring (section Spare cells). From release 1.4 the DAMPING register is held in
+  two spare flops that the base already holds, ``u_control_status.damping0`` and ``damping1``, one at the centre
+  of each damping half, each on a free leaf of the tree and in a scan chain. Releases 1.0 to 1.2 built the ECO as a
+  placement change instead, within 250 added and 400 moved cells.
 - The macros, the clock tree, the outline and the pins are frozen, and in 1.3 every base layer too.
 
 ECO revision
@@ -853,15 +1057,20 @@ The ECO revision adds a priori damping, which the Mardan-MUD interface defines i
 Its RTL replaces three modules of the base revision and leaves the rest, and every existing register keeps its
 name.
 
-- mud_control_status gains one flop, ``damping``. It takes request data bit 1 on the same write enable as
-  ``run``, resets to 0 with the core reset and feeds bit 1 of the CONTROL readback.
-- mud_array takes ``damping`` as a new input and scales the four a priori LLRs between the A1 read registers
-  and ``a2_apriori``. The pass-1 zero stays at the input of ``a2_apriori``, after the scaling.
-- mardan_mud wires ``damping`` from the control unit to the array.
+- mud_control_status gains two flops, ``damping0`` and ``damping1``, which hold the same bit. Both take request
+  data bit 1 on the same write enable as ``run``, on the same edge, and reset to 0 with the core reset.
+  ``damping0`` feeds bit 1 of the CONTROL readback. Synthesis would merge the two, so they carry a keep
+  attribute, and each maps one to one to its spare flop.
+- mud_array takes both copies as new inputs and scales the four a priori LLRs between the A1 read registers
+  and ``a1p_apriori``, user 0's two LLRs under ``damping0`` and user 1's under ``damping1``. The pass-1 zero stays
+  at the input of ``a2_apriori``.
+- mardan_mud wires both copies from the control unit to the array.
 
-The scaling is combinational in front of ``a2_apriori``, so the pipeline keeps its stages and the pass its
-length. The max-log unit still subtracts the A2 copy of LA delayed to A9, which is now the scaled value. Only
-``damping``, ``a2_apriori`` and the readback register ``value`` change their fan-in.
+A write of DAMPING applies at the next clk_core edge, also within a burst, so the bit has no multicycle path.
+It is copied instead, so that each copy drives only the half of the scaler that stands beside it. The scaling
+is combinational in front of ``a1p_apriori``, so the pipeline keeps its stages and the pass its length. The
+max-log unit still subtracts the A2 copy of LA delayed to A9, which is now the scaled value. Only the copies,
+``a1p_apriori`` and the readback register ``value`` change their fan-in.
 
 Scaling
 ~~~~~~~
@@ -893,18 +1102,17 @@ the flow and without wire.
    * - flops in the whole RTL
      - 2,764
      - 2,765
-   * - one LLR from A1 to A2, register to register (ns)
+   * - one LLR from A1 to A2, register to register, at 8.333 ns (ns)
      - 0.36
      - 1.67
 
 The four scalers come to about 125 cells. The whole design gains 150, which includes ABC's own variation
 elsewhere in the flattened netlist. Releases 1.0 to 1.2 kept room of about 150 cells near the A2 registers and
 added the patch there, within 250 added and 400 moved cells, with the flop on the control register's clock leaf.
-From release 1.3 the patch is made of spare cells that the base already holds (section Spare cells): synthesized
-on the spare set it is 231 cells, and the DAMPING register is a spare flop.
-
-The A1 to A2 stage had 5.43 ns of slack at the slow corner in run r06. The scaler adds about 1.3 ns, so we
-expect about 4 ns after the ECO, against the 2 ns that the stage must keep.
+From release 1.3 the patch is made of spare cells that the base already holds (section Spare cells). In
+release 1.4, synthesized on the spare set at 144 MHz, it is 161 cells after 71 buffers are merged, at most 15
+cells deep from A1 to A1P, and the DAMPING copies are spare flops. The table above is release 1.0's estimate of
+the logic alone, kept for the comparison of the two forms.
 
 Spare cells
 -----------
@@ -927,22 +1135,27 @@ query; the detailed placement legalises the spares with the rest.
   builder puts them into free leaves of at most seven sinks. The data input is tied low and the reset high; the
   stitch takes them into the chains with their scan enable on scan_en, and no chain ends on one. They are not
   dont_touch, which would stop the tree builder.
-- The DAMPING spare stands at the CONTROL register. Its own output drives the damping net to the reserve through
-  spare buffers.
+- DAMPING is held in two copies, u_control_status.damping0 for user 0's two LLRs and damping1 for user 1's, both
+  loaded by the same CONTROL write on the same edge. CONTROL reads back damping0. Each copy has a spare flop of its
+  own name at the centre of its damping half, with tie cells of its own, so each damping net stays inside its half.
+  Release 1.3's single DAMPING flop at the CONTROL register drove both halves, about 700 um apart, and that net
+  would miss setup by about 1.1 ns at 144 MHz. The RTL keeps both copies through synthesis, which would otherwise
+  merge the two equal registers.
 
 Sizing. The ECO's RTL is synthesized with its combinational cells restricted to the spare set, and flops, latches,
-clock gates and tie cells left free, so that DAMPING maps to the plain flop and its scan twin is the spare (design
-review, R23; ``make eco-spare-synth``). The cone report of that netlist against the base's gives the patch by type
-(``make spare-reserve``, which writes flow/spare_reserve.tcl). Where a changed register's new next state is its old
-one ORed or ANDed with a small function, the patch keeps the old next state and adds that function and one
-multiplexer (a delta form): the CONTROL readback's bit 1 so takes its old next state, a cone of 11 cells in the control
-unit and one multiplexer, instead of a whole cone of 31 cells that reaches the estimate readback registers across the
-die, and two sign bits of a2_apriori take a multiplexer each instead of whole cones of 57 and 67 cells. The cones come without their buffers, so a patch net of more than seven loads counts one buffer for each seven.
-The damping reserve holds every type at one and a half times the patch's count, and at least twelve buffers, eight
-delay cells and four diodes for the damping net, the CONTROL readback, hold and antennas. It stands in two halves,
-one over the span of each user's a priori A1 read registers and a2_apriori registers (bits 0 to 11 and 12 to 23). A
-general reserve of one fixed mix stands in each of the seven trunk bands on the mid-line, a quarter band east of its
-stop, and beside each of the four port groups, 30 um inside the core.
+clock gates and tie cells left free, so that each DAMPING copy maps to the plain flop and its scan twin is a spare
+(design review, R23; ``make eco-spare-synth``). The cone report of that netlist against the base's gives the patch by
+type (``make spare-reserve``, which writes flow/spare_reserve.tcl). Where a changed register's new next state is its
+old one ORed or ANDed with a small function, the patch keeps the old next state and adds that function and one
+multiplexer (a delta form). The CONTROL readback's bit 1 so takes its old next state, a cone of 10 cells in the
+control unit and one multiplexer, instead of a whole cone of 28 cells that reaches the estimate readback registers
+across the die. Each user's scalers take 73 or 75 cells between its A1 read registers and its A1P registers, at most
+15 cells deep. The cones come without their buffers, so a patch net of more than seven loads counts one buffer for
+each seven. The damping reserve holds every type at one and a half times the patch's count, and at least twelve
+buffers, eight delay cells and four diodes for the damping nets, the CONTROL readback, hold and antennas. It stands
+in two halves, one over the span of each user's a priori A1 read registers and A1P registers (a1p_apriori bits 0 to
+11 and 12 to 23). A general reserve of one fixed mix stands in each of the seven trunk bands on the mid-line, a
+quarter band east of its stop, and beside each of the four port groups, 30 um inside the core.
 
 .. list-table:: Spare cells by type and region (flow/spare_reserve.tcl and flow/spares.py)
    :header-rows: 1
@@ -954,43 +1167,43 @@ stop, and beside each of the four port groups, 30 um inside the core.
      - 11 general groups
      - total
    * - sg13g2_nand2_1
-     - 63
-     - 48
+     - 26
+     - 20
      - 4
      - 44
-     - 140
+     - 84
    * - sg13g2_inv_1
-     - 46
-     - 35
+     - 32
+     - 24
      - 4
      - 44
-     - 114
+     - 92
    * - sg13g2_nor2_1
-     - 39
-     - 30
+     - 31
+     - 24
      - 4
      - 44
-     - 104
+     - 92
    * - sg13g2_a21oi_1
-     - 35
+     - 33
+     - 25
+     - 2
+     - 22
+     - 72
+   * - sg13g2_xor2_1
+     - 36
      - 27
      - 2
      - 22
      - 76
-   * - sg13g2_xor2_1
-     - 18
-     - 14
-     - 2
-     - 22
-     - 50
    * - sg13g2_mux2_1
-     - 4
+     - 3
      - 3
      - 2
      - 22
      - 28
    * - sg13g2_buf_2
-     - 6, for fanout
+     - 4, for fanout
      - 6
      - 2
      - 22
@@ -1002,11 +1215,11 @@ stop, and beside each of the four port groups, 30 um inside the core.
      - 22
      - 30
    * - sg13g2_sdfrbpq_1
-     - 1 (DAMPING)
-     - 1
+     - 2 (DAMPING copies)
+     - 2
      - 2
      - 22
-     - 25, with the DAMPING spare
+     - 28, with the two DAMPING spares
    * - sg13g2_antennanp
      - 0
      - 2
@@ -1018,21 +1231,21 @@ stop, and beside each of the four port groups, 30 um inside the core.
      - 2
      - 2
      - 22
-     - 28, with two at the DAMPING spare
+     - 30, with two at each DAMPING spare
    * - all
-     - 211 and one flop
-     - 172
+     - 165 and two flops
+     - 139
      - 28
      - 308
-     - 655
+     - 592
 
 The patch's cells are the synthesized cones after their buffers are merged, with cone nets proved equal to nets of
 the base reused. The general reserve is 308 cells, about 1% of the placed cells.
 
 The metal-only ECO. flow/eco_metal.tcl, on the base's routed database with its fill in place:
 
-- The DAMPING spare takes the core reset from the CONTROL register and the patch's net on its data input; its clock,
-  scan input, scan enable and place stay, so the tree and the chains do not change.
+- Each DAMPING spare takes the core reset from the CONTROL register and the patch's net on its data input; its
+  clock, scan input, scan enable and place stay, so the tree and the chains do not change.
 - The patch falls into parts joined by nets of at most four patch cells (each scaler, the readback). Each part takes
   the spare group nearest its centre that holds enough free spares of every type it needs; inside it each cell takes
   a free spare of its type, nearest first from the place that its connections ask for, and cells of one type then

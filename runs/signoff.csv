@@ -1,18 +1,32 @@
 name,figure,value
 mardan_mud,bench_burst_cycles,1943
-mardan_mud,cell_area_um2,469510
+mardan_mud,cell_area_um2,476516
 mardan_mud,core_area_um2,2.27146e+06
 mardan_mud,die_area_um2,2.35624e+06
 mardan_mud,excepted_endpoints,306
 mardan_mud,exceptions,14
-mardan_mud,hold_slack_ns,0.07852
+mardan_mud,hold_slack_ns,0.068253
 mardan_mud,max_delays_ns,8
 mardan_mud,period_ns,8.333
-mardan_mud,power_mw,24.3284
-mardan_mud,setup_slack_ns,0.466565
-mardan_mud,synth_cells,24901
-mardan_mud,timed_endpoints,12510
-mardan_mud,wire_length_um,1.41765e+06
+mardan_mud,power_mw,24.9368
+mardan_mud,setup_slack_ns,1.47362
+mardan_mud,synth_cells,24249
+mardan_mud,timed_endpoints,12944
+mardan_mud,wire_length_um,1.4653e+06
+mardan_mud_144,bench_burst_cycles,1944
+mardan_mud_144,cell_area_um2,476516
+mardan_mud_144,core_area_um2,2.27146e+06
+mardan_mud_144,die_area_um2,2.35624e+06
+mardan_mud_144,excepted_endpoints,306
+mardan_mud_144,exceptions,14
+mardan_mud_144,hold_slack_ns,0.068253
+mardan_mud_144,max_delays_ns,6.6
+mardan_mud_144,period_ns,6.944
+mardan_mud_144,power_mw,27.8375
+mardan_mud_144,setup_slack_ns,0.126622
+mardan_mud_144,synth_cells,24249
+mardan_mud_144,timed_endpoints,12944
+mardan_mud_144,wire_length_um,1.4653e+06
 mardan_mud_eco,bench_burst_cycles,1943
 mardan_mud_eco,cell_area_um2,469510
 mardan_mud_eco,core_area_um2,2.27146e+06
