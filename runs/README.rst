@@ -380,3 +380,33 @@ run.
      - 0
      - 469,510 (ECO 469,510)
      - r39_r42_release_1_3.rst
+   * - t144, t144b
+     - f19f020 (RTL drafts, uncommitted between them)
+     - trial synthesis and placement at 144 MHz, placement estimate, ideal clocks
+     - -0.525 (SRAM reads before their lead); +0.114 on logic (t144b)
+     -
+     -
+     -
+     -
+     -
+     - r43_r44_release_1_4.rst
+   * - r43
+     - 4cfca14 with the SRAM leads
+     - base routed and repaired at 144 MHz; sign-off timing only
+     - +0.074 at 144 MHz (before the round's port budget fix), +0.158 after it
+     -
+     - +0.073
+     - 0
+     -
+     -
+     - r43_r44_release_1_4.rst
+   * - r44
+     - 005d272 (base), cc52826's ECO round (variant eco15)
+     - both revisions signed off at both grades, ``--record``
+     - +0.127 at 144 MHz, +1.474 at 120 MHz
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 476,516
+     - r43_r44_release_1_4.rst
