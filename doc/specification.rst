@@ -5,8 +5,8 @@ Mardan-MUD is one slice of the gateway receiver. Two terminals share one return-
 separates them. It estimates both users' channels from their superimposed pilots, demodulates every data
 symbol jointly over the 16 points of the two-user QPSK constellation, and sends 6-bit extrinsic LLRs to each
 user's decoder. The decoders return a priori LLRs, so a burst is demodulated up to four times. The block is
-one flat level, ``mardan_mud``, in IHP SG13G2 with clk_core at 120 MHz, about 32,000 placed cells and eight
-SRAM macros.
+one flat level, ``mardan_mud``, in IHP SG13G2 with clk_core at 144 MHz or, on the same layout, 120 MHz, about
+32,000 placed cells and eight SRAM macros.
 
 What is seen at the ports and registers is given in the Mardan-MUD interface. This note is the plan inside
 that boundary: the arithmetic, the units, the pipeline, the memories, the crossings, the floorplan and the
@@ -417,7 +417,7 @@ Clocks, resets and crossings
      - source
      - domain
    * - clk_core
-     - 8.333 ns (120 MHz, twelve times the symbol rate)
+     - 6.944 ns at the 144 MHz grade, 8.333 ns at the 120 MHz grade (twelve times the symbol rate)
      - chip clock
      - sequencer, estimator, array, LLR links, control and status
    * - clk_fe
@@ -1025,7 +1025,7 @@ scan ports stand in the RTL with scan_out tied low until the flow stitches the c
 
 The chains are stitched after global placement, before the tree exists (design review R15). After the tree the
 flow reorders each chain inside itself, before the port-register branches are built: the members and both ends
-stay as stitched, so the chain lengths (211, then 369 flops each with the 25 spare flops from release 1.3) and the
+stay as stitched, so the chain lengths (211, then 384 or 385 flops with the spare flops in release 1.4) and the
 chain-end rules hold. From each flop the chain goes on to the nearest flop on the same leaf, and where none is left, to the
 nearest flop whose clock is no later than its own, unless that is more than 50 um further than the nearest of all.
 A hop inside one leaf has almost no skew, and one from a later clock to an earlier one gains hold. Repair buffers
