@@ -410,3 +410,14 @@ run.
      - 0
      - 476,516
      - r43_r44_release_1_4.rst
+   * - r45
+     - 005d272 (``make final``, empty build folder), then ``make signoff`` of c1bfa49 in the same clone
+     - both revisions signed off at both grades, every project check passed, make exited 0; final DEF files byte
+       for byte r44's
+     - +0.127 at 144 MHz, +1.474 at 120 MHz
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 476,516
+     - r43_r44_release_1_4.rst

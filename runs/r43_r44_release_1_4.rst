@@ -144,3 +144,99 @@ power was not split between their clocks and their data.
 .. image:: r44_final.png
 
 .. image:: r44_clocks.png
+
+The ECO revision
+----------------
+
+``make spare-reserve`` on the 144 MHz synthesis sized the reserve from a patch of 161 cells (specification, section
+Spare cells). The ECO's round on r44's base (variant eco15) used 167 spares: the scaler and the readback's delta
+form, both DAMPING spare flops, 8 buffers. Its first run left a base placement buffer at ten loads, eight of its
+own and two scaler inputs, and sign-off's fanout check failed in both grades. cc52826 moves the patch's loads on
+such a net behind a spare buffer, with the nearest base load, so that the base driver is back at eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ECO revision)
+     - r41 at 120 MHz
+     - r44 at 144 MHz
+     - r44 at 120 MHz
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (locked bench rows)
+     - SIGNOFF PASS
+   * - setup, slow corner (ns)
+     - +0.219 (damping flop to a2_apriori[16])
+     - +0.127 (the base's path)
+     - +1.474
+   * - A1 to A2 (r41) or A1 to A1P (r44) slack, slow, sign-off's parasitics (ns)
+     - 1.372
+     - 2.401
+     - 3.748
+   * - hold, fast corner (ns)
+     - +0.078
+     - +0.068
+     - +0.068
+   * - power at the workload (mW)
+     - 24.37
+     - 27.86
+     - 24.96
+   * - spares used; nets rerouted
+     - 223; 369
+     - 167; 210
+     - same layout
+   * - frozen items; cells added, removed, resized, moved
+     - 9 of 9; 0, 0, 0, 0
+     - 9 of 9; 0, 0, 0, 0
+     - same layout
+
+The round of release 1.3 has no setup repair, and it estimates the patch's nets from placement. On r44 the patch
+is far from binding. The flow's extraction of the round's result read 2.635 ns on the A1 to A1P path, 0.234 ns more
+than sign-off. A repair in the round, timed on its own routing of the changed nets over sign-off's extraction of
+the base, was tried on release 1.3's base and is not in this release (see below).
+
+Sign-off and the release runs
+-----------------------------
+
+``signoff run --record`` on r44's databases wrote the four configurations' rows of runs/signoff.csv (c1bfa49 for
+the base, 83590c7 for the ECO revision). ``signoff run --release`` on the same databases printed SIGNOFF PASS for
+mardan_mud (30 passed) and mardan_mud_eco (31 passed); it was not run for the 144 MHz configurations, whose
+open rows it would refuse. ``make views`` wrote both revisions' views with both grades' SDC views; the LEF abstract
+is byte for byte release 1.3's (sha256 cb50b0bb...), and ``make check-pin-order`` passed on both revisions.
+
+What failed or went unchecked
+-----------------------------
+
+- The locked testbench's run reset_both,seed=1 fails at 144 MHz on every RTL tried, release 1.3's included: after a
+  core reset it files the beats of one burst under an earlier burst of equal content and then finds the later
+  burst's report ahead of its beats. The bench, gate-level simulation, coverage and mutant checks of both 144 MHz
+  configurations rest on it and stand in tb/pending.
+- A setup repair for the metal-only round, on spare cells and timed on the round's own detailed routing of the
+  changed nets, reached +0.007 ns from -1.125 ns on release 1.3's base at 144 MHz, and its routed view was within
+  3 ps of sign-off there; the placement estimate of release 1.3's round had read 1.13 ns too much and a global
+  route estimate 1.65 ns too much. Its first draft wrote the database after an extraction that drops the router's
+  patches, and sign-off failed 9,834 minimum-area rules on it; the finished version was not run through sign-off
+  and is not in this release.
+- Via4 and Metal5 are not held, as in release 1.3.
+
+r45: the clean run
+------------------
+
+r45 is ``make final`` of 005d272 in a fresh clone into an empty build folder, then ``make signoff`` of c1bfa49 in
+the same clone (the same flow inputs but for the repair round's margin, so the round ran there), with 83590c7's
+ECO records pulled in before the ECO's sign-off. The final DEF files of the base, the repaired base and the ECO
+revision are byte for byte r44's, and every figure that sign-off records equals r44's but the RTL simulation's
+seconds. make exited 0 after about 70 minutes of ``make signoff`` on a loaded machine:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mardan_mud_144 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF PASS mardan_mud: 30 passed
+   SIGNOFF OPEN mardan_mud_144_eco (not signed off): 27 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF PASS mardan_mud_eco: 31 passed
+   CHECK CLOCK TREE PASSED, CHECK CONGESTION PASSED, SCAN PASS (base and ECO revision)
+   CHECK MACROS FROZEN PASSED, CHECK PIN ORDER PASSED: 4 files equal
+
+.. image:: r44_spares_base.png
+
+.. image:: r44_spares_eco.png

@@ -5,123 +5,145 @@ block separates them: it estimates both channels from their superimposed, Walsh-
 demodulates every data symbol jointly over the 16 points of the two-user QPSK constellation, with 16 lanes of
 squared distance and a max-log unit that sends 6-bit extrinsic LLRs to each user's decoder. The decoders
 return a priori LLRs, and a burst of up to 512 symbols is demodulated up to four times. The block is one flat
-hardened level in IHP SG13G2 at 120 MHz, with eight SRAM macros. It is delivered in two revisions: the base,
+hardened level in IHP SG13G2, one layout for a 144 MHz and a 120 MHz grade, with eight SRAM macros. It is delivered in two revisions: the base,
 and an ECO revision that adds a priori damping under a new CONTROL bit (doc/interface.rst, section ECO revision).
 
-![Routed base revision, built by run r41 and signed off by run r42](runs/r41_final.png)
+![Routed base revision, built by run r44](runs/r44_final.png)
 
-## Release 1.3
+## Release 1.4
 
-This is release 1.3 of both revisions. It keeps release 1.2's function, macros, outline, pins and clock tree
-design (the LEF abstract is byte for byte that of 1.2) and changes two things:
+This is release 1.4 of both revisions. It adds a 144 MHz speed grade (clk_core at 6.944 ns, twelve times a
+12 MBd carrier) on one layout that is signed off at both grades. The outline, the macros and their places, the
+pins and the port budgets in nanoseconds are release 1.3's, and clk_fe stays at 60 MHz. Release 1.3 stays
+buildable from its own commit, e47635a.
 
-- the base carries 655 spare cells (specification, section Spare cells): a damping reserve in two halves between
-  each user's a priori A1 read registers and a2_apriori registers, sized at one and a half times the ECO's patch as
-  synthesized on the spare set, a general reserve of one mix in each trunk band and beside each port group, and
-  the DAMPING spare flop at the CONTROL register. The 25 spare flops sit on free leaves and in the scan chains.
-- the ECO revision is a metal-only change: the patch is made of the base's spares by rewiring (flow/eco_metal.tcl),
-  no cell is added, removed, resized or moved, fill and grid stay, and sign-off proves the shared base layers. Its
-  GDS differs from the base's on Metal1 to Metal5 and Via1 to Via4 alone; every other mask is the base's.
+- The RTL is cut for 6.944 ns where trial placements at 144 MHz showed paths over 95% of the period
+  (runs/r43_r44_release_1_4.rst): the lane's complement, round and saturation follow the A3 register, gain and
+  shift have copies beside the lanes, and the status and link ready inputs reach only their output registers.
+  The a priori buffers are read a cycle ahead and wait at A1P, so that the ECO's scaler has the A1 to A1P stage
+  to itself (design review R24). No pass takes a cycle more.
+- Each SRAM read port's clock leads its read registers by a least lead derived from its Liberty tables with the
+  derate on both clock branches, 0.85 ns for the 512x32 macros and 0.65 ns for the 512x16 ones (R27).
+- DAMPING is held in two spare flops, one at each half of the damping reserve, and the reserve is sized from the
+  ECO's patch synthesized on the spare set at 144 MHz.
+- constraints/grade.tcl sets the clk_core period, its setup uncertainty and the crossing bound once for each
+  grade; signoff/mardan_mud_144.toml and mardan_mud_144_eco.toml judge the layout at 144 MHz, and
+  signoff/mardan_mud.toml and mardan_mud_eco.toml at 120 MHz.
 
-Every figure below comes from run r42: `make signoff` of f0e0b9b in a clean clone whose build folder held
-run r41's stages (`make signoff` of 5945488 from an empty build folder, then `make signoff-eco` of 7ebf90d in the
-same clone), so that every stage's stamp matched and sign-off and the project's checks ran again on those
-databases; `signoff run --release` and `make views` ran on the same databases (runs/r39_r42_release_1_3.rst,
-runs/views_r41_eco.rst). The record in runs/signoff.csv was written by `signoff run --record` on r41's databases
-and committed first. Later commits change documents, run records and pictures only.
+The 144 MHz grade is not signed off. Its configurations end SIGNOFF OPEN, not PASS, on one run of the locked
+testbench: at 144 MHz its run reset_both,seed=1 files the beats of one burst under another of equal content after
+a core reset and then counts the second burst's report as early. It fails release 1.3's RTL in the same way, at the
+same time and burst. The bench, gate-level simulation, coverage and mutant checks of the 144 MHz configurations
+depend on that run, and all four are listed in tb/pending. Every other check of both 144 MHz configurations
+passes, and the 120 MHz configurations pass in full.
+
+Every figure below comes from run r44 in the working build folder: the base built from synthesis by the flow
+inputs of 005d272 and repaired at the 0.15 ns margin of cc52826, and the ECO revision built by cc52826's
+metal-only round (variant eco15). runs/signoff.csv holds the four configurations' records, written by
+`signoff run --record` on those databases (c1bfa49 and 83590c7); `make views` and the project's checks ran on
+the same databases (runs/r43_r44_release_1_4.rst). A build of 005d272 from an empty build folder gave a final
+DEF byte for byte equal to r44's. Run r45 is that clean build carried to the end in the
+same clone: `make final` of 005d272 into an empty build folder, then `make signoff` of c1bfa49, whose flow inputs
+are the same but for the repair margin, with the ECO records of 83590c7 pulled in before the ECO's sign-off.
+Its repaired base and its ECO revision have final DEF files byte for byte equal to r44's, every figure that sign-off
+records equals r44's (the RTL simulation's seconds aside), the record checks passed, and make exited 0: mardan_mud and mardan_mud_eco SIGNOFF PASS (30
+and 31 passed), mardan_mud_144 and mardan_mud_144_eco SIGNOFF OPEN (26 and 27 passed, open only on tb/pending).
+Later commits change documents and run records only.
 
 ## Targets and results
 
-| target, base revision | specification | measured | run |
-|---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (30 passed, `--release`) | r42 |
-| clk_core setup, slow corner, OCV, extracted | at least +0.2 ns | +0.467 ns (1.2: +0.325) | r42 |
-| clk_fe setup, and shift mode at 25 MHz | 16.667 ns, 40 ns | met (shift +3.023 ns) | r42 |
-| hold and removal, all corners, both modes | met | +0.079 ns worst (fast), +0.227 ns at slow | r42 |
-| mean clk_core arrival over every register, slow, sign-off's parasitics | at most 2.4 ns | 1.585 ns (1.2: 1.583), latest 1.984 ns | r42 |
-| slow Liberty view's clk_core tree maximum | at most 2.9 ns | 1.889 ns (1.2: 1.876) | r42 |
-| delay buffers from the tree builder's balancer | none | none | r42 |
-| port-register clock skew, off the clock's mean | at most 0.5 ns | 0.293 ns worst (slow), 0 of 208 over | r42 |
-| SRAM clock lead over its read registers | at least 0.2 ns | 0.257 ns at least (sample 0, port B) | r42 |
-| every spare flop on a free leaf; the DAMPING spare within fanout and slew | all | 25 of 25; 7 sinks, 0.037 ns | r42 |
-| hold cells, all classes (SRAM, scan, functional) | at most 1,100 | 303 (220, 65, 18); 1.2: 300 | r42 |
-| power at the workload (sign-off) | at most 25.2 mW | 24.33 mW (1.2: 24.25), of it the spares 0.144 mW | r42 |
-| gcell use beside macros after global route | at most 90%, aim 88% | 83.3% at worst (beside u_sample1) | r42 |
-| every SRAM pin reached after global route | all | all | r42 |
-| A1 to A2 a priori slack, slow corner, sign-off's parasitics | at least 2 ns | 6.171 ns | r42 |
-| pins/ and the LEF abstract | unchanged | pin orders equal to pins/, LEF byte for byte 1.2's | r42 |
-| burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,943 | bench test=workload |
-| burst cycles at LANES 8, 3 passes | schedule window | 2,822 | `make ci-lanes8` |
-| placed cells | about 32,000 (limit 64,000) | 31,604, of them 655 spares | r42 |
-| die area (frozen outline) | 2,356,000 to 2,356,500 um2 | 2,356,242 um2 | r42 |
-| static IR drop per rail | 3% | 0.050% (0.605 mV, VSS) | r42 |
-| DRC, LVS, antennas, routing | clean | clean | r42 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r42 |
-| coverage, lines and branches | 90% | 100% | r42 |
-| scan shift through eight chains, spares in them | all | all pass (211, then 369 flops) | r42 |
+| target, base revision | specification | 144 MHz | 120 MHz | run |
+|---|---|---|---|---|
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF OPEN (25 passed; bench, coverage, mutants, gatesim open on the locked bench) | SIGNOFF PASS (29 passed) | r44 |
+| clk_core setup, slow corner, OCV, extracted | at least +0.1 ns (144), +0.2 ns (120) | +0.127 ns | +1.474 ns (1.3: +0.467) | r44 |
+| hold and removal, all corners, both modes | met | +0.068 ns worst (fast) | +0.068 ns | r44 |
+| mean clk_core arrival over every register, slow, sign-off's parasitics | at most 2.4 ns | 1.614 ns, latest 2.040 ns | same layout | r44 |
+| slow Liberty view's clk_core tree maximum | at most 2.9 ns | 1.941 ns (from 0.418 ns) | same layout | views of r44 |
+| delay buffers from the tree builder's balancer | none | none | none | r44 |
+| port-register clock skew, off the clock's mean, func, slow | at most 0.5 ns | 0.280 ns, 0 of 131 over | same layout | r44 |
+| SRAM read lead over the read registers | derived least lead | 0.731 to 1.085 ns against 0.65 and 0.85 ns | same layout | r44 |
+| DAMPING spares on free leaves, within fanout and slew | both | damping0 2 sinks, damping1 4 sinks | same layout | r44 |
+| hold cells by class (SRAM, scan, functional) | at most 1,100 | 276 (188, 72, 16); 1.3: 303 | same layout | r44 |
+| power at the workload (sign-off, 10 MBd traffic) | at most 30.2 mW (144), 25.2 mW (120) | 27.84 mW | 24.94 mW (1.3: 24.33) | r44 |
+| gcell use beside macros after global route | at most 90%, aim 88% | 86.7% (beside u_sample1) | same layout | r44 |
+| every SRAM pin reached after global route | all | all | all | r44 |
+| A1 to A1P a priori slack, slow corner | at least 2 ns | 5.452 ns | same layout | r44 |
+| synthesized area at floorplan, frozen core | 47% within half a point | 47.16% (trial t144) | same netlist | t144 |
+| burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,944 | 1,943 | bench test=workload |
+| burst cycles at LANES 8, 3 passes | schedule window | 2,823 | 2,822 | `make ci-lanes8` |
+| placed cells (buffers and ties aside) | limit 64,000 | 22,472 | same layout | r44 |
+| die area (frozen outline) | 2,356,000 to 2,356,500 um2 | 2,356,242 um2 | same | r44 |
+| static IR drop per rail | 3% | 0.100% (VSS) | 0.084% | r44 |
+| DRC, LVS, antennas, routing, equivalence | clean | clean | clean | r44 |
+| mutants; coverage, lines and branches | 26 of 30 and 14 of 20; 90% | open (locked bench) | 29 of 30, 20 of 20; 100% | r44 |
+| pins/ and the LEF abstract | unchanged | pin orders equal to pins/, LEF byte for byte 1.3's | same layout | r44 |
 
-| target, ECO revision | specification | measured | run |
-|---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (31 passed, `--release`) | r42 |
-| cells added, removed, resized, moved ([frozen] goals) | 0 each | 0, 0, 0, 0; 223 spares used | r42 |
-| frozen base_layers, placement, TopVia1, TopMetal1, ports, pins, pin order, outline, clock tree | unchanged | all pass (9 of 9) | r42 |
-| setup, slow corner | at least +0.2 ns | +0.219 ns, on the damping flop to a2_apriori[16] (1.2: +0.325) | r42 |
-| hold, all corners, both modes | met | +0.078 ns worst (fast), +0.227 ns at slow | r42 |
-| A1 to A2 slack, slow corner, sign-off's parasitics | met | 1.372 ns (1.2: 2.403) | r42 |
-| power at the workload | at most 25.2 mW | 24.37 mW | r42 |
-| gcell use beside macros after the ECO's incremental route | at most 90% | 83.3% at worst (beside u_sample1) | r42 |
-| scan chains | the base's lengths | all eight shift, 211 and 369 flops | r42 |
-| DAMPING spare on a free leaf | free, within limits | 7 sinks, 0.037 ns | r42 |
-| macros and pin orders | frozen, equal to pins/ | both pass | r42 |
-| masks that differ from the base's (GDS XOR by layer) | metal and via only | Metal1 to Metal5, Via1 to Via4 | r42 |
-| bench draw and the damping cases | pass | all pass, the damping runs included; mutants 29 of 30 and 20 of 20 | r42 |
+| target, ECO revision | specification | 144 MHz | 120 MHz | run |
+|---|---|---|---|---|
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF OPEN (26 passed; bench, coverage, mutants, gatesim open on the locked bench) | SIGNOFF PASS (30 passed) | r44 |
+| cells added, removed, resized, moved ([frozen] goals) | 0 each | 0, 0, 0, 0; 167 spares used | same | r44 |
+| frozen base_layers, placement, TopVia1, TopMetal1, ports, pins, pin order, outline, clock tree | unchanged | all pass (9 of 9) | same | r44 |
+| setup, slow corner | at least +0.1 ns (144), +0.2 ns (120) | +0.127 ns (the base's path) | +1.474 ns | r44 |
+| hold, all corners, both modes | met | +0.068 ns worst (fast) | same | r44 |
+| A1 to A1P slack, slow corner, sign-off's parasitics | given | 2.401 ns | 3.748 ns | r44 |
+| power at the workload | at most 30.2 mW (144), 25.2 mW (120) | 27.86 mW | 24.96 mW | r44 |
+| gcell use beside macros after the ECO's incremental route | at most 90% | 86.7% | same | r44 |
+| scan chains | the base's lengths | all eight shift (211, then 384 or 385 flops) | same | r44 |
+| both DAMPING copies on free leaves | free, within limits | 2 and 4 sinks, 0.045 and 0.039 ns | same | r44 |
+| macros and pin orders | frozen, equal to pins/ | both pass | same | r44 |
+| bench draw and the damping cases | pass | open (locked bench) | all pass, the damping runs included | r44 |
 
 ## What is closed and what is open
 
 Closed:
-- specification, interface note, review table (R1 to R23, C1 to C6) and integration notes (doc/), with a table of
-  what changed for each neighbour since release 1.2 and the masks that the ECO revision changes
-- bit-exact reference model and its case files, with DAMPING (model/, tests/cases/)
-- full-size RTL at 16 lanes, unchanged since release 1.1; LANES 8 runs in its own bench build (`make ci-lanes8`)
-- the floorplan and the clk_core trunk of release 1.2, unchanged
-- spare cells (R19 to R23): the ECO synthesized on the spare set (`make eco-spare-synth`), the reserve derived from
-  its patch (`make spare-reserve`, flow/spare_reserve.tcl), the spares placed by query after global placement, the
-  spare flops in the chains and on free leaves, checked by the CI floorplan check, the scan simulation and the
-  clock-tree check (which fails on r38's base, which has no DAMPING spare)
-- the metal-only ECO round: patch by delta forms where smaller, parts of the patch in one spare group each, fanout
-  and long nets on spare buffers, far loads of an inverter on spare clones, hold and antennas on spares, and a stop
-  on any cell added, removed, moved or resized; the check that a type has no spare left in reach fails on a reserve
-  cut short on purpose (`make eco-spare-check ECO_SPARE_EXCLUDE="spare_damping_*"`)
-- sign-off's frozen check on release 1.2's ECO database with base_layers added fails on 872 cell and fill changes,
-  62 removed cells and one added flop; on release 1.3's ECO revision it passes
-- both revisions recorded with `signoff run --record` on r41's databases (SIGNOFF PASS, 29 and 30 passed),
-  runs/signoff.csv (f0e0b9b); r42, `make signoff` of f0e0b9b on those databases: SIGNOFF PASS for the base (30 passed) and the ECO revision
-  (31 passed), each against the new record, every project check passed, and make exited 0 in 45 min;
-  `signoff run --release` printed SIGNOFF PASS for the base (30 passed) and the ECO revision
-  (31 passed); `make variant-views` for both revisions (runs/views_r41_eco.rst)
-- signoff/pending is empty
+- the 144 MHz grade's configurations, design files (written by scripts/grade_design.py and checked in CI) and
+  constraints by grade; the locked limits copied as they are
+- the RTL for 6.944 ns with A1P from the first 144 MHz synthesis, the specification's pipeline table, the
+  timing budgets at both grades and the ECO's RTL with the DAMPING copies
+- SRAM leads derived from the Liberty views (scripts/sram_leads.py, flow/sram_leads.tcl), built into the tree and
+  required by the clock-tree check, which fails on release 1.3's tree
+- hold cells recounted by class; the repair round now times the port budgets on sign-off's parasitics, which it
+  had read 0.08 ns too kindly on the status port (r43)
+- review rows R24 to R27 with their runs (doc/design_review.rst), integration notes for each neighbour
+  (doc/integration.rst, section Changes since release 1.3)
+- all four configurations recorded with `signoff run --record` on r44's databases (runs/signoff.csv, c1bfa49 and
+  83590c7): mardan_mud SIGNOFF PASS (29 passed), mardan_mud_eco SIGNOFF PASS (30 passed), mardan_mud_144 and
+  mardan_mud_144_eco SIGNOFF OPEN (25 and 26 passed), open only on the locked testbench's rows; `make views` for
+  both revisions with both grades' SDC views, the LEF abstract byte for byte release 1.3's
+- the metal-only round moves the patch's loads on a base net at the fanout limit behind spare buffers (sign-off's
+  fanout check failed both ECO configurations on a base buffer at ten loads before this)
+- CI runs the 144 MHz configurations' lock, design and bench, the LANES 8 run at both grades and the check that
+  the 144 MHz design files are current, in three groups side by side
 
 Open:
-- no `make signoff` of f0e0b9b ran from an empty build folder: r42 reused r41's build folder, whose stages had
-  been built by `make signoff` of 5945488 (the base) and `make signoff-eco` of 7ebf90d (the ECO revision), and
-  every stage's stamp matched, so r42 ran sign-off and the project's checks again but built nothing. The flow
-  inputs of f0e0b9b equal 7ebf90d's; the ECO round was run twice from them (eco and eco_d) with identical
-  databases.
-- Via4 and Metal5 are not held: routing the changed nets alone with every other net as special wiring (trial e1)
-  did not converge, so only TopVia1 and TopMetal1 are under frozen layers; 95 nets have changed wires on Metal5 and Via4
-  in r41's ECO revision, rerouted ones and neighbours that the router moved (runs/r39_r42_release_1_3.rst)
+- the 144 MHz grade is not signed off. Both 144 MHz configurations end SIGNOFF OPEN on the locked testbench's run
+  reset_both,seed=1, which files one burst's beats under another burst of equal content after a core reset. Its
+  bench, gate-level simulation, coverage and mutant checks are the four rows of tb/pending. The run fails release
+  1.3's RTL at 144 MHz at the same time and burst, and the testbench is locked, so the project cannot mend it.
+- `signoff run --release` ran on r44's databases for the 120 MHz configurations only, SIGNOFF PASS for mardan_mud
+  (30 passed) and mardan_mud_eco (31 passed). It was not run for the 144 MHz ones, which cannot pass it while
+  tb/pending holds rows.
+- the metal-only round has no setup repair of its own. A repair on spare buffers and gates timed on the routed
+  database's parasitics was developed but did not land: a draft of it wrote its database after an extraction that
+  drops the router's patches, and sign-off then failed 9,834 minimum-area rules. The ECO revision of r44 is the
+  round of release 1.3 with the fanout fix. Its patch paths are far from binding (A1 to A1P 2.401 ns at
+  sign-off), and the flow's extraction of the round read 0.234 ns more on that path than sign-off.
+- Via4 and Metal5 are not held, as in release 1.3; the ECO rerouted 210 nets.
 
 Noticed and left alone:
-- the round's placement estimate of the patch's nets reads far more setup slack than sign-off's extraction: on
-  r41's base, the ECO round of 3b874cb read +1.073 ns on the damping flop to a2_apriori[16] and sign-off -0.097 ns.
-  The round repairs nothing for setup, so the margin rests on the patch's structure (fanout groups, long-net
-  buffers, inverter clones), and sign-off is the judge.
-- the flow's own power report (default activity, not the workload) is not traced, as in release 1.2.
-- across the strip the trunk gives a spread of clock arrival (free registers 0.988 to 1.966 ns, r41).
-- 31 read registers still sit behind read-register buffers, as in release 1.2.
-- the estimate read-enable mutant is drawn in the ECO configuration and survives there, as in earlier releases;
-  only the estimate access check outside sign-off catches it (review row C6).
-- runs r39 and r40 were made from uncommitted variants named in runs/r39_r42_release_1_3.rst.
+- in r44 the estimator's write enable crossed the strip twice on its way to u_estimate1 (-0.517 ns at sign-off
+  before the repair round); the round fixed it by sizing alone, after two of its attempts stopped on a net whose
+  global route missed a pin (RSZ-0074). A register for the estimate buffers' enables beside them would take the
+  path out of the repair's hands.
+- the status port's registers are clocked 0.32 ns before the clock's mean, which the port budget pays for.
+- the SRAM leads are derived at the 0.15 ns clock-slew limit and a 2.4 ns branch, so they are conservative (the
+  tree gives about 0.04 ns of slew at the macros).
+- the workload at 144 MHz carries 10 MBd traffic; at 12 MBd the power is estimated at about 28.7 mW
+  (runs/r43_r44_release_1_4.rst), not measured.
+- scripts/spare_power.py still defaults to the 120 MHz period, and the spares' share of power was not computed for
+  1.4.
+- the ECO's synth_cells figure counts ABC's buffers (39,809); the flow's default-activity power report, the trunk's
+  arrival spread and the estimate read-enable mutant survivor (29 of 30 at 120 MHz) are as in release 1.3.
 
 ## Tests
 
@@ -130,16 +152,20 @@ The test command is
     make ci
 
 It runs the model's tests (pytest), `signoff run --only lock,design,bench,mutants,coverage` on both revisions'
-configurations, the four-state reset simulation of both revisions in Icarus, the check that the ECO's payload
-flop survives synthesis, the LANES 8 bench run, the estimate access check, the flow through global placement
-with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies,
-and the floorplan and scan targets), and `signoff run --early` on the placed database. It ends with a line
-`N passed, N failed`. CI runs it through `.ci/run`, which installs what it needs first.
+120 MHz configurations and `--only lock,design,bench` on the 144 MHz ones, the check that the 144 MHz design files
+match their generator, the four-state reset simulation of both revisions in Icarus, the check that the ECO's
+payload flop survives synthesis, the LANES 8 bench run at both grades, the estimate access check, the flow
+through global placement with its checks (the SRAM leads file current, unconstrained endpoints, constraints that
+match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), and `signoff run
+--early` on the placed database. The parts run in three groups side by side, and it ends with a line `N passed, N
+failed`. CI runs it through `.ci/run`, which installs what it needs first. The 144 MHz configurations' bench
+ends OPEN on the tb/pending rows, which the command counts as a pass.
 
-`make signoff` builds the base from synthesis to the GDS, runs the repair round, signs it off, runs the clock-tree,
-congestion and scan checks, and then builds the metal-only ECO revision on the base's final database and signs it
-off with its own checks, the congestion of the ECO's global route included. From an empty build folder it took
-1 h 25 min (r38) and about 1 h 20 min (r41), and it runs outside CI. It ends with an error if any part fails.
+`make signoff` builds the base from synthesis to the GDS at 144 MHz, runs the repair round, signs it off at both
+grades side by side while the clock-tree, congestion and scan checks and the metal-only ECO round run, and then
+signs the ECO revision off at both grades with its own checks, the congestion of the ECO's global route included.
+It runs outside CI and ends with an error if any part fails. `make long-paths` lists the setup paths over 95% of
+the period by the registers at both ends.
 
 `make clock-arrivals`, `make hold-gap`, `make trunk-spacing` and `make count-hold-cells` give the clock-tree,
 hold-margin and hold-cell figures of the specification and the run records, and `make spare-power` and
@@ -157,17 +183,18 @@ and the IHP SG13G2 PDK in `$PDK_ROOT` with its SRAM macros.
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file; top `mardan_mud` (base revision, frozen) |
+| rtl/ | SystemVerilog, one module per file; top `mardan_mud` (base revision) |
+| design.json, design_144.json | the design files at 120 and 144 MHz; the second, and eco/design_144.json, written by scripts/grade_design.py (`make grade-designs`) |
 | eco/ | the ECO revision's changed modules and its design file |
-| tb/ | self-checking testbench, the four-state bench and the scan bench |
+| tb/ | self-checking testbench (locked), the four-state bench, the scan bench and the open items (tb/pending) |
 | model/ | bit-exact Python model and the case generator |
 | tests/ | the model's tests and the generated case files (tests/cases/) |
-| constraints/ | SDC by mode (func, shift), by clock and interface |
+| constraints/ | SDC by mode (func, shift), by clock and interface, and the speed grades' figures (grade.tcl) |
 | flow/ | flow settings and scripts on OpenROAD-flow-scripts, the ECO round and the view scripts |
 | make/ | make files for the bench builds, the views, the hand-off files and the ECO |
 | scripts/ | the project's own checks and reports |
 | pins/ | pin orders for the neighbours, generated by `make pin-order` |
-| signoff/ | sign-off configurations, the locked limits, generated feed points and the pending list |
+| signoff/ | sign-off configurations of both grades and revisions, their shared parts, the locked limits and generated feed points |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
 
