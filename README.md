@@ -37,18 +37,18 @@ same time and burst. The bench, gate-level simulation, coverage and mutant check
 depend on that run, and all four are listed in tb/pending. Every other check of both 144 MHz configurations
 passes, and the 120 MHz configurations pass in full.
 
-Every figure below comes from run r44 in the working build folder: the base built from synthesis by the flow
-inputs of 005d272 and repaired at the 0.15 ns margin of cc52826, and the ECO revision built by cc52826's
-metal-only round (variant eco15). runs/signoff.csv holds the four configurations' records, written by
-`signoff run --record` on those databases (c1bfa49 and 83590c7); `make views` and the project's checks ran on
-the same databases (runs/r43_r44_release_1_4.rst). A build of 005d272 from an empty build folder gave a final
-DEF byte for byte equal to r44's. Run r45 is that clean build carried to the end in the
-same clone: `make final` of 005d272 into an empty build folder, then `make signoff` of c1bfa49, whose flow inputs
-are the same but for the repair margin, with the ECO records of 83590c7 pulled in before the ECO's sign-off.
-Its repaired base and its ECO revision have final DEF files byte for byte equal to r44's, every figure that sign-off
-records equals r44's (the RTL simulation's seconds aside), the record checks passed, and make exited 0: mardan_mud and mardan_mud_eco SIGNOFF PASS (30
-and 31 passed), mardan_mud_144 and mardan_mud_144_eco SIGNOFF OPEN (26 and 27 passed, open only on tb/pending).
-Later commits change documents and run records only.
+Every figure below comes from run r44 in the working build folder: the base built from synthesis by the flow inputs
+of 005d272 and repaired at the 0.15 ns margin of cc52826, and the ECO revision built by cc52826's metal-only round
+(variant eco15). runs/signoff.csv holds the four configurations' records, written by `signoff run --record` on
+those databases (c1bfa49 and 83590c7); `make views` and the project's checks ran on the same databases
+(runs/r43_r44_release_1_4.rst). A build of 005d272 from an empty build folder gave a final DEF byte for byte equal
+to r44's. Run r45 is that clean build carried to the end in the same clone: `make final` of 005d272 into an empty
+build folder, then `make signoff` of c1bfa49, whose flow inputs are the same but for the repair margin, with the
+ECO records of 83590c7 pulled in before the ECO's sign-off. Its repaired base and its ECO revision have final DEF
+files byte for byte equal to r44's, every figure that sign-off records equals r44's (the RTL simulation's seconds
+aside), the record checks passed, and make exited 0: mardan_mud and mardan_mud_eco SIGNOFF PASS (30 and 31 passed),
+mardan_mud_144 and mardan_mud_144_eco SIGNOFF OPEN (26 and 27 passed, open only on tb/pending). The commits after
+c1bfa49 change records, documents and pictures only.
 
 ## Targets and results
 
