@@ -103,7 +103,7 @@ Closed:
 - SRAM leads derived from the Liberty views (scripts/sram_leads.py, flow/sram_leads.tcl), built into the tree and
   required by the clock-tree check, which fails on release 1.3's tree
 - hold cells recounted by class; the repair round now times the port budgets on sign-off's parasitics, which it
-  had read 0.08 ns too kindly on the status port (r43)
+  had read 0.08 ns too kindly on the status port (r43), and retries with fewer moves when one stops on RSZ-0074
 - review rows R24 to R27 with their runs (doc/design_review.rst), integration notes for each neighbour
   (doc/integration.rst, section Changes since release 1.3)
 - all four configurations recorded with `signoff run --record` on r44's databases (runs/signoff.csv, c1bfa49 and
@@ -114,6 +114,10 @@ Closed:
   fanout check failed both ECO configurations on a base buffer at ten loads before this)
 - CI runs the 144 MHz configurations' lock, design and bench, the LANES 8 run at both grades and the check that
   the 144 MHz design files are current, in three groups side by side
+- r45, the clean run (`make final` of 005d272 into an empty build folder, then `make signoff` of c1bfa49):
+  databases byte for byte r44's, make exited 0, with the verdicts above
+- CI (`.ci/run` in an empty environment) on a fresh clone of c1bfa49: 13 passed, 0 failed, in 18 min 27 s on a
+  machine loaded by other runs
 
 Open:
 - the 144 MHz grade is not signed off. Both 144 MHz configurations end SIGNOFF OPEN on the locked testbench's run
