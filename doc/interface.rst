@@ -344,8 +344,8 @@ that the core takes: when the burst is rejected, or after the last extrinsic bea
 accepted on both links. The sequence number counts the bursts that the input unit has handed over since its
 last reset, modulo 256. The first burst after a reset of clk_fe has sequence number zero.
 
-When a readback response and a burst report are both waiting, the burst report goes first. The core holds at
-most one report. While one is waiting, a burst that ends keeps its buffer until its own report is taken, and
+When a readback response and a burst report are both waiting, the burst report goes first. The core works on
+one burst at a time and holds at most one report. While one is waiting, a burst that ends keeps its buffer until its own report is taken, and
 no new burst is taken.
 
 LLR links
@@ -408,8 +408,11 @@ synchronizer back, so that no stale request survives the reset.
        values, and the sequence number restarts at zero.
    * - rst_core_n alone
      - The burst in process ends without a report. ex0_valid, ex1_valid and sts_valid fall, CONTROL, STATE
-       and the counters return to their reset values, and every buffer that the core had taken is released. A
-       buffer that is still full is taken again after the reset and processed from the start. A control write
+       and the counters return to their reset values, and every buffer that the core had taken is released. The
+       burst in process runs again from its own buffer, from the start and under its own sequence number, only
+       if rst_core_n falls within two clk_fe periods of the core taking it, before the input unit has seen the
+       take. A burst that has sent an extrinsic beat never runs again, and its buffer is free for the next burst.
+       A buffer that is still full and not taken is taken after the reset and processed from the start. A control write
        or readback request in flight is lost unless its response has already left the status port, so the
        host repeats it.
    * - both
