@@ -342,7 +342,6 @@ module mardan_mud_tb;
   int rec_expect_at [RECORDS];
   int rec_estimate_at [RECORDS];
   bit rec_optional [RECORDS];
-  bit rec_report_optional [RECORDS];
   bit rec_absent [RECORDS];
   int rec_ex_state [RECORDS];                 // 0 waiting, 1 on the links, 2 every pass sent
   bit rec_reported [RECORDS];
@@ -749,7 +748,6 @@ module mardan_mud_tb;
     side_next = 1 - side_next;
     rec_sample_at[r] = open_sample_at;
     rec_optional[r] = 1'b0;
-    rec_report_optional[r] = 1'b0;
     rec_absent[r] = 1'b0;
     rec_ex_state[r] = 0;
     rec_reported[r] = 1'b0;
@@ -946,11 +944,7 @@ module mardan_mud_tb;
       if (rec_absent[r] || rec_reported[r])
         continue;
       if (rec_code[r] == 0) begin
-        if (rec_ex_state[r] == 1)
-          return 1'b0;
-        if (rec_ex_state[r] == 0 && !rec_optional[r])
-          return 1'b0;
-        if (rec_ex_state[r] == 2 && !rec_report_optional[r])
+        if (rec_ex_state[r] != 0 || !rec_optional[r])
           return 1'b0;
       end else if (!rec_optional[r]) begin
         return 1'b0;
@@ -964,7 +958,7 @@ module mardan_mud_tb;
 
   function automatic bit optional_open();
     for (int r = rec_scan_from; r < rec_count; r++)
-      if (!rec_absent[r] && !rec_reported[r] && (rec_optional[r] || rec_report_optional[r]))
+      if (!rec_absent[r] && !rec_reported[r] && rec_optional[r])
         return 1'b1;
     for (int i = read_head; i < read_tail; i++)
       if (!read_answered[i] && read_optional[i])
@@ -978,12 +972,8 @@ module mardan_mud_tb;
     for (int r = rec_scan_from; r < rec_count; r++) begin
       if (rec_absent[r] || rec_reported[r])
         continue;
-      if (rec_optional[r] && (rec_code[r] != 0 || rec_ex_state[r] == 0)) begin
-        rec_absent[r] = 1'b1;
-        caught_dropped++;
-      end
-      if (rec_code[r] == 0 && rec_ex_state[r] == 2 && rec_report_optional[r])
-        rec_reported[r] = 1'b1;
+      if (rec_optional[r] && (rec_code[r] != 0 || rec_ex_state[r] == 0))
+        drop_record(r);
     end
     for (int i = read_head; i < read_tail; i++)
       if (!read_answered[i] && read_optional[i])
@@ -991,6 +981,18 @@ module mardan_mud_tb;
   endfunction
 
   // RESET MODELS
+
+  function automatic void drop_record(input int r);
+    rec_absent[r] = 1'b1;
+    caught_dropped++;
+  endfunction
+
+  // While both domains are in reset every buffer is emptied, so nothing handed over before survives.
+  function automatic void drop_unreported();
+    for (int r = rec_scan_from; r < rec_count; r++)
+      if (!rec_absent[r] && !rec_reported[r])
+        drop_record(r);
+  endfunction
 
   function automatic void fe_reset_model();
     fe_reset_count++;
@@ -1000,6 +1002,8 @@ module mardan_mud_tb;
     demod_reg = demod_reset;
     sequence_next = 0;
     side_next = 0;
+    if (rst_core_n === 1'b0)
+      drop_unreported();
     for (int r = rec_scan_from; r < rec_count; r++)
       if (!rec_absent[r] && !rec_reported[r] && rec_ex_state[r] == 0)
         rec_optional[r] = 1'b1;
@@ -1015,24 +1019,64 @@ module mardan_mud_tb;
   endfunction
 
   function automatic void core_reset_model();
-    int first_waiting;
+    bit taken;
+    int first_live;
     core_reset_count++;
     reset_asserted = 1'b1;
-    if (ex_record >= 0) begin
-      rec_ex_state[ex_record] = 0;
-      rec_optional[ex_record] = 1'b1;
+
+    // burst on the links
+    // Exactly one live candidate is on the links. The earliest is gone whichever it is, because it either ran
+    // or was passed over, and each later live one may still be waiting, so it becomes optional.
+    taken = ex_record >= 0 || candidate_count > 0;
+    if (ex_record >= 0)
+      drop_record(ex_record);
+    first_live = -1;
+    for (int c = 0; c < candidate_count; c++) begin
+      if (first_live < 0) begin
+        drop_record(candidate_list[c]);
+        if (candidate_alive[c])
+          first_live = c;
+      end else if (candidate_alive[c]) begin
+        rec_optional[candidate_list[c]] = 1'b1;
+      end
     end
-    first_waiting = -1;
-    for (int r = rec_scan_from; r < rec_count; r++) begin
-      if (rec_absent[r] || rec_reported[r])
-        continue;
-      if (rec_ex_state[r] == 2)
-        rec_report_optional[r] = 1'b1;
-      else if (first_waiting < 0 && r != ex_record)
-        first_waiting = r;
-    end
-    if (first_waiting >= 0)
-      rec_optional[first_waiting] = 1'b1;
+
+    // bursts whose report was not sent
+    for (int r = rec_scan_from; r < rec_count; r++)
+      if (!rec_absent[r] && !rec_reported[r] && rec_code[r] == 0 && rec_ex_state[r] == 2) begin
+        drop_record(r);
+        taken = 1'b1;
+      end
+
+    // rejected burst whose report was cut after its first beat
+    if (!taken && sts_in_packet && sts_first[15:12] == 4'b0010)
+      for (int r = rec_scan_from; r < rec_count; r++)
+        if (!rec_absent[r] && !rec_reported[r] && rec_code[r] == int'(sts_first[11:10])
+            && rec_length[r] == int'(sts_first[9:0])) begin
+          rec_optional[r] = 1'b1;
+          taken = 1'b1;
+          break;
+        end
+
+    // burst that may have been taken and sent no beat
+    // It runs again only if the reset fell within two clk_fe periods of its take, which no port shows. The
+    // core takes bursts in order, so any waiting one up to the first that must run may be the one.
+    if (!taken)
+      for (int r = rec_scan_from; r < rec_count; r++) begin
+        bit required;
+        if (rec_absent[r] || rec_reported[r] || rec_ex_state[r] != 0)
+          continue;
+        required = !rec_optional[r];
+        rec_optional[r] = 1'b1;
+        if (required)
+          break;
+      end
+
+    // clk_fe in reset as well
+    if (rst_fe_n === 1'b0)
+      drop_unreported();
+
+    // link and stand-in state
     ex_record = -1;
     ex_pass = 0;
     ex_beat[0] = 0;
@@ -1112,8 +1156,7 @@ module mardan_mud_tb;
     for (int c = 0; c < candidate_count; c++) begin
       if (candidate_list[c] == r)
         break;
-      rec_absent[candidate_list[c]] = 1'b1;
-      caught_dropped++;
+      drop_record(candidate_list[c]);
     end
     if (rec_optional[r])
       caught_whole++;
@@ -1562,7 +1605,7 @@ module mardan_mud_tb;
     if (sts_valid === 1'b1 && !sts_hold && !sts_in_packet && sts_data[15:12] == 4'b0001) begin
       priority_checks++;
       for (int r = rec_scan_from; r < rec_count; r++)
-        if (!rec_absent[r] && !rec_reported[r] && !rec_report_optional[r] && rec_code[r] == 0 && rec_ex_state[r] == 2
+        if (!rec_absent[r] && !rec_reported[r] && rec_code[r] == 0 && rec_ex_state[r] == 2
             && rec_done_edge[r] + 8 <= edge_index) begin
           fail($sformatf("readback response sent while the report of burst %0d (sequence %0d) waited since edge %0d",
                          r, rec_sequence[r], rec_done_edge[r]));
