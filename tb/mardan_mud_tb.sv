@@ -408,7 +408,7 @@ module mardan_mud_tb;
   int read_expect [READS];
   int read_alternate [READS];
   int read_low [READS];
-  int read_record [READS];
+  int read_burst [READS];
   int read_pass [READS];
   int read_beats [READS];
   int read_serial [READS];
@@ -432,6 +432,10 @@ module mardan_mud_tb;
   int candidate_list [16];
   bit candidate_alive [16];
   int candidate_count = 0;
+  bit candidates_done = 1'b0;                 // final pass sent, burst not yet told apart
+  longint candidates_done_edge;
+  int burst_serial = 0;                       // bursts seen on the links
+  longint link_decoder_cycles = 0;
   bit ex_hold [2] = '{1'b0, 1'b0};
   logic [13:0] ex_hold_word [2];
   bit drain_event [2];
@@ -841,7 +845,7 @@ module mardan_mud_tb;
     read_core_epoch[i] = core_reset_count;
     read_issue_edge[i] = core_edge_index();
     read_idle[i] = bench_idle();
-    read_record[i] = ex_record;
+    read_burst[i] = link_record() >= 0 ? burst_serial : -1;
     read_pass[i] = ex_pass;
     read_beats[i] = ex_beat[0] + ex_beat[1];
     read_alternate[i] = -1;
@@ -938,7 +942,7 @@ module mardan_mud_tb;
   function automatic bit records_settled();
     while (rec_scan_from < rec_count && (rec_absent[rec_scan_from] || rec_reported[rec_scan_from]))
       rec_scan_from++;
-    if (ex_record >= 0)
+    if (ex_record >= 0 || candidate_count > 0)
       return 1'b0;
     for (int r = rec_scan_from; r < rec_count; r++) begin
       if (rec_absent[r] || rec_reported[r])
@@ -1082,6 +1086,7 @@ module mardan_mud_tb;
     ex_beat[0] = 0;
     ex_beat[1] = 0;
     candidate_count = 0;
+    candidates_done = 1'b0;
     ex_hold[0] = 1'b0;
     ex_hold[1] = 1'b0;
     for (int u = 0; u < 2; u++) begin
@@ -1152,6 +1157,26 @@ module mardan_mud_tb;
     return 1'b1;
   endfunction
 
+  // Burst whose beats are on the links: the settled record, else the earliest live candidate.
+  function automatic int link_record();
+    if (ex_record >= 0)
+      return ex_record;
+    if (candidates_done)
+      return -1;
+    for (int c = 0; c < candidate_count; c++)
+      if (candidate_alive[c])
+        return candidate_list[c];
+    return -1;
+  endfunction
+
+  function automatic int candidate_index(input int r);
+    for (int c = 0; c < candidate_count; c++)
+      if (candidate_list[c] == r)
+        return c;
+    return -1;
+  endfunction
+
+  // Settles the burst on the links. Candidates ahead of it were passed over, and those behind it still wait.
   function automatic void commit_record(input int r);
     for (int c = 0; c < candidate_count; c++) begin
       if (candidate_list[c] == r)
@@ -1160,27 +1185,23 @@ module mardan_mud_tb;
     end
     if (rec_optional[r])
       caught_whole++;
-    if (rec_damped[r] != damping_on()) begin
-      rec_damped[r] = damping_on();
-      model_burst(r);
-      compare_with_case(r);
-    end
     candidate_count = 0;
-    ex_record = r;
-    rec_ex_state[r] = 1;
+    if (candidates_done) begin
+      rec_ex_state[r] = 2;
+      candidates_done = 1'b0;
+    end else begin
+      ex_record = r;
+      rec_ex_state[r] = 1;
+    end
     for (int s = 0; s < rec_segments[r]; s++)
       estimate_record[s] = r;
-    if (report_stuck) begin
-      stuck_commits++;
-      if (stuck_commits > 1)
-        fail($sformatf("burst %0d started while a burst report waited on the status port", r));
-    end
     if (c2_pending != 0) begin
       rec_tag[r] = rec_tag[r] | (1 << C2);
       c2_pending = 0;
     end
   endfunction
 
+  // Candidates for a burst that starts on the links: every waiting burst up to the first that must run.
   function automatic void build_candidates();
     candidate_count = 0;
     for (int r = rec_scan_from; r < rec_count && candidate_count < 16; r++) begin
@@ -1189,8 +1210,22 @@ module mardan_mud_tb;
       candidate_list[candidate_count] = r;
       candidate_alive[candidate_count] = 1'b1;
       candidate_count++;
+      if (rec_damped[r] != damping_on()) begin
+        rec_damped[r] = damping_on();
+        model_burst(r);
+        compare_with_case(r);
+      end
       if (!rec_optional[r])
         break;
+    end
+    if (candidate_count == 0)
+      return;
+    burst_serial++;
+    link_decoder_cycles = 0;
+    if (report_stuck) begin
+      stuck_commits++;
+      if (stuck_commits > 1)
+        fail($sformatf("burst %0d started while a burst report waited on the status port", candidate_list[0]));
     end
   endfunction
 
@@ -1200,61 +1235,40 @@ module mardan_mud_tb;
     fail(message);
   endfunction
 
+  // Every beat is checked against each live candidate. One that misses is out, and the burst settles when one
+  // candidate is left or when its report names one.
   function automatic void extrinsic_beat(input int user, input logic [11:0] data, input logic last,
                                          input logic final_mark, input longint edge_index);
     int r;
     int beat;
     int alive;
     int chosen;
-    if (ex_record < 0) begin
-      if (candidate_count == 0)
-        build_candidates();
+    if (ex_record < 0 && candidates_done) begin
+      fail($sformatf("ex%0d beat %03h of a new burst before the report of burst %0d, which ended at clk_core edge %0d",
+                     user, data, link_record(), candidates_done_edge));
+      for (int c = 0; c < candidate_count; c++)
+        if (candidate_alive[c]) begin
+          commit_record(candidate_list[c]);
+          break;
+        end
+    end
+    if (ex_record < 0 && candidate_count == 0) begin
+      build_candidates();
       if (candidate_count == 0) begin
         fail($sformatf("ex%0d beat %03h with no burst waiting for its extrinsic LLRs", user, data));
         return;
       end
-      alive = 0;
-      chosen = -1;
-      for (int c = 0; c < candidate_count; c++) begin
-        if (!candidate_alive[c])
-          continue;
-        if (!beat_matches(candidate_list[c], 0, ex_beat[user], user, data, last, final_mark))
-          candidate_alive[c] = 1'b0;
-        else begin
-          alive++;
-          if (chosen < 0)
-            chosen = candidate_list[c];
-        end
-      end
-      if (alive == 0) begin
-        r = candidate_list[0];
-        record_fail(r, $sformatf("ex%0d pass 1 beat %0d of burst %0d (sequence %0d): expected %03h last %0d final %0d, seen %03h last %0d final %0d",
-                                 user, ex_beat[user], r, rec_sequence[r], expected_word(r, 0, ex_beat[user], user),
-                                 ex_beat[user] == rec_symbols[r] - 1, rec_passes[r] == 1, data, last, final_mark));
-        if (final_mark != (rec_passes[r] == 1))
-          final_flag_errors++;
-        commit_record(r);
-      end else if (alive == 1) begin
-        commit_record(chosen);
-      end
-      ex_beat[user]++;
-      if (ex_record < 0) begin
-        for (int c = 0; c < candidate_count; c++)
-          if (candidate_alive[c] && ex_beat[0] >= rec_symbols[candidate_list[c]] && ex_beat[1] >= rec_symbols[candidate_list[c]]) begin
-            commit_record(candidate_list[c]);
-            break;
-          end
-      end
-    end else begin
-      r = ex_record;
-      beat = ex_beat[user];
-      if (beat >= rec_symbols[r]) begin
-        record_fail(r, $sformatf("ex%0d sent a beat after pass %0d of burst %0d while ex%0d had not sent that pass (R5)",
-                                 user, ex_pass + 1, r, 1 - user));
-        if ((rec_tag[r] & (1 << R5)) == 0)
-          check_miss[R5]++;
-        return;
-      end
+    end
+    r = link_record();
+    beat = ex_beat[user];
+    if (beat >= rec_symbols[r]) begin
+      record_fail(r, $sformatf("ex%0d sent a beat after pass %0d of burst %0d while ex%0d had not sent that pass (R5)",
+                               user, ex_pass + 1, r, 1 - user));
+      if ((rec_tag[r] & (1 << R5)) == 0)
+        check_miss[R5]++;
+      return;
+    end
+    if (ex_record >= 0) begin
       if (!beat_matches(r, ex_pass, beat, user, data, last, final_mark)) begin
         record_fail(r, $sformatf("ex%0d pass %0d beat %0d of burst %0d (sequence %0d): expected %03h last %0d final %0d, seen %03h last %0d final %0d",
                                  user, ex_pass + 1, beat, r, rec_sequence[r], expected_word(r, ex_pass, beat, user),
@@ -1264,19 +1278,54 @@ module mardan_mud_tb;
           check_miss[C1]++;
         end
       end
-      ex_beat[user]++;
+    end else begin
+      alive = 0;
+      chosen = -1;
+      for (int c = 0; c < candidate_count; c++) begin
+        if (!candidate_alive[c])
+          continue;
+        if (!beat_matches(candidate_list[c], ex_pass, beat, user, data, last, final_mark))
+          candidate_alive[c] = 1'b0;
+        else begin
+          alive++;
+          if (chosen < 0)
+            chosen = candidate_list[c];
+        end
+      end
+      if (alive == 0) begin
+        record_fail(r, $sformatf("ex%0d pass %0d beat %0d of burst %0d (sequence %0d): expected %03h last %0d final %0d, seen %03h last %0d final %0d",
+                                 user, ex_pass + 1, beat, r, rec_sequence[r], expected_word(r, ex_pass, beat, user),
+                                 beat == rec_symbols[r] - 1, ex_pass == rec_passes[r] - 1, data, last, final_mark));
+        if (final_mark != (ex_pass == rec_passes[r] - 1))
+          final_flag_errors++;
+        commit_record(r);
+      end else if (alive == 1) begin
+        commit_record(chosen);
+      end
     end
+    ex_beat[user]++;
 
     // pass complete on both links
-    r = ex_record;
+    r = link_record();
     if (r >= 0 && ex_beat[0] >= rec_symbols[r] && ex_beat[1] >= rec_symbols[r]) begin
       ex_beat[0] = 0;
       ex_beat[1] = 0;
       if (ex_pass == rec_passes[r] - 1) begin
-        rec_ex_state[r] = 2;
-        rec_done_edge[r] = edge_index;
+        if (ex_record >= 0) begin
+          rec_ex_state[r] = 2;
+          rec_done_edge[r] = edge_index;
+          rec_decoder_cycles[r] = link_decoder_cycles;
+          ex_record = -1;
+        end else begin
+          candidates_done = 1'b1;
+          candidates_done_edge = edge_index;
+          for (int c = 0; c < candidate_count; c++)
+            if (candidate_alive[c]) begin
+              rec_done_edge[candidate_list[c]] = edge_index;
+              rec_decoder_cycles[candidate_list[c]] = link_decoder_cycles;
+            end
+        end
         done_bursts++;
-        ex_record = -1;
         ex_pass = 0;
       end else begin
         ex_pass++;
@@ -1311,6 +1360,8 @@ module mardan_mud_tb;
   // DECODER STAND-IN
 
   function automatic void standin_step(input longint edge_index);
+    int r;
+    r = link_record();
     for (int u = 0; u < 2; u++) begin
       int upcoming;
 
@@ -1318,7 +1369,7 @@ module mardan_mud_tb;
       if (ap_valid[u] && ap_ready[u] === 1'b1) begin
         int owner;
         apriori_beats++;
-        owner = reply_state[u] == REPLY_EARLY ? ex_record : gap_record[u];
+        owner = reply_state[u] == REPLY_EARLY ? r : gap_record[u];
         if (owner >= 0 && rec_damped[owner]) begin
           damped_seen[2 * u][signed_field(int'(ap_data[u][5:0]), 6) + 32] = 1'b1;
           damped_seen[2 * u + 1][signed_field(int'(ap_data[u][11:6]), 6) + 32] = 1'b1;
@@ -1353,10 +1404,10 @@ module mardan_mud_tb;
       // pass drained on this link
       if (drain_event[u] && !drain_final[u]) begin
         for (int i = 0; i < drain_count[u] && i < 512; i++)
-          reply_word[u][i] = apriori_of(standin_le[u][i], i, ex_record >= 0 && rec_alternate[ex_record]);
+          reply_word[u][i] = apriori_of(standin_le[u][i], i, r >= 0 && rec_alternate[r]);
         reply_total[u] = drain_count[u];
         drain_edge[u] = edge_index;
-        gap_record[u] = ex_record;
+        gap_record[u] = r;
         gap_symbols[u] = drain_count[u];
         reply_armed[u] = 1'b1;
         r6_gaps++;
@@ -1399,12 +1450,12 @@ module mardan_mud_tb;
       end
 
       // first beat of the next set offered during the pass
-      if (early_offer && reply_state[u] == REPLY_IDLE && !early_accepted[u] && ex_record >= 0 && !drain_event[u]
+      if (early_offer && reply_state[u] == REPLY_IDLE && !early_accepted[u] && r >= 0 && !drain_event[u]
           && set_complete_edge[u] == edge_index) begin
-        upcoming = ex_beat[u] >= rec_symbols[ex_record] ? ex_pass + 1 : ex_pass;
-        if (upcoming < rec_passes[ex_record] - 1) begin
-          early_word[u] = apriori_of(expected_word(ex_record, upcoming, 0, u), 0, rec_alternate[ex_record]);
-          early_symbols[u] = rec_symbols[ex_record];
+        upcoming = ex_beat[u] >= rec_symbols[r] ? ex_pass + 1 : ex_pass;
+        if (upcoming < rec_passes[r] - 1) begin
+          early_word[u] = apriori_of(expected_word(r, upcoming, 0, u), 0, rec_alternate[r]);
+          early_symbols[u] = rec_symbols[r];
           reply_state[u] = REPLY_EARLY;
         end
       end
@@ -1430,7 +1481,7 @@ module mardan_mud_tb;
       drained = drain_edge[0] > drain_edge[1] ? drain_edge[0] : drain_edge[1];
       raised = raise_edge[0] > raise_edge[1] ? raise_edge[0] : raise_edge[1];
       if (gap_record[0] >= 0)
-        rec_decoder_cycles[gap_record[0]] += (raised - drained) + gap_symbols[0];
+        link_decoder_cycles += (raised - drained) + gap_symbols[0];
       raised_mask = 0;
     end
   endfunction
@@ -1447,6 +1498,23 @@ module mardan_mud_tb;
     if (damping_revision == 0)
       return (value & 2) == 0;
     return (value & 2) == 0 || (value & 2) == (expected & 2);
+  endfunction
+
+  function automatic void side_settles(input int side);
+    int alive;
+    int chosen;
+    alive = 0;
+    chosen = -1;
+    for (int c = 0; c < candidate_count; c++) begin
+      if (candidate_alive[c] && side != rec_side[candidate_list[c]])
+        candidate_alive[c] = 1'b0;
+      if (candidate_alive[c]) begin
+        alive++;
+        chosen = candidate_list[c];
+      end
+    end
+    if (alive == 1)
+      commit_record(chosen);
   endfunction
 
   function automatic void check_read_value(input int i, input int value);
@@ -1468,19 +1536,31 @@ module mardan_mud_tb;
           good = 1'b0;
         else if (read_idle[i] && bench_idle() && read_core_epoch[i] == core_reset_count)
           good = (value & 'hFFFD) == 0;
-        else if (read_record[i] >= 0 && read_record[i] == ex_record && read_core_epoch[i] == core_reset_count) begin
+        else if (read_burst[i] >= 0 && read_burst[i] == burst_serial && link_record() >= 0
+                 && read_core_epoch[i] == core_reset_count) begin
+          int r;
           int low;
           int high;
+          bit side_seen;
+          r = link_record();
           low = read_pass[i] + (read_beats[i] == 0 ? 0 : 1);
           if (low < 1)
             low = 1;
           high = ex_pass + 2;
-          if (high > rec_passes[ex_record])
-            high = rec_passes[ex_record];
-          good = (value & 1) == 1 && side == rec_side[ex_record] && pass >= low && pass <= high;
+          if (high > rec_passes[r])
+            high = rec_passes[r];
+
+          // SIDE also settles live candidates
+          side_seen = ex_record >= 0 ? side == rec_side[r] : 1'b0;
+          for (int c = 0; c < candidate_count; c++)
+            if (candidate_alive[c] && side == rec_side[candidate_list[c]])
+              side_seen = 1'b1;
+          good = (value & 1) == 1 && side_seen && pass >= low && pass <= high;
           if (!good)
             fail($sformatf("STATE read during pass %0d of burst %0d: expected BUSY 1, SIDE %0d, PASS %0d to %0d",
-                           ex_pass + 1, ex_record, rec_side[ex_record], low, high));
+                           ex_pass + 1, r, rec_side[r], low, high));
+          else if (ex_record < 0)
+            side_settles(side);
         end
       end
       READ_DONE:
@@ -1541,6 +1621,11 @@ module mardan_mud_tb;
       read_head++;
   endfunction
 
+  function automatic bit report_fits(input int r, input int code, input int length, input int sequence_number,
+                                     input int side);
+    return rec_sequence[r] == sequence_number && rec_side[r] == side && rec_length[r] == length && rec_code[r] == code;
+  endfunction
+
   function automatic void burst_report(input logic [15:0] first, input logic [15:0] second);
     int code;
     int length;
@@ -1555,8 +1640,7 @@ module mardan_mud_tb;
       fail($sformatf("burst report beat 1 %04h has bits 7 to 1 set", second));
     found = -1;
     for (int r = rec_scan_from; r < rec_count; r++)
-      if (!rec_absent[r] && !rec_reported[r] && rec_sequence[r] == sequence_number && rec_side[r] == side
-          && rec_length[r] == length && rec_code[r] == code) begin
+      if (!rec_absent[r] && !rec_reported[r] && report_fits(r, code, length, sequence_number, side)) begin
         found = r;
         break;
       end
@@ -1575,6 +1659,16 @@ module mardan_mud_tb;
     end
     if (rec_code[found] != 0 && rec_optional[found])
       caught_whole++;
+
+    // live candidates settled by the report
+    // Candidates that agree in every beat and every report field can't be told apart. The report goes to the
+    // earliest, and the later ones become optional, since one of them may still run.
+    if (ex_record < 0 && candidate_index(found) >= 0 && candidate_alive[candidate_index(found)]) begin
+      for (int c = candidate_index(found) + 1; c < candidate_count; c++)
+        if (candidate_alive[c] && report_fits(candidate_list[c], code, length, sequence_number, side))
+          rec_optional[candidate_list[c]] = 1'b1;
+      commit_record(found);
+    end
     if (rec_code[found] == 0 && rec_ex_state[found] != 2)
       record_fail(found, $sformatf("burst report for burst %0d (sequence %0d) before its final pass was accepted on both links",
                                    found, sequence_number));
@@ -1611,6 +1705,9 @@ module mardan_mud_tb;
                          r, rec_sequence[r], rec_done_edge[r]));
           break;
         end
+      if (ex_record < 0 && candidates_done && candidates_done_edge + 8 <= edge_index)
+        fail($sformatf("readback response sent while the report of the burst that ended at edge %0d waited",
+                       candidates_done_edge));
     end
     if (sts_valid === 1'b1 && !sts_in_packet && sts_ready !== 1'b1 && sts_data[15:12] == 4'b0010 && !report_stuck) begin
       report_stuck = 1'b1;
@@ -1877,6 +1974,9 @@ module mardan_mud_tb;
   endtask
 
   function automatic void show_waiting();
+    for (int c = 0; c < candidate_count; c++)
+      if (candidate_alive[c])
+        $display("  burst %0d: live candidate on the links, every pass sent %0d", candidate_list[c], candidates_done);
     for (int r = rec_scan_from; r < rec_count; r++)
       if (!rec_absent[r] && !rec_reported[r])
         $display("  burst %0d: sequence %0d side %0d length %0d result %0d extrinsic state %0d pass %0d beats %0d/%0d of %0d optional %0d",
