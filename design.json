@@ -64,6 +64,7 @@
       "+test=apriori",
       "+test=reset_fe",
       "+test=reset_core",
+      "+test=reset_core_pair",
       "+test=reset_both +seed=1",
       "+test=random +seed=2"
     ]

@@ -63,7 +63,7 @@
       "+test=registers",
       "+test=apriori",
       "+test=reset_fe",
-      "+test=reset_core",
+      "+test=reset_core,reset_core_pair",
       "+test=reset_both +seed=1",
       "+test=random +seed=2",
       "+test=damping",

@@ -2637,6 +2637,65 @@ module mardan_mud_tb;
     final_readbacks();
   endtask
 
+  // TEST: RESET_CORE_PAIR
+
+  // Two bursts of one case wait while RUN is clear, then rst_core_n ends the first at its take, in its
+  // estimation, or halfway through one of its passes. Every beat of the first matches the second as well.
+  task automatic test_reset_core_pair();
+    int first;
+    int index;
+    int burst_a;
+    int burst_b;
+    int serial;
+    int delay;
+    string place;
+    first = load_cases("short");
+    index = first + 5;
+    for (int k = 0; k < lib_passes[index] + 2; k++) begin
+
+      // both bursts held
+      write_register(ADDRESS_CONTROL, control_damping << 1);
+      wait_settled(10000);
+      send_burst(index, PACE_FULL);
+      burst_a = last_record;
+      send_burst(index, PACE_FULL);
+      burst_b = last_record;
+      wait_core(20);
+      if (rec_ex_state[burst_a] != 0 || link_record() >= 0)
+        fail($sformatf("burst %0d was taken while RUN was clear", burst_a));
+
+      // reset placed after RUN is set
+      serial = burst_serial;
+      write_register(ADDRESS_CONTROL, control_damping << 1 | 1);
+      // RUN reaches the sequencer about six clk_core cycles after the channelizer takes the write, and the
+      // estimation of this case takes the next 33 cycles.
+      if (k < 2) begin
+        delay = k == 0 ? 6 : 28;
+        place = k == 0 ? "take" : "estimation";
+        schedule_reset(delay, 1'b0, 1'b1, reset_length);
+        wait_reset_asserted();
+        if (burst_serial != serial)
+          fail($sformatf("rst_core_n meant for the %s of burst %0d came after its first beat", place, burst_a));
+      end else begin
+        for (int i = 0; i < 20000 && !(ex_record == burst_a && ex_pass == k - 2 && ex_beat[0] >= rec_symbols[burst_a] / 2); i++)
+          @(posedge clk_core);
+        if (ex_record != burst_a || ex_pass != k - 2)
+          fail($sformatf("burst %0d did not reach pass %0d", burst_a, k - 1));
+        pulse_reset(1'b0, 1'b1, reset_length);
+      end
+      wait_reset_over();
+      read_register(ADDRESS_CONTROL, 0);
+      wait_settled(20000);
+
+      // outcome
+      if (k >= 2 && (rec_reported[burst_a] || !rec_absent[burst_a]))
+        fail($sformatf("burst %0d ran again after the reset in its pass %0d", burst_a, k - 1));
+      if (rec_absent[burst_b] || !rec_reported[burst_b] || rec_ex_state[burst_b] != 2)
+        fail($sformatf("burst %0d behind the reset did not run whole", burst_b));
+    end
+    final_readbacks();
+  endtask
+
   // TEST: RESET_BOTH
 
   task automatic reset_storm(input int count);
@@ -3002,6 +3061,7 @@ module mardan_mud_tb;
       "apriori": test_apriori();
       "reset_fe": test_reset_fe();
       "reset_core": test_reset_core();
+      "reset_core_pair": test_reset_core_pair();
       "reset_both": test_reset_both();
       "random": test_random();
       "lanes8": test_lanes8();
