@@ -1830,6 +1830,7 @@ module mardan_mud_tb;
   // CHANNELIZER DRIVER
 
   longint next_air_edge = 0;
+  int air_cycles;                              // twelve clk_core periods in whole clk_fe cycles
   int inside_write_percent = 0;
 
   // The stream changes only on falling edges, so that the monitor and the design
@@ -1882,7 +1883,7 @@ module mardan_mud_tb;
     pace(mode);
     chn_put(kind, data);
     if (mode == PACE_AIR)
-      next_air_edge = chn_handshake_edge + 6;
+      next_air_edge = chn_handshake_edge + air_cycles;
   endtask
 
   // Sends samples first to count - 1 of a case burst; the burst's marks follow its own length.
@@ -3093,6 +3094,7 @@ module mardan_mud_tb;
     core_period = real'(period_ps) / 1000.0;
     core_high = real'(period_ps / 2) / 1000.0;
     core_low = core_period - core_high;
+    air_cycles = int'(12.0 * core_period / fe_period);
     fe_high = 8.333;
     fe_low = 8.334;
     for (int stream = 0; stream < 6; stream++)
