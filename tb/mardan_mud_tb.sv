@@ -2404,6 +2404,16 @@ module mardan_mud_tb;
           read_register(ADDRESS_ESTIMATE, (field << 7) | (user << 6) | s);
     wait_answers(4000);
 
+    // segments past the last burst keep the estimates of the burst before it
+    send_burst(first + 9, PACE_FULL);
+    send_burst(first + 11, PACE_FULL);
+    wait_settled(20000);
+    for (int s = 0; s < rec_segments[last_record - 1]; s++)
+      for (int user = 0; user < 2; user++)
+        for (int field = 0; field < 4; field++)
+          read_register(ADDRESS_ESTIMATE, (field << 7) | (user << 6) | s);
+    wait_answers(4000);
+
     // readback response waiting behind a held burst report while the next requests arrive
     ready_mode[2] = READY_LOW;
     send_burst(first + 0, PACE_FULL);
