@@ -420,13 +420,13 @@ synchronizer back, so that no stale request survives the reset.
    * - either, during reset
      - chn_ready is low while either domain is in reset. ap0_ready and ap1_ready are low while clk_core is.
 
-chn_ready is low on the first five rising edges of clk_fe after rst_fe_n rises. If rst_core_n is already
-high when rst_fe_n rises and stays high, chn_ready rises after the fifth edge, so the sixth edge can take a
-word. After rst_core_n falls alone,
-chn_ready can stay high for up to three more edges of clk_fe. Words taken then are held in the clk_fe
-domain, and a request among them waits until the core has left reset. ap0_ready and ap1_ready are low on at
-least the first four rising edges of clk_core after rst_core_n rises, and in fact until a pass that is not
-a burst's final one has written its last extrinsic word after the reset.
+chn_ready is low on the first five rising edges of clk_fe after rst_fe_n rises. If rst_core_n is already high
+when rst_fe_n rises and stays high, chn_ready rises after the fifth edge, so the sixth edge can take a word.
+After rst_core_n falls alone, chn_ready can stay high for up to three more edges of clk_fe. Words taken then
+are held in the clk_fe domain. A request among them can be lost like a request in flight, because the input
+unit starts it before the core's reset has reached it, and the host then repeats it. ap0_ready and ap1_ready
+are low on at least the first four rising edges of clk_core after rst_core_n rises, and in fact until a pass
+that is not a burst's final one has written its last extrinsic word after the reset.
 
 A reset of clk_core alone also ends the decoders' current pass. Before rst_core_n is released, each decoder
 must drop ap_valid and discard every LLR that it has received or computed for the burst, because the a priori
