@@ -138,6 +138,8 @@ module mardan_mud_tb;
 
   localparam int RECORDS = 1024;
   localparam int READS = 4096;
+  localparam int HISTORIES = 32;
+  localparam int HELD = 16;
 
   // RUN STATE
 
@@ -418,6 +420,15 @@ module mardan_mud_tb;
   bit read_answered [READS];
   longint read_issue_edge [READS];
   longint read_answer_edge [READS];
+
+  // Responses that fit more than one waiting request are held, with each history of requests that can explain
+  // them. No history skips a required request, and a response settles once every history agrees on it.
+  int history_count = 0;                       // 0 while every response is settled
+  int history_next [HISTORIES];                // first request still waiting in that history
+  int history_pick [HISTORIES][HELD];          // request that each held response answered
+  int held_count = 0;
+  int held_value [HELD];
+  longint held_edge [HELD];
 
   // counters seen since the last clk_core reset
   int done_reports = 0;
@@ -824,6 +835,12 @@ module mardan_mud_tb;
         control_damping = (value >> 1) & 1;
         control_write_open = 1'b1;
         control_write_serial = request_serial;
+
+        // write taken while the core's reset travels to the input unit
+        if (rst_core_n !== 1'b1 && core_low_fe_edges <= 3) begin
+          control_ambiguous = 1'b1;
+          control_alternate = 1;
+        end
       end
       request_serial++;
     end
@@ -839,7 +856,10 @@ module mardan_mud_tb;
     read_tail++;
     read_address[i] = address;
     read_argument[i] = argument;
-    read_optional[i] = 1'b0;
+
+    // Words taken after rst_core_n fell and before chn_ready drops can be started by the input unit and then
+    // dropped when the core's reset reaches it. The monitor fails chn_ready high beyond the third such edge.
+    read_optional[i] = rst_core_n !== 1'b1 && core_low_fe_edges <= 3;
     read_answered[i] = 1'b0;
     read_serial[i] = request_serial;
     read_core_epoch[i] = core_reset_count;
@@ -954,16 +974,15 @@ module mardan_mud_tb;
         return 1'b0;
       end
     end
-    for (int i = read_head; i < read_tail; i++)
-      if (!read_answered[i] && !read_optional[i])
-        return 1'b0;
-    return 1'b1;
+    return !required_read_waiting();
   endfunction
 
   function automatic bit optional_open();
     for (int r = rec_scan_from; r < rec_count; r++)
       if (!rec_absent[r] && !rec_reported[r] && rec_optional[r])
         return 1'b1;
+    if (held_count > 0)
+      return 1'b1;
     for (int i = read_head; i < read_tail; i++)
       if (!read_answered[i] && read_optional[i])
         return 1'b1;
@@ -979,6 +998,8 @@ module mardan_mud_tb;
       if (rec_optional[r] && (rec_code[r] != 0 || rec_ex_state[r] == 0))
         drop_record(r);
     end
+    if (history_count > 0)
+      close_histories();
     for (int i = read_head; i < read_tail; i++)
       if (!read_answered[i] && read_optional[i])
         read_answered[i] = 1'b1;
@@ -1517,11 +1538,14 @@ module mardan_mud_tb;
       commit_record(chosen);
   endfunction
 
-  function automatic void check_read_value(input int i, input int value);
+  // Checks a response value against request i and changes no model state, so that it can be tried on every
+  // request that the response may answer. live is set for a STATE read during the burst on the links.
+  function automatic bit read_value_fits(input int i, input int value, input bit report, output bit live);
     int side;
     int pass;
     bit good;
     good = 1'b1;
+    live = 1'b0;
     case (read_kind[i])
       READ_EXACT, READ_ESTIMATE:
         good = value == read_expect[i];
@@ -1556,11 +1580,10 @@ module mardan_mud_tb;
             if (candidate_alive[c] && side == rec_side[candidate_list[c]])
               side_seen = 1'b1;
           good = (value & 1) == 1 && side_seen && pass >= low && pass <= high;
-          if (!good)
+          if (!good && report)
             fail($sformatf("STATE read during pass %0d of burst %0d: expected BUSY 1, SIDE %0d, PASS %0d to %0d",
                            ex_pass + 1, r, rec_side[r], low, high));
-          else if (ex_record < 0)
-            side_settles(side);
+          live = good && ex_record < 0;
         end
       end
       READ_DONE:
@@ -1572,7 +1595,7 @@ module mardan_mud_tb;
       default:
         good = 1'b1;
     endcase
-    if (!good)
+    if (!good && report)
       fail($sformatf("readback of address %02h (argument %04h, requested at clk_core edge %0d, answered at %0d): expected %04h%s, seen %04h",
                      read_address[i], read_argument[i], read_issue_edge[i], read_answer_edge[i],
                      read_kind[i] == READ_DONE || read_kind[i] == READ_REJECT ? read_low[i] : read_expect[i],
@@ -1580,7 +1603,11 @@ module mardan_mud_tb;
                      read_kind[i] == READ_REJECT ? $sformatf(" to %0d", reject_reports + 1) :
                      read_kind[i] == READ_CONTROL && read_alternate[i] >= 0 ? $sformatf(" or %04h", read_alternate[i]) : "",
                      value));
-    if (read_kind[i] == READ_CONTROL && good && damping_revision < 0) begin
+    return good;
+  endfunction
+
+  function automatic void read_value_effects(input int i, input int value);
+    if (read_kind[i] == READ_CONTROL && damping_revision < 0) begin
       if ((value & 2) != 0)
         damping_revision = 1;
       else if ((read_expect[i] & 2) != 0 && read_alternate[i] < 0)
@@ -1596,29 +1623,204 @@ module mardan_mud_tb;
       control_write_open = 1'b0;
   endfunction
 
-  function automatic void readback_response(input int address, input int value, input longint edge_index);
-    int i;
-    i = read_head;
-    while (i < read_tail && read_answered[i])
-      i++;
-    while (i < read_tail && !read_answered[i] && read_optional[i] && read_address[i] != address) begin
-      read_answered[i] = 1'b1;
-      i++;
-    end
-    if (i >= read_tail) begin
-      fail($sformatf("readback response for address %02h with no request waiting", address));
-      return;
-    end
-    if (read_address[i] != address) begin
-      fail($sformatf("readback response for address %02h while the oldest request is for %02h", address, read_address[i]));
-      read_answered[i] = 1'b1;
-      return;
-    end
+  // Requests before i that no held response answered are lost.
+  function automatic void answer_request(input int i, input int value, input longint edge_index);
+    for (int c = read_head; c < i; c++)
+      read_answered[c] = 1'b1;
     read_answered[i] = 1'b1;
     read_answer_edge[i] = edge_index;
-    check_read_value(i, value);
+    read_value_effects(i, value);
     while (read_head < read_tail && read_answered[read_head])
       read_head++;
+  endfunction
+
+  // Two requests that leave the control model alike when they take a response.
+  function automatic bit same_effects(input int a, input int b);
+    if (a == b)
+      return 1'b1;
+    if ((read_serial[a] > control_write_serial) != (read_serial[b] > control_write_serial))
+      return 1'b0;
+    if (read_kind[a] != READ_CONTROL && read_kind[b] != READ_CONTROL)
+      return 1'b1;
+    return read_kind[a] == read_kind[b] && read_expect[a] == read_expect[b] && read_alternate[a] == read_alternate[b];
+  endfunction
+
+  // Histories that wait at the same request and differ only in picks with the same effects lead to the same
+  // later checks, so one of them is kept.
+  function automatic bit same_history(input int a, input int b);
+    if (history_next[a] != history_next[b])
+      return 1'b0;
+    for (int k = 0; k < held_count; k++)
+      if (!same_effects(history_pick[a][k], history_pick[b][k]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void settle_histories();
+    while (held_count > 0) begin
+      bit agreed;
+      int kept;
+      agreed = 1'b1;
+      for (int h = 1; h < history_count; h++)
+        if (history_pick[h][0] != history_pick[0][0])
+          agreed = 1'b0;
+      if (!agreed)
+        return;
+      answer_request(history_pick[0][0], held_value[0], held_edge[0]);
+
+      // drop the settled response
+      for (int k = 1; k < held_count; k++) begin
+        held_value[k - 1] = held_value[k];
+        held_edge[k - 1] = held_edge[k];
+        for (int h = 0; h < history_count; h++)
+          history_pick[h][k - 1] = history_pick[h][k];
+      end
+      held_count--;
+
+      // merge histories that now agree
+      kept = 0;
+      for (int h = 0; h < history_count; h++) begin
+        bit repeated;
+        repeated = 1'b0;
+        for (int g = 0; g < kept; g++)
+          if (same_history(g, h))
+            repeated = 1'b1;
+        if (!repeated) begin
+          history_next[kept] = history_next[h];
+          history_pick[kept] = history_pick[h];
+          kept++;
+        end
+      end
+      history_count = kept;
+    end
+    for (int c = read_head; c < history_next[0]; c++)
+      read_answered[c] = 1'b1;
+    while (read_head < read_tail && read_answered[read_head])
+      read_head++;
+    history_count = 0;
+  endfunction
+
+  function automatic bit history_waits_required(input int h);
+    for (int c = history_next[h]; c < read_tail; c++)
+      if (!read_answered[c] && !read_optional[c])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // True while every history still waits for a required response.
+  function automatic bit required_read_waiting();
+    if (history_count == 0) begin
+      for (int i = read_head; i < read_tail; i++)
+        if (!read_answered[i] && !read_optional[i])
+          return 1'b1;
+      return 1'b0;
+    end
+    for (int h = 0; h < history_count; h++)
+      if (!history_waits_required(h))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // At the settle time no further response is due, so the histories that wait for a required one are out.
+  // Of the rest, the one whose held responses answered the latest requests is kept, since a dropped request is
+  // older than the ones taken after it.
+  function automatic void close_histories();
+    int chosen;
+    chosen = -1;
+    for (int h = 0; h < history_count; h++)
+      if (!history_waits_required(h) && (chosen < 0 || history_next[h] > history_next[chosen]))
+        chosen = h;
+    if (chosen < 0)
+      chosen = history_count - 1;
+    history_next[0] = history_next[chosen];
+    history_pick[0] = history_pick[chosen];
+    history_count = 1;
+    settle_histories();
+  endfunction
+
+  function automatic void readback_response(input int address, input int value, input longint edge_index);
+    int next_count;
+    int next_at [4 * HISTORIES];
+    int next_pick [4 * HISTORIES][HELD];
+    bit live;
+    bit all_live;
+    int oldest;
+
+    if (history_count == 0) begin
+      history_count = 1;
+      history_next[0] = read_head;
+    end
+
+    // every request that each history can hand the response to
+    next_count = 0;
+    all_live = 1'b1;
+    for (int h = 0; h < history_count; h++)
+      for (int c = history_next[h]; c < read_tail; c++) begin
+        if (read_answered[c])
+          continue;
+        if (read_address[c] == address && read_value_fits(c, value, 1'b0, live)) begin
+          if (next_count == 4 * HISTORIES || held_count == HELD) begin
+            fail("readback responses fit more waiting requests than the bench can follow");
+            close_histories();
+            return;
+          end
+          next_at[next_count] = c + 1;
+          next_pick[next_count] = history_pick[h];
+          next_pick[next_count][held_count] = c;
+          next_count++;
+          all_live &= live;
+        end
+        if (!read_optional[c])
+          break;
+      end
+
+    // no request fits
+    // The report names the request that the oldest history would have handed it to.
+    if (next_count == 0) begin
+      oldest = history_next[0];
+      while (oldest < read_tail && read_answered[oldest])
+        oldest++;
+      while (oldest < read_tail && (read_answered[oldest] || (read_optional[oldest] && read_address[oldest] != address)))
+        oldest++;
+      close_histories();
+      if (oldest >= read_tail) begin
+        fail($sformatf("readback response for address %02h with no request waiting", address));
+      end else if (read_address[oldest] != address) begin
+        fail($sformatf("readback response for address %02h while the oldest request is for %02h", address, read_address[oldest]));
+        read_answered[oldest] = 1'b1;
+      end else begin
+        read_answer_edge[oldest] = edge_index;
+        void'(read_value_fits(oldest, value, 1'b1, live));
+        read_answered[oldest] = 1'b1;
+      end
+      while (read_head < read_tail && read_answered[read_head])
+        read_head++;
+      return;
+    end
+
+    held_value[held_count] = value;
+    held_edge[held_count] = edge_index;
+    held_count++;
+    history_count = 0;
+    for (int h = 0; h < next_count; h++) begin
+      bit repeated;
+      if (history_count == HISTORIES) begin
+        fail("readback responses fit more waiting requests than the bench can follow");
+        close_histories();
+        return;
+      end
+      history_next[history_count] = next_at[h];
+      history_pick[history_count] = next_pick[h];
+      repeated = 1'b0;
+      for (int g = 0; g < history_count; g++)
+        if (same_history(g, history_count))
+          repeated = 1'b1;
+      if (!repeated)
+        history_count++;
+    end
+    if (all_live)
+      side_settles((value >> 1) & 1);
+    settle_histories();
   endfunction
 
   function automatic bit report_fits(input int r, input int code, input int length, input int sequence_number,
@@ -1986,6 +2188,8 @@ module mardan_mud_tb;
     for (int i = read_head; i < read_tail; i++)
       if (!read_answered[i])
         $display("  readback of %02h issued at clk_core edge %0d unanswered", read_address[i], read_issue_edge[i]);
+    if (held_count > 0)
+      $display("  %0d readback responses fit more than one request", held_count);
   endfunction
 
   task automatic wait_core(input int cycles);
@@ -2016,12 +2220,7 @@ module mardan_mud_tb;
 
   task automatic wait_answers(input int limit_cycles);
     for (int i = 0; i < limit_cycles; i++) begin
-      bit open;
-      open = 1'b0;
-      for (int j = read_head; j < read_tail; j++)
-        if (!read_answered[j] && !read_optional[j])
-          open = 1'b1;
-      if (!open)
+      if (!required_read_waiting())
         return;
       @(posedge clk_fe);
     end
