@@ -742,3 +742,142 @@ utl::report "functional patch on spares: [llength $eco_changed] registers change
 dict for {master count} $by_master { utl::report "  spares used: $count $master" }
 foreach entry $unused { utl::report "  unused $entry" }
 set ::eco_unused $unused
+
+# REPAIR MOVES
+# The round's timing repair rewires spares only. Every change goes through the move log, so that a move can be tried,
+# timed and taken back.
+set move_log {}
+
+proc free_spares {masters place count} {
+    upvar #0 pool pool
+    upvar #0 taken taken
+    upvar #0 reach reach
+    upvar #0 dbu dbu
+    set found {}
+    foreach master $masters {
+        if {![dict exists $pool $master]} continue
+        foreach spare [dict get $pool $master] {
+            if {[dict exists $taken $spare]} continue
+            set d [distance $place [centre $spare]]
+            if {$d <= $reach * $dbu} { lappend found [list $d [$spare getName] $spare] }
+        }
+    }
+    return [lmap entry [lrange [lsort -real -index 0 [lsort -index 1 $found]] 0 [expr {$count - 1}]] {lindex $entry 2}]
+}
+
+proc move_connect {iterm net} {
+    lappend ::move_log [list connect $iterm [$iterm getNet]]
+    if {$net eq "NULL"} {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    } else {
+        rewire $iterm $net
+    }
+}
+
+proc move_net {} {
+    set net [new_net]
+    lappend ::move_log [list net $net]
+    return $net
+}
+
+proc move_take {spare use} {
+    dict set ::taken $spare 1
+    dict set ::eco_spares_used [$spare getName] $use
+    lappend ::move_log [list take $spare]
+}
+
+proc move_free {inst} {
+    lappend ::move_log [list free $inst [dict get $::eco_spares_used [$inst getName]]]
+    dict unset ::taken $inst
+    dict unset ::eco_spares_used [$inst getName]
+}
+
+proc undo_moves {mark} {
+    while {[llength $::move_log] > $mark} {
+        set entry [lindex $::move_log end]
+        set ::move_log [lrange $::move_log 0 end-1]
+        lassign $entry kind object value
+        switch $kind {
+            connect {
+                if {$value eq "NULL"} {
+                    if {[$object getNet] ne "NULL"} { $object disconnect }
+                } else {
+                    rewire $object $value
+                }
+            }
+            net {
+                if {![llength [$object getITerms]] && ![llength [$object getBTerms]]} { odb::dbNet_destroy $object }
+            }
+            take {
+                dict unset ::taken $object
+                dict unset ::eco_spares_used [$object getName]
+            }
+            free {
+                dict set ::taken $object 1
+                dict set ::eco_spares_used [$object getName] $value
+            }
+        }
+    }
+}
+
+proc signal_iterms {inst} {
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        lappend iterms [list [[$iterm getMTerm] getName] $iterm]
+    }
+    return [lmap entry [lsort -index 0 $iterms] {lindex $entry 1}]
+}
+
+# A patch cell moves to another spare of its function. The spare takes its pins, and the cell is left as a free spare
+# with its inputs tied low and its output open.
+proc reassign_cell {inst spare} {
+    set nets {}
+    foreach iterm [signal_iterms $inst] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set target [$spare findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal]} {
+            move_connect $target $net
+            move_connect $iterm [nearest_tie lo [centre $inst]]
+        } else {
+            move_connect $iterm NULL
+            move_connect $target $net
+        }
+        lappend nets $net
+    }
+    set use [dict get $::eco_spares_used [$inst getName]]
+    move_free $inst
+    move_take $spare $use
+    return $nets
+}
+
+# A spare buffer or delay cell takes loads from the net.
+proc buffer_loads {net iterms buffer use} {
+    set out [move_net]
+    foreach iterm [signal_iterms $buffer] {
+        move_connect $iterm [expr {[$iterm isInputSignal] ? $net : $out}]
+    }
+    foreach iterm $iterms { move_connect $iterm $out }
+    move_take $buffer $use
+    return [list $net $out]
+}
+
+# A free spare of the driver's type, fed from the driver's inputs, takes part of its loads.
+proc clone_driver {inst iterms clone} {
+    set nets {}
+    set out [move_net]
+    foreach iterm [signal_iterms $inst] {
+        set target [$clone findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal]} {
+            move_connect $target [$iterm getNet]
+            lappend nets [$iterm getNet]
+        } else {
+            move_connect $target $out
+            lappend nets [$iterm getNet]
+        }
+    }
+    foreach iterm $iterms { move_connect $iterm $out }
+    move_take $clone "setup, clone of [$inst getName]"
+    return [concat $nets [list $out]]
+}

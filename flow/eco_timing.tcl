@@ -39,3 +39,24 @@ report_checks -path_delay max -through [concat {*}$pins] -group_path_count 10 -e
     -digits 3
 report_checks -path_delay min -through [concat {*}$pins] -group_path_count 10 -endpoint_path_count 1 -format end \
     -digits 3
+
+# ENDPOINTS OF THE METAL-ONLY ROUND
+# The endpoints of the round's final table, whose routed slack was timed on sign-off's extraction of the base, timed
+# here on the flow's extraction of the whole final database.
+if {![info exists ::env(SETUP_REPORT)] || ![file exists $::env(SETUP_REPORT)]} {
+    utl::report "no setup repair table of a metal-only round"
+} else {
+    set channel [open $::env(SETUP_REPORT)]
+    set lines [split [read $channel] \n]
+    close $channel
+    set start [lsearch -glob $lines "patch endpoints at the first routing*"]
+    if {$start < 0} { utl::error FLW 966 "no final table in $::env(SETUP_REPORT)" }
+    utl::report [format "  %-60s %9s %9s" endpoint round here]
+    foreach line [lrange $lines [expr {$start + 2}] end] {
+        if {![regexp {^\s+(\S+)\s+\S+\s+\S+\s+(\S+)\s+\S+$} $line -> name routed]} break
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} { set pin [get_ports -quiet $name] }
+        if {$pin eq ""} { utl::error FLW 970 "endpoint $name of $::env(SETUP_REPORT) is not in the design" }
+        utl::report [format "  %-60s %9s %9.3f" $name $routed [get_property $pin slack_max]]
+    }
+}

@@ -9,6 +9,8 @@ ECO_NEIGHBOUR ?= u_control_status.run
 ECO_NEW_FLOPS ?= u_control_status.damping*
 # The rounds repair setup to 0.15 ns on sign-off's parasitics, which left 0.127 ns at sign-off at 144 MHz (r44).
 ECO_SETUP_MARGIN ?= 0.15
+# The metal-only round routes and extracts at most this many times while it repairs timing.
+ECO_REPAIR_ROUNDS ?= 4
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 20
 ECO_THREADS ?= 4
@@ -71,7 +73,8 @@ round_files := flow/eco_round.tcl flow/config.mk flow/backend.mk flow/fastroute.
 	constraints/grade.tcl $(wildcard constraints/func/*.sdc)
 metal_files := flow/eco_metal.tcl flow/eco_spares.tcl flow/config.mk flow/backend.mk flow/fastroute.tcl \
 	flow/mardan_mud.sdc constraints/grade.tcl $(wildcard constraints/func/*.sdc)
-eco_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(MUD_GRADE) $(ECO_HOLD_MARGIN) $(ECO_SPARE_REACH),$(metal_files))
+eco_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(MUD_GRADE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+	$(ECO_SPARE_REACH) $(ECO_REPAIR_ROUNDS),$(metal_files))
 placement_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(MUD_GRADE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
 	$(ECO_SLEW_MARGIN),$(round_files) flow/eco_patch.tcl)
 repair_hash := $(call digest,$(parasitics_hash) $(MUD_GRADE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(round_files))
@@ -102,15 +105,16 @@ $(WORK_HOME)/stamps/$(ECO_VARIANT)/patch.$(patch_hash):
 # $(1) variant, $(2) round script, $(3) patch file or nothing, $(4) the variant's synthesized netlist, $(5) the slew
 # and capacitance margin in percent, which only the placement patch needs. The round writes 6_1_fill.odb, and the
 # flow's own steps report on it and stream it. The netlist is copied in, so that sign-off's equivalence check finds it
-# beside the variant's database.
+# beside the variant's database. The metal-only round writes its setup repair and the patch's slack as estimated and
+# as routed to eco_setup.rpt in the variant's reports.
 define eco_round
 	test "$(1)" != "$(BASE_VARIANT)" || { echo "a round must not write over its base variant $(BASE_VARIANT)"; exit 1; }
 	rm -f $(FLOW_RESULTS)/$(1)/6_* $(FLOW_RESULTS)/$(1)/5_1_grt.odb
 	mkdir -p $(FLOW_RESULTS)/$(1) && cp $(4) $(FLOW_RESULTS)/$(1)/1_2_yosys.v
 	ECO_START=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(3) ECO_PARASITICS=$(BASE_PARASITICS)/parasitics \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(5) \
-	    ECO_SPARE_REACH=$(ECO_SPARE_REACH) $(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/$(2) \
-	    RUN_LOG_NAME_STEM=6_eco_round
+	    ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) $(ECO_ORFS) FLOW_VARIANT=$(1) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=6_eco_round
 	cp $(FLOW_RESULTS)/$(1)/6_1_fill.sdc $(FLOW_RESULTS)/$(1)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_report
 	$(ECO_ORFS) FLOW_VARIANT=$(1) do-gds
@@ -146,15 +150,16 @@ $(WORK_HOME)/stamps/$(REPAIR_VARIANT)/repair.$(repair_hash): \
 endif
 
 # CHECKS AND REPORTS
-# Timing of a round's final database on the flow's extraction, at the slow and fast corners: the A1 to A1P stage and
-# the worst paths through the cells that the round added.
+# Timing of a round's final database on the flow's extraction, at the slow and fast corners: the A1 to A1P stage, the
+# worst paths through the cells that the round added and, after a metal-only round, the endpoints of its final table.
 ROUND_VARIANT ?= $(ECO_VARIANT)
 
 eco-timing:
 	mkdir -p $(ECO_WORK)/$(ROUND_VARIANT)
 	for corner in slow fast; do \
 	    MUD_ROOT=$(CURDIR) MODE=func TREE=1 CORNER=$$corner PLACED=$(FLOW_RESULTS)/$(ROUND_VARIANT)/6_final.odb \
-	    START=$(BASE_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/$(ROUND_VARIANT)/6_final.spef $(ECO_OPENROAD) \
+	    START=$(BASE_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/$(ROUND_VARIANT)/6_final.spef \
+	    SETUP_REPORT=$(WORK_HOME)/reports/ihp-sg13g2/mardan_mud/$(ROUND_VARIANT)/eco_setup.rpt $(ECO_OPENROAD) \
 	    -log $(ECO_WORK)/$(ROUND_VARIANT)/timing_$$corner.log flow/eco_timing.tcl || exit 1; \
 	done
 
