@@ -628,11 +628,16 @@ proc split_added {net} {
     return $made
 }
 
+# Tie nets are left out. They carry a constant, and the spare groups' own hold over a hundred loads in the signed-off
+# base. The inputs of base cells left unused are tied there, and on release 1.3's base buffering them took every free
+# buf_2 within reach of the east damping half (FLW-0978), before the setup repair could take any.
 set base_nets [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial] || ![dict exists $start_pins $name] || $net in $all_nets} continue
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
     dict set base_nets $name $net
 }
 foreach name [lsort [dict keys $base_nets]] {
