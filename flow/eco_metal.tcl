@@ -189,7 +189,6 @@ foreach corner $::env(CORNERS) {
     dict set signoff_spef $corner [lindex $files 0]
     dict set signoff_unit $corner $unit
 }
-define_process_corner -ext_model_index 0 X
 
 proc wire_capacitance {names corner} {
     set scene [sta::find_scene $corner]
@@ -204,22 +203,29 @@ proc wire_capacitance {names corner} {
 set wire_ratio [dict create]
 set wire_rc [dict create]
 
+# The extractor rewrites every net's wire in its own order and drops the router's patches (minimum-area rectangles)
+# as it goes, so the routed database is extracted in a session of its own and this one keeps its wires.
 proc time_routed {label} {
     upvar #0 block block
     upvar #0 signoff_spef signoff_spef
     upvar #0 signoff_unit signoff_unit
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
     set names [lmap name [changed_nets] {expr {[string match spare_*_net $name] ? [continue] : $name}}]
-    # The extractor's SPEF writer fails on much more than a hundred net names at once.
+    set ::env(ECO_ROUTED) $::env(OBJECTS_DIR)/eco_routed.odb
+    write_db $::env(ECO_ROUTED)
+    set ::env(ECO_NETS) $::env(OBJECTS_DIR)/eco_${label}_nets.txt
+    set channel [open $::env(ECO_NETS) w]
+    puts $channel [join $names \n]
+    close $channel
+    set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/eco_${label}_extracted
+    file delete {*}[glob -nocomplain $::env(ECO_SPEF)_*.spef]
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads [ord::thread_count] $::env(MUD_FLOW)/eco_extract.tcl \
+        >@ stdout 2>@ stderr
     set texts {}
-    for {set first 0} {$first < [llength $names]} {incr first 50} {
-        set file $::env(OBJECTS_DIR)/eco_${label}_[llength $texts].spef
-        write_spef -nets [join [lrange $names $first [expr {$first + 49}]]] $file
-        set channel [open $file]
+    for {set part 0} {[file exists $::env(ECO_SPEF)_$part.spef]} {incr part} {
+        set channel [open $::env(ECO_SPEF)_$part.spef]
         lappend texts [read $channel]
         close $channel
     }
-    foreach net [$block getNets] { $net destroyParasitics }
     set wired [lmap name $names {
         set net [$block findNet $name]
         expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? $name : [continue]}

@@ -71,8 +71,8 @@ parasitics_hash := $(call digest,$(base_hash),signoff/mardan_mud.toml signoff/ma
 patch_hash := $(call digest,$(eco_synth_hash) $(base_hash) $(ECO_NEIGHBOUR),flow/eco_cones.py)
 round_files := flow/eco_round.tcl flow/config.mk flow/backend.mk flow/fastroute.tcl flow/mardan_mud.sdc \
 	constraints/grade.tcl $(wildcard constraints/func/*.sdc)
-metal_files := flow/eco_metal.tcl flow/eco_spares.tcl flow/config.mk flow/backend.mk flow/fastroute.tcl \
-	flow/mardan_mud.sdc constraints/grade.tcl $(wildcard constraints/func/*.sdc)
+metal_files := flow/eco_metal.tcl flow/eco_spares.tcl flow/eco_extract.tcl flow/config.mk flow/backend.mk \
+	flow/fastroute.tcl flow/mardan_mud.sdc constraints/grade.tcl $(wildcard constraints/func/*.sdc)
 eco_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(MUD_GRADE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
 	$(ECO_SPARE_REACH) $(ECO_REPAIR_ROUNDS),$(metal_files))
 placement_hash := $(call digest,$(patch_hash) $(parasitics_hash) $(MUD_GRADE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
