@@ -757,10 +757,13 @@ set_case_analysis 0 [get_ports test_mode]
 time_routed final
 slack_table "patch endpoints at the first routing, in the repair's last estimate and as finally routed" \
     {first estimate routed} [list $first_routed $estimated [patch_endpoints $report_limit]]
-set stage [lindex [find_timing_paths -path_delay max -from [get_cells u_sequencer.a1_apriori*] \
-    -to [get_cells u_array.a1p_apriori*]] 0]
-note [format "A1 to A1P as finally routed: %.3f ns, %s to %s" [get_property $stage slack] \
-    [get_full_name [get_property $stage startpoint]] [get_full_name [get_property $stage endpoint]]]
+# Release 1.3's base has no A1P stage.
+set a1p [get_cells -quiet u_array.a1p_apriori*]
+if {[llength $a1p]} {
+    set stage [lindex [find_timing_paths -path_delay max -from [get_cells u_sequencer.a1_apriori*] -to $a1p] 0]
+    note [format "A1 to A1P as finally routed: %.3f ns, %s to %s" [get_property $stage slack] \
+        [get_full_name [get_property $stage startpoint]] [get_full_name [get_property $stage endpoint]]]
+}
 set channel [open $::env(REPORTS_DIR)/eco_setup.rpt w]
 puts $channel [join $notes \n]
 close $channel
