@@ -1257,10 +1257,19 @@ The metal-only ECO. flow/eco_metal.tcl, on the base's routed database with its f
   widest gaps between loads, to spare buffers nearest each group. A spare inverter whose loads lie more than 400 um
   apart is cloned from a free spare inverter near each far group, fed from the nearest net of its input's buffer
   tree, and a spare-driven patch net that still spans more than 400 um gets a spare buffer at its driver.
+- A base net that the patch's new loads would take past eight loads hands them to spare buffers, with its nearest
+  base loads until the base driver is back within the limit. Tie nets are left out, since they carry a constant.
 - The round takes nets and cells in name order, so that it repeats exactly at a fixed thread count.
-- Hold under 0.05 ns on a changed net takes a spare delay cell; antennas take a spare diode, in up to three rounds.
 - Only the nets whose pins changed lose their wires and are routed again, globally and in detail. Fill and the
   grid stay as they are.
+- After each routing the changed nets are extracted with the flow's rules, in a session of their own because the
+  extractor drops the router's patches from the wires it reads, and timed over sign-off's extraction of the base.
+- A patch endpoint under 0.15 ns of setup (ECO_SETUP_MARGIN) takes moves on spares only: its patch cell on a nearer
+  or stronger spare, a spare buffer ahead of a load group, or a spare clone of the driver. The best move is kept if
+  the change that it makes in the placement estimate, added to the routed slack, cuts the endpoints' shortfall by
+  5 ps or more without lowering their worst slack. The nets are then routed and timed again, at most four times
+  (ECO_REPAIR_ROUNDS), and moves that left the routed shortfall worse are taken back.
+- Hold under 0.05 ns on a changed net takes a spare delay cell; antennas take a spare diode, in up to three rounds.
 
 Reference model and test cases
 ------------------------------

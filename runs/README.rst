@@ -421,3 +421,14 @@ run.
      - 0
      - 476,516
      - r43_r44_release_1_4.rst
+   * - r46
+     - 06c90c5 on r44's repaired base (variant eco17)
+     - ECO revision by the round with its setup repair, signed off at both grades; no repair move, final DEF byte
+       for byte eco15's
+     - +0.127 at 144 MHz, +1.474 at 120 MHz
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 476,516
+     - r46_eco_round_repair.rst

@@ -112,6 +112,11 @@ Closed:
   both revisions with both grades' SDC views, the LEF abstract byte for byte release 1.3's
 - the metal-only round moves the patch's loads on a base net at the fanout limit behind spare buffers (sign-off's
   fanout check failed both ECO configurations on a base buffer at ten loads before this)
+- after the release records, the metal-only round gained a setup repair on spare cells, timed on its own routing of
+  the changed nets over sign-off's extraction of the base (run r46). It extracts in a session of its own, since the
+  extractor drops the router's patches, and the fanout fix leaves tie nets alone. On r44's base it moves nothing,
+  reads the A1 to A1P stage as sign-off does (2.401 ns), and builds an ECO revision byte for byte eco15's, which
+  sign-off passed again at 120 MHz (31 passed) and left open at 144 MHz only on the locked bench (27 passed)
 - CI runs the 144 MHz configurations' lock, design and bench, the LANES 8 run at both grades and the check that
   the 144 MHz design files are current, in three groups side by side
 - r45, the clean run (`make final` of 005d272 into an empty build folder, then `make signoff` of c1bfa49):
@@ -127,11 +132,6 @@ Open:
 - `signoff run --release` ran on r44's databases for the 120 MHz configurations only, SIGNOFF PASS for mardan_mud
   (30 passed) and mardan_mud_eco (31 passed). It was not run for the 144 MHz ones, which cannot pass it while
   tb/pending holds rows.
-- the metal-only round has no setup repair of its own. A repair on spare buffers and gates timed on the routed
-  database's parasitics was developed but did not land: a draft of it wrote its database after an extraction that
-  drops the router's patches, and sign-off then failed 9,834 minimum-area rules. The ECO revision of r44 is the
-  round of release 1.3 with the fanout fix. Its patch paths are far from binding (A1 to A1P 2.401 ns at
-  sign-off), and the flow's extraction of the round read 0.234 ns more on that path than sign-off.
 - Via4 and Metal5 are not held, as in release 1.3; the ECO rerouted 210 nets.
 
 Noticed and left alone:
