@@ -269,6 +269,16 @@ the fix. A row does not say that the run has passed.
        into the trunk, and required by the clock-tree check.
      - the clock-tree check's SRAM leads (``make check-clock-tree``), and the read paths' setup at sign-off at
        144 MHz
+   * - R28
+     - A core reset catches a burst in its second pass while the next waiting burst carries the same case. The
+       interface said only that a buffer still full is taken again, so a testbench could let either burst run
+       and file every beat under the first by position; the report then names the other.
+     - moderate
+     - The interface states that the burst in process runs again only if the reset falls within two clk_fe
+       periods of its take, and never after an extrinsic beat. The testbench keeps every candidate that the
+       beats fit and settles by SIDE or by the report's fields, and treats readback responses the same way.
+     - reset_core_pair (a core reset at the take, in estimation and in each pass of the first of two equal
+       bursts) and reset_both at both grades
    * - C1
      - The decoders could not tell the final pass from the others, so their reply to pass 4 was taken as the
        a priori of the next burst's pass 2.

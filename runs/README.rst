@@ -432,3 +432,13 @@ run.
      - 0
      - 476,516
      - r46_eco_round_repair.rst
+   * - r47
+     - 3e864fb's testbench on r44's databases (base_repair, eco15)
+     - four configurations signed off, ``--record``; every check but the lock passes, 144 MHz power at 12 MBd
+     - +0.127 at 144 MHz, +1.474 at 120 MHz
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 476,516
+     - r47_testbench_144.rst

@@ -22,7 +22,7 @@ mardan_mud_144,exceptions,14
 mardan_mud_144,hold_slack_ns,0.068253
 mardan_mud_144,max_delays_ns,6.6
 mardan_mud_144,period_ns,6.944
-mardan_mud_144,power_mw,27.8375
+mardan_mud_144,power_mw,29.6796
 mardan_mud_144,setup_slack_ns,0.126622
 mardan_mud_144,synth_cells,24249
 mardan_mud_144,timed_endpoints,12944
@@ -36,7 +36,7 @@ mardan_mud_144_eco,exceptions,14
 mardan_mud_144_eco,hold_slack_ns,0.068238
 mardan_mud_144_eco,max_delays_ns,6.6
 mardan_mud_144_eco,period_ns,6.944
-mardan_mud_144_eco,power_mw,27.8644
+mardan_mud_144_eco,power_mw,29.7099
 mardan_mud_144_eco,setup_slack_ns,0.126851
 mardan_mud_144_eco,synth_cells,39809
 mardan_mud_144_eco,timed_endpoints,12952
