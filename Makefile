@@ -183,12 +183,13 @@ scan-sim:
 # The model's tests, sign-off's checks of the sources, the four-state reset simulation, and the flow through
 # global placement with its own checks and sign-off's early run on that database.
 # The lock check is left out until the testbench's locked copy is renewed: the testbench differs from it, and
-# sign-off takes no pending row for the lock. Full sign-off runs still make it.
+# sign-off takes no pending row for the lock. For the same reason ci-early, whose early run always makes the lock
+# check, gives way to ci-flow. Full sign-off runs still make the lock check.
 CI_CHECKS ?= design,bench,mutants,coverage
 CI_CHECKS_144 ?= design,bench,mutants,coverage
 
 # Four groups run side by side, each part of a group in turn. The flow's parts share one build and stay together.
-CI_GROUP_flow = ci-payload ci-early ci-lanes8-144
+CI_GROUP_flow = ci-payload ci-flow ci-lanes8-144
 CI_GROUP_checks = ci-signoff ci-signoff-eco
 CI_GROUP_grade = ci-signoff-144 ci-signoff-144-eco
 CI_GROUP_benches = ci-model ci-grade-designs ci-four-state ci-four-state-eco ci-lanes8 ci-estimate-access

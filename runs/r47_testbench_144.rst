@@ -164,8 +164,8 @@ The lock
 The testbench differs from its locked copy, so sign-off's lock check fails in every configuration until the lock
 is renewed from the tb/ files of e3b952e. Sign-off refuses a pending row for the lock ("the lock can't be left open"), so no
 configuration can end SIGNOFF OPEN on it: each ends SIGNOFF FAIL with the lock as its only failed check. CI leaves
-the lock check out of its sign-off runs for that reason and runs the 144 MHz configurations' mutants and coverage,
-which now pass.
+the lock check out of its sign-off runs for that reason, and its early run on the placed database too, which
+always makes the lock check. It now runs the 144 MHz configurations' mutants and coverage, which pass.
 
 Sign-off
 --------
