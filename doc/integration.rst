@@ -42,7 +42,7 @@ section Crossings), so the chip should declare the clocks asynchronous and time 
      - tester
      - 1.2 ns, 0.05 ns
 
-One layout serves both grades and is signed off at both. The figures are those of constraints/grade.tcl,
+One layout serves both grades and is judged against the limits of each. The figures are those of constraints/grade.tcl,
 constraints/func/clocks.sdc and constraints/shift/clocks.sdc. Both modes derate cell
 and wire delays by 5% early and late for OCV. Inside, four clock gates (mud_clock_gate around a sg13g2_slgcp_1)
 switch the array and, on one enable, three groups of the estimator's registers off clk_core, with their test

@@ -12,8 +12,8 @@ and an ECO revision that adds a priori damping under a new CONTROL bit (doc/inte
 
 ## Release 1.4
 
-This is release 1.4 of both revisions. It adds a 144 MHz speed grade (clk_core at 6.944 ns, twelve times a
-12 MBd carrier) on one layout that is signed off at both grades. The outline, the macros and their places, the
+This is release 1.4 of both revisions. It adds a 144 MHz speed grade (clk_core at 6.944 ns, twelve times a 12 MBd
+carrier) on one layout that is judged against both grades' limits. The outline, the macros and their places, the
 pins and the port budgets in nanoseconds are release 1.3's, and clk_fe stays at 60 MHz. Release 1.3 stays
 buildable from its own commit, e47635a.
 
