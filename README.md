@@ -114,7 +114,8 @@ Closed:
   the base (run r46, merged in 502dc98). It extracts in a session of its own, since the extractor drops the
   router's patches, and the fanout fix leaves tie nets alone. On r44's base it moves nothing, reads the A1 to A1P
   stage as sign-off does (2.401 ns at 144 MHz), and builds an ECO revision byte for byte eco15's
-- CI runs mutants and coverage at 144 MHz as well, in four groups side by side
+- CI runs mutants and coverage at 144 MHz as well, in four groups side by side. CI (`.ci/run` in an empty
+  environment) on a fresh clone of bbf88e4: 13 passed, 0 failed, in 17 min 0 s
 - from release 1.4's first records: the 144 MHz grade's configurations, design files and constraints by grade;
   the RTL for 6.944 ns with A1P; the SRAM leads built into the tree and required by the clock-tree check; hold
   cells by class; the repair round's port budgets on sign-off's parasitics; review rows R24 to R27; the
