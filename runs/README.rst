@@ -442,3 +442,13 @@ run.
      - 0
      - 476,516
      - r47_testbench_144.rst
+   * - r48
+     - d8d5f8e on r44's repaired base, ECO_SETUP_MARGIN 0.5 (eco_m05) and 2.2 (eco_m22), trials
+     - eco_m05 byte for byte eco15; eco_m22 with four repair moves signed off at both grades, only the lock failed
+     - +0.127 at 144 MHz, +1.474 at 120 MHz
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 476,516
+     - r46_eco_round_repair.rst

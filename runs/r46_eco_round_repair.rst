@@ -155,12 +155,78 @@ resized and moved 0, 255 nets with changed wires. The DAMPING spares' leaves and
 check-clock-tree``), the chains with the base's lengths (``make eco-scan-sim``), the frozen macros, the pin orders
 and the ECO's global route (86.7% beside u_sample1, every SRAM pin reached) passed.
 
+r48: the repair's moves on r44's base
+-------------------------------------
+
+On r44's base the repair had nothing to do at the 0.15 ns margin. To see its moves and the fanout split act in one
+round on release 1.4's layout, the round of d8d5f8e ran from base_repair at 144 MHz twice more with the margin
+raised, ``make eco BASE_VARIANT=base_repair ECO_VARIANT=eco_m05 ECO_SETUP_MARGIN=0.5 ECO_THREADS=8`` and the same
+with ECO_SETUP_MARGIN=2.2 as eco_m22. These are trials of the mechanism. The released margin stays 0.15 ns, and
+neither variant is the ECO revision.
+
+At 0.5 ns only the CONTROL readback (0.374 ns) fell under the margin, and no move helped it; eco_m05's 6_final.odb
+is byte for byte eco15's, built this time in the release's build folder. At 2.2 ns the split moved the CONTROL
+register's reset loads behind a spare buffer as in eco15, and the repair made four moves in its first round:
+
+.. code-block:: text
+
+   base net net10051: 10 loads, the patch's 2 behind 1 spare buffers
+   round 1 routed: 3 patch endpoints under the margin of 2.200 ns, worst 0.374 ns, shortfall 2.483 ns
+   setup 1.704 ns at u_array.a1p_apriori[16]$_DFF_P_/D: 1 load of eco_net_19 on spare spare_damping1_inv_1_9, a clone of spare_damping1_inv_1_13, +0.283 ns estimated
+   setup 1.987 ns at u_array.a1p_apriori[16]$_DFF_P_/D: 7 loads of eco_net_161 on spare spare_damping1_buf_2_4, a clone of spare_damping1_buf_2_5, +0.185 ns estimated
+   setup 2.038 ns at u_array.a1p_apriori[4]$_DFF_P_/D: 5 loads of eco_net_158 on spare spare_damping0_buf_2_6, a clone of spare_damping0_buf_2_5, +0.154 ns estimated
+   setup 2.192 ns at u_array.a1p_apriori[4]$_DFF_P_/D: 3 loads of eco_net_143 behind spare spare_damping0_buf_2_4 (sg13g2_buf_2), +0.165 ns estimated
+   round 2 routed: 1 patch endpoints under the margin of 2.200 ns, worst 0.37 ns, shortfall 1.830 ns
+   cells added 0, removed 0, resized 0, moved 0; spares used 171, hold delay cells 0
+
+The second routing changed 12 nets. Sign-off of eco_m22 (``-D variant=eco_m22 -D base=base_repair``, the testbench
+of 3e864fb) failed only the lock at both grades: mardan_mud_144_eco and mardan_mud_eco 30 passed each, frozen 9 of
+9, cells added, removed, resized and moved 0, DRC and LVS clean, setup +0.127 and +1.474 ns, hold +0.068 ns. The
+table gives setup slack in ns at the slow corner at 144 MHz: at the first routing, as the round finally routed and
+extracted it, and on sign-off's parasitics (timed with OpenROAD on sign-off's slow SPEF and SDC of m22_144).
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - first routing
+     - round, final
+     - sign-off's parasitics
+   * - u_array.a1p_apriori[16]
+     - 1.704
+     - 2.201
+     - 2.199
+   * - u_array.a1p_apriori[4]
+     - 2.038
+     - 2.283
+     - 2.284
+   * - u_array.a1p_apriori[22]
+     - 2.231
+     - 2.339
+     - 2.337
+   * - u_array.a1p_apriori[23]
+     - 2.311
+     - 2.421
+     - 2.417
+   * - u_control_status.damping0
+     - 2.602
+     - 2.610
+     - 2.607
+   * - u_control_status.value[1] (CONTROL readback)
+     - 0.374
+     - 0.370
+     - 0.370
+
+The repair lifted the worst damping endpoint by 0.497 ns, and the round's final view is within 4 ps of sign-off's
+parasitics on every endpoint that it moved. For the CONTROL readback the round found no
+move that helps, at either margin.
+
 What failed or went unchecked
 -----------------------------
 
-- On r44's base the repair had nothing to do, so its moves were not exercised on release 1.4's layout. The trial on
-  release 1.3's base was not signed off, and the fanout split did not act there, so no base has had the split and
-  a repair move in the same round.
+- On r44's base at the released margin the repair had nothing to do. Its moves on release 1.4's layout, with the
+  fanout split in the same round, were exercised only at raised margins in trial r48 (eco_m22), which sign-off
+  passed but for the lock. The trial on release 1.3's base was not signed off.
 - On release 1.3's base the repair left the CONTROL readback 0.209 ns under its margin. On r44's base the same
   path has 0.374 ns at 144 MHz.
 - Via4 and Metal5 are not held, as in release 1.3.

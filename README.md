@@ -131,9 +131,12 @@ Open:
 - `signoff run --release` was not run at this commit, since it needs the lock to pass. The release run, `make
   signoff` from a clean checkout into an empty build folder and then `--release` for all four configurations,
   comes after the lock is renewed.
-- the round's setup repair has made no move on release 1.4's layout, whose patch paths are far from binding. Its
-  moves were exercised on release 1.3's base (-1.125 to +0.007 ns at 144 MHz), which was not signed off, and no
-  round has had the fanout split and a repair move act together.
+- the round's setup repair makes no move on release 1.4's layout at the released 0.15 ns margin, since the patch
+  paths are far from binding. Its moves were exercised there only at raised margins in trial r48: at 2.2 ns it made
+  four moves in the same round as the fanout split, lifted the worst damping path from 1.704 to 2.201 ns, read
+  within 4 ps of sign-off's parasitics, and its database (eco_m22) failed sign-off only on the lock at both grades,
+  frozen 9 of 9 and no cell added, removed, resized or moved. The CONTROL readback path, 0.374 ns at 144 MHz, takes
+  no move.
 - Via4 and Metal5 are not held, as in release 1.3; the ECO rerouted 210 nets.
 
 Noticed and left alone:
