@@ -129,7 +129,8 @@ $(STAMPS)/final.$(final_hash): $(STAMPS)/route.$(route_hash)
 # parasitics takes the last picoseconds (the flow's extraction reads up to 0.25 ns more setup slack than sign-off's on
 # the longest lane paths). The repaired database is the base revision, judged in full by the command and by the
 # project's own checks of the tree, the global route and the chains. Every part runs, and any failure fails the target.
-# The one layout is judged at both speed grades, side by side, each run's output in build/signoff/NAME.log.
+# The one layout is judged at both speed grades, side by side, each run's output in build/signoff/NAME.log. The
+# hand-off views of both revisions (make views) are written beside the ECO revision's sign-off, into build/views.log.
 SIGNED_VARIANT = $(FLOW_VARIANT)_repair
 
 # $(1) and $(2) the two configurations, $(3) their -D settings, $(4) the project's own checks that run meanwhile.
@@ -151,7 +152,10 @@ signoff: $(STAMPS)/final.$(final_hash)
 	$(MAKE) --no-print-directory check-congestion || status=1; \
 	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory eco BASE_VARIANT=$(SIGNED_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1;) \
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(SIGNED_VARIANT) ECO_VARIANT=$(ECO_VARIANT) > build/views.log 2>&1 & views=$$!; \
 	$(MAKE) --no-print-directory signoff-eco FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
+	if wait $$views; then echo "=== views of $(SIGNED_VARIANT) and $(ECO_VARIANT): written"; \
+	else echo "=== views of $(SIGNED_VARIANT) and $(ECO_VARIANT): FAILED (build/views.log)"; status=1; fi; \
 	exit $$status
 
 # The ECO revision is a metal-only round on this base's final database: the patch is made of the base's spares by
@@ -182,14 +186,11 @@ scan-sim:
 # CI
 # The model's tests, sign-off's checks of the sources, the four-state reset simulation, and the flow through
 # global placement with its own checks and sign-off's early run on that database.
-# The lock check is left out until the testbench's locked copy is renewed: the testbench differs from it, and
-# sign-off takes no pending row for the lock. For the same reason ci-early, whose early run always makes the lock
-# check, gives way to ci-flow. Full sign-off runs still make the lock check.
-CI_CHECKS ?= design,bench,mutants,coverage
-CI_CHECKS_144 ?= design,bench,mutants,coverage
+CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_CHECKS_144 ?= lock,design,bench,mutants,coverage
 
 # Four groups run side by side, each part of a group in turn. The flow's parts share one build and stay together.
-CI_GROUP_flow = ci-payload ci-flow ci-lanes8-144
+CI_GROUP_flow = ci-payload ci-early ci-lanes8-144
 CI_GROUP_checks = ci-signoff ci-signoff-eco
 CI_GROUP_grade = ci-signoff-144 ci-signoff-144-eco
 CI_GROUP_benches = ci-model ci-grade-designs ci-four-state ci-four-state-eco ci-lanes8 ci-estimate-access
