@@ -229,7 +229,8 @@ moves a cycle ahead to pay for it.
        least 0.85 ns (512x32) and 0.65 ns (512x16) inside the block, which the chip does not see
    * - chip power
      - the workload power rises with the clock and the symbol rate: 29.68 mW at 144 MHz with 12 MBd traffic
-       and 24.94 mW at 120 MHz with 10 MBd in the base, 29.71 and 24.96 mW in the ECO revision (run r47)
+       and 24.94 mW at 120 MHz with 10 MBd in the base, 29.71 and 24.96 mW in the ECO revision (runs r47 and
+       r49, the release run)
    * - chip test
      - chains 1 to 7 hold 384 or 385 flops (369 in release 1.3), with the new stages and both DAMPING spare
        flops; chain 0 is unchanged at 211; ports and shift timing are unchanged

@@ -452,3 +452,13 @@ run.
      - 0
      - 476,516
      - r46_eco_round_repair.rst
+   * - r49
+     - a7f6798, ``make signoff`` alone in a fresh clone into an empty build folder (base_repair, eco)
+     - release 1.4: four configurations SIGNOFF PASS and ``--release`` passes; final DEF files byte for byte r44's
+     - +0.127 at 144 MHz, +1.474 at 120 MHz
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 476,516
+     - r49_release_1_4.rst

@@ -8,14 +8,14 @@ return a priori LLRs, and a burst of up to 512 symbols is demodulated up to four
 hardened level in IHP SG13G2, one layout for a 144 MHz and a 120 MHz grade, with eight SRAM macros. It is delivered in two revisions: the base,
 and an ECO revision that adds a priori damping under a new CONTROL bit (doc/interface.rst, section ECO revision).
 
-![Routed base revision, built by run r44](runs/r44_final.png)
+![Routed base revision, built by run r49 (the layout of r44, byte for byte)](runs/r49_final.png)
 
 ## Release 1.4
 
-This is release 1.4 of both revisions. It adds a 144 MHz speed grade (clk_core at 6.944 ns, twelve times a 12 MBd
-carrier) on one layout that is judged against both grades' limits. The outline, the macros and their places, the
-pins and the port budgets in nanoseconds are release 1.3's, and clk_fe stays at 60 MHz. Release 1.3 stays
-buildable from its own commit, e47635a.
+This is release 1.4 of both revisions, signed off at both grades. It adds a 144 MHz speed grade (clk_core at 6.944
+ns, twelve times a 12 MBd carrier) on one layout that is judged against both grades' limits. The outline, the
+macros and their places, the pins and the port budgets in nanoseconds are release 1.3's, and clk_fe stays at 60
+MHz. Release 1.3 stays buildable from its own commit, e47635a.
 
 - The RTL is cut for 6.944 ns where trial placements at 144 MHz showed paths over 95% of the period
   (runs/r43_r44_release_1_4.rst): the lane's complement, round and saturation follow the A3 register, gain and
@@ -38,13 +38,17 @@ the run reset_core_pair puts a core reset into each pass of one of two equal bur
 grade's own symbol rate, 12 MBd at 144 MHz (runs/r47_testbench_144.rst). The layout, pins, LEF abstract and limits
 are r44's.
 
-Neither grade is signed off at this commit, because the testbench differs from its locked copy. Sign-off takes no
-pending row for the lock, so all four configurations end SIGNOFF FAIL with the lock as their only failed check:
-every other check passes at both grades in both revisions, 144 MHz included. The locked copy is to be renewed from
-the tb/ files of commit e3b952e: the testbench of 3e864fb, with no tb/pending, since no row is open.
+Release 1.4 is signed off at both grades in both revisions. The testbench's locked copy holds the tb/ files of
+e3b952e. Run r49 was `make signoff` of commit a7f6798, alone, in a fresh clone into an empty build folder: it
+rebuilt the base from synthesis to the GDS, the repair round, the ECO revision by the metal-only round with its
+setup repair, both revisions' hand-off views and the project's own checks, and exited 0 after 70 minutes. All four
+configurations ended SIGNOFF PASS (mardan_mud_144 and mardan_mud 30 passed, the ECO configurations 31), and
+`signoff run --release` passed for each on r49's databases (runs/r49_release_1_4.rst). The final DEF files of the
+base, the repaired base and the ECO revision are byte for byte r44's.
 
-Every figure below comes from run r47 unless its row says otherwise: sign-off of r44's databases with the
-testbench of 3e864fb, recorded by `signoff run --record` in runs/signoff.csv (1d803d6). r44's base was built
+Every figure below comes from run r49 (commit a7f6798) unless its row says otherwise. Sign-off's figures of r49
+equal r47's to the printed digit (runs/signoff.csv of 1d803d6), and rows marked r44 were measured on r44's databases,
+by sign-off or the project's own scripts, whose final DEF files r49 rebuilt byte for byte. r44's base was built
 from synthesis by the flow inputs of 005d272 and repaired at the 0.15 ns margin of cc52826. Its ECO revision,
 variant eco15, was built by cc52826's metal-only round, and the round with its own setup repair (run r46, merged
 in 502dc98) builds it again byte for byte. Run r45 was the clean build of that layout: `make final` of 005d272
@@ -54,9 +58,9 @@ into an empty build folder, then `make signoff` of c1bfa49, gave final DEF files
 
 | target, base revision | specification | 144 MHz | 120 MHz | run |
 |---|---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL on the lock alone (28 passed) | SIGNOFF FAIL on the lock alone (28 passed) | r47 |
-| clk_core setup, slow corner, OCV, extracted | at least +0.1 ns (144), +0.2 ns (120) | +0.127 ns | +1.474 ns (1.3: +0.467) | r44 |
-| hold and removal, all corners, both modes | met | +0.068 ns worst (fast) | +0.068 ns | r44 |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (30 passed), `--release` passes | SIGNOFF PASS (30 passed), `--release` passes | r49 |
+| clk_core setup, slow corner, OCV, extracted | at least +0.1 ns (144), +0.2 ns (120) | +0.127 ns | +1.474 ns (1.3: +0.467) | r49 |
+| hold and removal, all corners, both modes | met | +0.068 ns worst (fast) | +0.068 ns | r49 |
 | mean clk_core arrival over every register, slow, sign-off's parasitics | at most 2.4 ns | 1.614 ns, latest 2.040 ns | same layout | r44 |
 | slow Liberty view's clk_core tree maximum | at most 2.9 ns | 1.941 ns (from 0.418 ns) | same layout | views of r44 |
 | delay buffers from the tree builder's balancer | none | none | none | r44 |
@@ -64,38 +68,46 @@ into an empty build folder, then `make signoff` of c1bfa49, gave final DEF files
 | SRAM read lead over the read registers | derived least lead | 0.731 to 1.085 ns against 0.65 and 0.85 ns | same layout | r44 |
 | DAMPING spares on free leaves, within fanout and slew | both | damping0 2 sinks, damping1 4 sinks | same layout | r44 |
 | hold cells by class (SRAM, scan, functional) | at most 1,100 | 276 (188, 72, 16); 1.3: 303 | same layout | r44 |
-| power at the workload (sign-off, each grade's symbol rate) | at most 30.2 mW (144), 25.2 mW (120) | 29.68 mW at 12 MBd (27.84 mW at 10 MBd in r44) | 24.94 mW at 10 MBd (1.3: 24.33) | r47 |
+| power at the workload (sign-off, each grade's symbol rate) | at most 30.2 mW (144), 25.2 mW (120) | 29.68 mW at 12 MBd (27.84 mW at 10 MBd in r44) | 24.94 mW at 10 MBd (1.3: 24.33) | r49 |
 | gcell use beside macros after global route | at most 90%, aim 88% | 86.7% (beside u_sample1) | same layout | r44 |
 | every SRAM pin reached after global route | all | all | all | r44 |
 | A1 to A1P a priori slack, slow corner | at least 2 ns | 5.452 ns | same layout | r44 |
 | synthesized area at floorplan, frozen core | 47% within half a point | 47.16% (trial t144) | same netlist | t144 |
-| burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,944 | 1,943 | r47, bench test=workload |
+| burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,944 | 1,943 | r49, bench test=workload |
 | burst cycles at LANES 8, 3 passes | schedule window | 2,823 | 2,822 | `make ci-lanes8` |
-| placed cells (buffers and ties aside) | limit 64,000 | 22,472 | same layout | r44 |
-| die area (frozen outline) | 2,356,000 to 2,356,500 um2 | 2,356,242 um2 | same | r44 |
-| static IR drop per rail | 3% | 0.100% (VSS) | 0.084% | r44 |
-| DRC, LVS, antennas, routing, equivalence | clean | clean | clean | r44 |
-| mutants; coverage, lines and branches | 26 of 30 and 14 of 20; 90% | 29 of 30, 20 of 20; 100% (r44: not run) | 29 of 30, 20 of 20; 100% | r47 |
-| pins/ and the LEF abstract | unchanged | pin orders equal to pins/, LEF byte for byte 1.3's | same layout | r44 |
+| placed cells (buffers and ties aside) | limit 64,000 | 22,472 | same layout | r49 |
+| die area (frozen outline) | 2,356,000 to 2,356,500 um2 | 2,356,242 um2 | same | r49 |
+| static IR drop per rail | 3% | 0.100% (VSS) | 0.084% | r49 |
+| DRC, LVS, antennas, routing, equivalence | clean | clean | clean | r49 |
+| mutants; coverage, lines and branches | 26 of 30 and 14 of 20; 90% | 29 of 30, 20 of 20; 100% (r44: not run) | 29 of 30, 20 of 20; 100% | r49 |
+| pins/ and the LEF abstract | unchanged | pin orders equal to pins/, LEF byte for byte 1.3's | same layout | r49 |
 
 | target, ECO revision | specification | 144 MHz | 120 MHz | run |
 |---|---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL on the lock alone (29 passed) | SIGNOFF FAIL on the lock alone (29 passed) | r47 |
-| cells added, removed, resized, moved ([frozen] goals) | 0 each | 0, 0, 0, 0; 167 spares used | same | r44 |
-| frozen base_layers, placement, TopVia1, TopMetal1, ports, pins, pin order, outline, clock tree | unchanged | all pass (9 of 9) | same | r44 |
-| setup, slow corner | at least +0.1 ns (144), +0.2 ns (120) | +0.127 ns (the base's path) | +1.474 ns | r44 |
-| hold, all corners, both modes | met | +0.068 ns worst (fast) | same | r44 |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (31 passed), `--release` passes | SIGNOFF PASS (31 passed), `--release` passes | r49 |
+| cells added, removed, resized, moved ([frozen] goals) | 0 each | 0, 0, 0, 0; 167 spares used (r44) | same | r49 |
+| frozen base_layers, placement, TopVia1, TopMetal1, ports, pins, pin order, outline, clock tree | unchanged | all pass (9 of 9) | same | r49 |
+| setup, slow corner | at least +0.1 ns (144), +0.2 ns (120) | +0.127 ns (the base's path) | +1.474 ns | r49 |
+| hold, all corners, both modes | met | +0.068 ns worst (fast) | same | r49 |
 | A1 to A1P slack, slow corner, sign-off's parasitics | given | 2.401 ns | 3.748 ns | r44 |
-| power at the workload | at most 30.2 mW (144), 25.2 mW (120) | 29.71 mW at 12 MBd (27.86 mW at 10 MBd in r44) | 24.96 mW | r47 |
+| power at the workload | at most 30.2 mW (144), 25.2 mW (120) | 29.71 mW at 12 MBd (27.86 mW at 10 MBd in r44) | 24.96 mW | r49 |
 | gcell use beside macros after the ECO's incremental route | at most 90% | 86.7% | same | r44 |
 | scan chains | the base's lengths | all eight shift (211, then 384 or 385 flops) | same | r44 |
 | both DAMPING copies on free leaves | free, within limits | 2 and 4 sinks, 0.045 and 0.039 ns | same | r44 |
-| macros and pin orders | frozen, equal to pins/ | both pass | same | r44 |
-| bench, gate-level simulation, mutants and the damping cases | pass | all pass, reset_core_pair and the damping runs included; mutants 29 of 30, 20 of 20 | same | r47 |
+| macros and pin orders | frozen, equal to pins/ | both pass | same | r49 |
+| bench, gate-level simulation, mutants and the damping cases | pass | all pass, reset_core_pair and the damping runs included; mutants 29 of 30, 20 of 20 | same | r49 |
 
 ## What is closed and what is open
 
 Closed:
+- release 1.4 signed off at both grades in both revisions: run r49, `make signoff` of a7f6798 alone in a fresh
+  clone into an empty build folder, exited 0 after 70 min with SIGNOFF PASS for all four configurations, and
+  `signoff run --release` passed for each on its databases. Its final DEF files are byte for byte r44's, and both
+  revisions' hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC of both grades) equal r44's views but for the
+  write dates in the GDS and SPEF files (runs/r49_release_1_4.rst)
+- the lock: the testbench's locked copy holds the tb/ files of e3b952e, and CI makes the lock check again in all
+  four configurations and sign-off's early run on the placed database (`make ci-early`). CI (`.ci/run` in an
+  empty environment) on a fresh clone of a7f6798: 13 passed, 0 failed, in 16 min 59 s
 - the testbench's attribution after a core reset: bursts and readback responses are settled by what the ports
   show (a beat, STATE's SIDE bit, the report's fields, a response's address and value), never by position. The
   reset model follows the interface note, whose rst_core_n row now says exactly when the burst in process runs
@@ -114,8 +126,7 @@ Closed:
   the base (run r46, merged in 502dc98). It extracts in a session of its own, since the extractor drops the
   router's patches, and the fanout fix leaves tie nets alone. On r44's base it moves nothing, reads the A1 to A1P
   stage as sign-off does (2.401 ns at 144 MHz), and builds an ECO revision byte for byte eco15's
-- CI runs mutants and coverage at 144 MHz as well, in four groups side by side. CI (`.ci/run` in an empty
-  environment) on a fresh clone of bbf88e4: 13 passed, 0 failed, in 17 min 0 s
+- CI runs mutants and coverage at 144 MHz as well, in four groups side by side
 - from release 1.4's first records: the 144 MHz grade's configurations, design files and constraints by grade;
   the RTL for 6.944 ns with A1P; the SRAM leads built into the tree and required by the clock-tree check; hold
   cells by class; the repair round's port budgets on sign-off's parasitics; review rows R24 to R27; the
@@ -124,27 +135,20 @@ Closed:
   byte r44's
 
 Open:
-- the lock. The testbench differs from its locked copy, and sign-off takes no pending row for the lock ("the lock
-  can't be left open"), so every configuration ends SIGNOFF FAIL with the lock as its only failed check. The
-  locked copy is to be renewed from the tb/ files of e3b952e. Until then CI leaves out the lock check and the early
-  run (`make ci-early`), which always makes it.
-- `signoff run --release` was not run at this commit, since it needs the lock to pass. The release run, `make
-  signoff` from a clean checkout into an empty build folder and then `--release` for all four configurations,
-  comes after the lock is renewed.
+- Via4 and Metal5 are not held in the ECO revision, as in release 1.3; the ECO rerouted 210 nets.
+- the testbench's listed weaknesses: a request that waits in the input unit's skid buffer through a whole core
+  reset and is then lost passes, since no port shows when it starts; bursts equal in every beat and every report
+  field cannot be told apart at the ports, and the testbench files the report under the earliest; readback
+  histories still open when the testbench settles keep the one that answered the latest requests; the estimate
+  read-enable mutant survives the draw (29 of 30).
 - the round's setup repair makes no move on release 1.4's layout at the released 0.15 ns margin, since the patch
   paths are far from binding. Its moves were exercised there only at raised margins in trial r48: at 2.2 ns it made
   four moves in the same round as the fanout split, lifted the worst damping path from 1.704 to 2.201 ns, read
-  within 4 ps of sign-off's parasitics, and its database (eco_m22) failed sign-off only on the lock at both grades,
-  frozen 9 of 9 and no cell added, removed, resized or moved. The CONTROL readback path, 0.374 ns at 144 MHz, takes
-  no move.
-- Via4 and Metal5 are not held, as in release 1.3; the ECO rerouted 210 nets.
+  within 4 ps of sign-off's parasitics, and its database (eco_m22, not the release) failed sign-off at both grades
+  only on the lock, which had not yet been renewed, with frozen 9 of 9 and no cell added, removed, resized or
+  moved. The CONTROL readback path, 0.374 ns at 144 MHz, takes no move.
 
 Noticed and left alone:
-- a request that waits in the input unit's skid buffer through a whole core reset and starts after it should not
-  be lost, but no port shows when it starts, so the testbench accepts its loss.
-- bursts equal in every beat and every report field cannot be told apart at the ports; the testbench files the
-  report under the earliest. Readback histories still open when the testbench settles keep the one that answered
-  the latest requests.
 - in r44 the estimator's write enable crossed the strip twice on its way to u_estimate1 (-0.517 ns at sign-off
   before the repair round); the round fixed it by sizing alone, after two of its attempts stopped on a net whose
   global route missed a pin (RSZ-0074). A register for the estimate buffers' enables beside them would take the
@@ -155,8 +159,9 @@ Noticed and left alone:
 - the 144 MHz base keeps 0.52 mW of the 30.2 mW power limit at 12 MBd.
 - scripts/spare_power.py still defaults to the 120 MHz period, and the spares' share of power was not computed for
   1.4.
-- the ECO's synth_cells figure counts ABC's buffers (39,809); the flow's default-activity power report, the trunk's
-  arrival spread and the estimate read-enable mutant survivor (29 of 30) are as in release 1.3.
+- the ECO's synth_cells figure counts ABC's buffers (39,809); the flow's default-activity power report and the
+  trunk's arrival spread are as in release 1.3.
+- the GDS and SPEF views carry their write dates, so two builds of one layout differ in those bytes alone.
 
 ## Tests
 
@@ -164,21 +169,21 @@ The test command is
 
     make ci
 
-It runs the model's tests (pytest), `signoff run --only design,bench,mutants,coverage` on all four
+It runs the model's tests (pytest), `signoff run --only lock,design,bench,mutants,coverage` on all four
 configurations, the check that the 144 MHz design files match their generator, the four-state reset simulation
 of both revisions in Icarus, the check that the ECO's payload flop survives synthesis, the LANES 8 bench run at
 both grades, the estimate access check, and the flow through global placement with its checks (the SRAM leads
 file current, unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and
-the floorplan and scan targets). Until the testbench's locked copy is renewed, CI leaves out sign-off's lock
-check and its early run on the placed database (`make ci-early`), which always makes the lock check. The parts
+the floorplan and scan targets) and sign-off's early run on the placed database (`make ci-early`). The parts
 run in four groups side by side, and it ends with a line `N passed, N failed`. CI runs it through `.ci/run`,
 which installs what it needs first.
 
 `make signoff` builds the base from synthesis to the GDS at 144 MHz, runs the repair round, signs it off at both
 grades side by side while the clock-tree, congestion and scan checks and the metal-only ECO round run, and then
-signs the ECO revision off at both grades with its own checks, the congestion of the ECO's global route included.
-It runs outside CI and ends with an error if any part fails, which until the lock is renewed includes the lock check. `make long-paths` lists the setup paths over 95% of
-the period by the registers at both ends.
+signs the ECO revision off at both grades with its own checks, the congestion of the ECO's global route included,
+while `make views` writes both revisions' hand-off views into build/views/ (log in build/views.log). It runs
+outside CI and ends with an error if any part fails. `make long-paths` lists the setup paths over 95% of the period
+by the registers at both ends.
 
 `make clock-arrivals`, `make hold-gap`, `make trunk-spacing` and `make count-hold-cells` give the clock-tree,
 hold-margin and hold-cell figures of the specification and the run records, and `make spare-power` and
