@@ -63,11 +63,13 @@ spare-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(SPARE_DB) VARIANT=$(FLOW_VARIANT) WIDTH=$(PICTURE_WIDTH) PNG=$(SPARE_PNG) \
 	    UNUSED_LIST=$(UNUSED_LIST) $(OPENROAD_VIEW) scripts/spare_picture.tcl
 
-# The spares' share of sign-off's workload power, from its per-instance power of a run (SIGNOFF_OUT).
+# The spares' share of sign-off's workload power, from its per-instance power of a run (SIGNOFF_OUT). The spare
+# flops' clock pins are charged at the grade of that run's configuration: 6.944 ns for a *_144* folder, else 8.333.
 SIGNOFF_OUT ?= build/signoff/mardan_mud
+SPARE_PERIOD ?= $(if $(findstring _144,$(notdir $(SIGNOFF_OUT))),6.944,8.333)
 spare-power:
 	python3 scripts/spare_power.py $(SIGNOFF_OUT)/power/instances.tsv \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --period $(SPARE_PERIOD)
 
 congestion-picture:
 	mkdir -p $(dir $(CONGESTION_PNG))

@@ -79,6 +79,17 @@ the ECO revision). The ECO revision's frozen check passed 9 of 9 and its goals g
 and moved. Every figure equals r47's (runs/signoff.csv of 1d803d6) to the printed digit, and each run's record
 check passed 16 of 16 items, so runs/signoff.csv is not rewritten.
 
+The spares' share of the workload power, from ``make spare-power`` on each of the four runs' per-instance power
+(sign-off's typical corner; the spare flops' clock pins charged at each configuration's grade, which
+make/handoff.mk now derives from the run's folder name):
+
+.. code-block:: text
+
+   mardan_mud_144      592 spare cells, 28 flops; 0.1936 mW of 29.680 mW (0.65%)
+   mardan_mud          592 spare cells, 28 flops; 0.1614 mW of 24.937 mW (0.65%)
+   mardan_mud_144_eco  592 spare cells, 28 flops; 0.2115 mW of 29.710 mW (0.71%)
+   mardan_mud_eco      592 spare cells, 28 flops; 0.1763 mW of 24.962 mW (0.71%)
+
 The release bars
 ----------------
 

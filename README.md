@@ -157,8 +157,9 @@ Noticed and left alone:
 - the SRAM leads are derived at the 0.15 ns clock-slew limit and a 2.4 ns branch, so they are conservative (the
   tree gives about 0.04 ns of slew at the macros).
 - the 144 MHz base keeps 0.52 mW of the 30.2 mW power limit at 12 MBd.
-- scripts/spare_power.py still defaults to the 120 MHz period, and the spares' share of power was not computed for
-  1.4.
+- the spares draw 0.65% of the workload power in the base (0.194 mW of 29.68 mW at 144 MHz) and 0.71% in the ECO
+  revision (0.212 of 29.71 mW), from `make spare-power` on r49's sign-off runs; the target now charges the spare
+  flops' clock pins at the grade of the run it reads.
 - the ECO's synth_cells figure counts ABC's buffers (39,809); the flow's default-activity power report and the
   trunk's arrival spread are as in release 1.3.
 - the GDS and SPEF views carry their write dates, so two builds of one layout differ in those bytes alone.
