@@ -44,7 +44,8 @@ rebuilt the base from synthesis to the GDS, the repair round, the ECO revision b
 setup repair, both revisions' hand-off views and the project's own checks, and exited 0 after 70 minutes. All four
 configurations ended SIGNOFF PASS (mardan_mud_144 and mardan_mud 30 passed, the ECO configurations 31), and
 `signoff run --release` passed for each on r49's databases (runs/r49_release_1_4.rst). The final DEF files of the
-base, the repaired base and the ECO revision are byte for byte r44's.
+base, the repaired base and the ECO revision are byte for byte r44's. Commits after a7f6798 change documents, run
+records and the `make spare-power` target only.
 
 Every figure below comes from run r49 (commit a7f6798) unless its row says otherwise. Sign-off's figures of r49
 equal r47's to the printed digit (runs/signoff.csv of 1d803d6), and rows marked r44 were measured on r44's databases,
