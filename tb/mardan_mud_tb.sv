@@ -835,12 +835,6 @@ module mardan_mud_tb;
         control_damping = (value >> 1) & 1;
         control_write_open = 1'b1;
         control_write_serial = request_serial;
-
-        // write taken while the core's reset travels to the input unit
-        if (rst_core_n !== 1'b1 && core_low_fe_edges <= 3) begin
-          control_ambiguous = 1'b1;
-          control_alternate = 1;
-        end
       end
       request_serial++;
     end
@@ -856,10 +850,7 @@ module mardan_mud_tb;
     read_tail++;
     read_address[i] = address;
     read_argument[i] = argument;
-
-    // Words taken after rst_core_n fell and before chn_ready drops can be started by the input unit and then
-    // dropped when the core's reset reaches it. The monitor fails chn_ready high beyond the third such edge.
-    read_optional[i] = rst_core_n !== 1'b1 && core_low_fe_edges <= 3;
+    read_optional[i] = 1'b0;
     read_answered[i] = 1'b0;
     read_serial[i] = request_serial;
     read_core_epoch[i] = core_reset_count;
