@@ -13,9 +13,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
-PHONY_CI = ci-model ci-four-state ci-four-state-eco ci-payload ci-signoff-eco
+PHONY_CI = ci-model ci-four-state ci-four-state-eco ci-payload ci-macro-inputs ci-signoff-eco
 .PHONY: all synth floorplan place cts check-clock-tree scan-sim grt check-congestion route final gds signoff signoff-eco $(PHONY_CI) ci ci-signoff ci-flow ci-checks ci-early check-floorplan timing early clean-flow \
-	ci-signoff-144 ci-signoff-144-eco grade-designs ci-grade-designs long-paths
+	ci-signoff-144 ci-signoff-144-eco grade-designs ci-grade-designs long-paths check-macro-inputs
 all: place
 
 # STAGE STAMPS
@@ -134,10 +134,11 @@ $(STAMPS)/final.$(final_hash): $(STAMPS)/route.$(route_hash)
 SIGNED_VARIANT = $(FLOW_VARIANT)_repair
 
 # $(1) and $(2) the two configurations, $(3) their -D settings, $(4) the project's own checks that run meanwhile.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures.
 define signoff_grades
 	mkdir -p build/signoff; \
-	signoff run signoff/$(1).toml $(3) > build/signoff/$(1).log 2>&1 & first=$$!; \
-	signoff run signoff/$(2).toml $(3) > build/signoff/$(2).log 2>&1 & second=$$!; \
+	signoff run signoff/$(1).toml $(3) $(SIGNOFF_OPTIONS) > build/signoff/$(1).log 2>&1 & first=$$!; \
+	signoff run signoff/$(2).toml $(3) $(SIGNOFF_OPTIONS) > build/signoff/$(2).log 2>&1 & second=$$!; \
 	$(4) \
 	wait $$first || status=1; wait $$second || status=1; \
 	for name in $(1) $(2); do echo "=== signoff run signoff/$$name.toml"; grep -v '^        ' build/signoff/$$name.log; done;
@@ -151,6 +152,7 @@ signoff: $(STAMPS)/final.$(final_hash)
 	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(SIGNED_VARIANT)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-congestion || status=1; \
 	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-macro-inputs FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory eco BASE_VARIANT=$(SIGNED_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1;) \
 	$(MAKE) --no-print-directory views FLOW_VARIANT=$(SIGNED_VARIANT) ECO_VARIANT=$(ECO_VARIANT) > build/views.log 2>&1 & views=$$!; \
 	$(MAKE) --no-print-directory signoff-eco FLOW_VARIANT=$(SIGNED_VARIANT) || status=1; \
@@ -169,6 +171,7 @@ signoff-eco:
 	$(MAKE) --no-print-directory check-clock-tree FLOW_VARIANT=$(ECO_VARIANT) LEAF_FLOP="$(ECO_NEW_FLOPS)" \
 	    CLOCKED=$(WORK_HOME)/results/ihp-sg13g2/mardan_mud/$(ECO_VARIANT)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory eco-scan-sim BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-macro-inputs FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-macros-frozen BASE_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-pin-order ECO_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-congestion FLOW_VARIANT=$(ECO_VARIANT) \
@@ -190,7 +193,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CHECKS_144 ?= lock,design,bench,mutants,coverage
 
 # Four groups run side by side, each part of a group in turn. The flow's parts share one build and stay together.
-CI_GROUP_flow = ci-payload ci-early ci-lanes8-144
+CI_GROUP_flow = ci-payload ci-macro-inputs ci-early ci-lanes8-144
 CI_GROUP_checks = ci-signoff ci-signoff-eco
 CI_GROUP_grade = ci-signoff-144 ci-signoff-144-eco
 CI_GROUP_benches = ci-model ci-grade-designs ci-four-state ci-four-state-eco ci-lanes8 ci-estimate-access
@@ -212,7 +215,7 @@ ci-group-%:
 	done
 
 ci-model:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_macro_inputs.py
 
 ci-four-state:
 	bash scripts/four_state_sim.sh
@@ -223,6 +226,23 @@ ci-four-state-eco:
 # The ECO's damping bit needs the request payload flop of bit 1 in the synthesized netlist.
 ci-payload: $(STAMPS)/synth.$(synth_hash)
 	python3 scripts/check_payload_flop.py $(RESULTS)/1_2_yosys.v
+
+# Every SRAM input straight from a register or a tie, and no enable from a register output that rises in reset.
+MACRO_NAMES = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_FILE)"))["macros"])')
+MACRO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach name,$(MACRO_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
+
+ci-macro-inputs: $(STAMPS)/synth.$(synth_hash)
+	python3 scripts/check_macro_inputs.py $(RESULTS)/1_2_yosys.v $(addprefix --liberty ,$(MACRO_LIBERTY))
+
+# The same on a final database, through the hold and repair buffers in front of the pins.
+check-macro-inputs:
+	test -f $(RESULTS)/6_final.odb || { echo "no $(RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(REPORTS)
+	echo "read_db $(RESULTS)/6_final.odb; write_verilog $(RESULTS)/6_final_macro_inputs.v" > $(REPORTS)/macro_inputs_netlist.tcl
+	$(OPENROAD) $(REPORTS)/macro_inputs_netlist.tcl
+	python3 scripts/check_macro_inputs.py $(RESULTS)/6_final_macro_inputs.v --through-buffers \
+	    $(addprefix --liberty ,$(MACRO_LIBERTY))
 
 ci-signoff:
 	signoff run signoff/mardan_mud.toml --only $(CI_CHECKS)

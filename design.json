@@ -63,9 +63,10 @@
       "+test=registers",
       "+test=apriori",
       "+test=reset_fe",
-      "+test=reset_core",
-      "+test=reset_core_pair",
+      "+test=reset_core,reset_core_pair",
       "+test=reset_both +seed=1",
+      "+test=reset_both +seed=8",
+      "+test=reset_both +seed=39",
       "+test=random +seed=2"
     ]
   },

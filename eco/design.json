@@ -57,17 +57,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=geometry",
-      "+test=reject",
+      "+test=geometry,reject",
       "+test=backpressure",
       "+test=registers",
       "+test=apriori",
       "+test=reset_fe",
       "+test=reset_core,reset_core_pair",
       "+test=reset_both +seed=1",
+      "+test=reset_both +seed=8",
+      "+test=reset_both +seed=39",
       "+test=random +seed=2",
-      "+test=damping",
-      "+test=damping_reset,damping_write,damping_core_reset"
+      "+test=damping,damping_reset,damping_write,damping_core_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -261,6 +261,7 @@ class Design:
         if len(self.registers) != len(boundary):
             raise SystemExit("two registers or macros share one name")
         self.words = {}
+        self.aliases = {}
 
     def boundary(self, master):
         """Flops, latches, clock gates and macros end a cone."""
@@ -294,8 +295,31 @@ class Design:
             return f"const:{function.strip()}"
         return None
 
+    def leaf_word(self, key):
+        name, _, pin = key.partition("/")
+        return random_word(f"{self.aliases.get(name, name)}/{pin}" if pin else key)
+
     def word(self, net):
-        return self.evaluate(net, self.words, random_word, MASK)
+        return self.evaluate(net, self.words, self.leaf_word, MASK)
+
+    def merged_into(self, register, candidates):
+        """The register among candidates whose next state equals this one's once both hold the same value.
+
+        Synthesis merges such registers (the low bits of a point sum and difference) in one netlist and not always
+        in the other. The two registers are given one word, and their data inputs must then compute the same word."""
+        master, connections = self.cells[self.registers[register]]
+        key = f"register:{register}"
+        for candidate in candidates:
+            candidate_master, candidate_connections = self.cells[self.registers[candidate]]
+            if candidate_master != master or self.clock_source(candidate) != self.clock_source(register):
+                continue
+            alias = f"register:{candidate}"
+            same = lambda leaf: self.leaf_word(alias + leaf[len(key):] if leaf.split("/")[0] == key else leaf)
+            if all(self.evaluate(connections[pin], {}, same, MASK) == self.word(candidate_connections[pin])
+                   for pin in connections
+                   if pin_base(pin) in self.library[master]["inputs"] - self.library[master]["clocks"]):
+                return candidate
+        return None
 
     def evaluate(self, net, words, leaf_word, mask):
         net = self.resolve(net)
@@ -490,8 +514,38 @@ def main():
     eco = Design(read_netlist(arguments.eco, library), library)
 
     # REGISTERS ON BOTH SIDES
+    # A register that one netlist has merged into an equal one is matched to that one on both sides, and the layout
+    # keeps it as it is.
     removed = sorted(set(base.registers) - set(eco.registers))
     added = sorted(set(eco.registers) - set(base.registers))
+    shared = sorted(set(base.registers) & set(eco.registers), key=natural)
+    for side, names in ((base, removed), (eco, added)):
+        for register in list(names):
+            target = side.merged_into(register, shared)
+            if target:
+                side.aliases[f"register:{register}"] = f"register:{target}"
+                names.remove(register)
+                print(f"register {register} is merged into {target} in the other netlist")
+        side.words = {}
+
+    # Two equal registers can also be merged the opposite way in the two netlists, each keeping another of the pair.
+    for register in list(removed):
+        master, connections = base.cells[base.registers[register]]
+        for partner in added:
+            partner_master, partner_connections = eco.cells[eco.registers[partner]]
+            if partner_master != master or eco.clock_source(partner) != base.clock_source(register):
+                continue
+            eco.aliases[f"register:{partner}"] = f"register:{register}"
+            eco.words = {}
+            if all(base.word(connections[pin]) == eco.word(partner_connections.get(pin, "const:0"))
+                   for pin in connections
+                   if pin_base(pin) in base.library[master]["inputs"] - base.library[master]["clocks"]):
+                removed.remove(register)
+                added.remove(partner)
+                print(f"register {register} of the base is {partner} of the ECO, merged the other way")
+                break
+            del eco.aliases[f"register:{partner}"]
+        eco.words = {}
     if removed:
         raise SystemExit(f"registers removed by the ECO, which this stage cannot do: {' '.join(removed)}")
     for register in sorted(set(base.registers) & set(eco.registers)):
@@ -511,7 +565,7 @@ def main():
     changed = defaultdict(list)
     for sink, net in sorted(eco_sinks.items()):
         owner = sink.split("/")[0]
-        if owner in added:
+        if owner in added or f"register:{owner}" in eco.aliases:
             continue
         if sink not in base_sinks:
             raise SystemExit(f"{sink} is new in the ECO netlist")

@@ -181,6 +181,7 @@ module mardan_mud #(
   // ESTIMATE BUFFERS
   logic        estimate_enable;
   logic        estimate_write_enable;
+  logic        estimate_read_enable;
   logic [5:0]  estimate_addr;
   logic [63:0] estimate_write_data0;
   logic [63:0] estimate_write_data1;
@@ -191,6 +192,7 @@ module mardan_mud #(
     .clk          (clk_core),
     .enable       (estimate_enable),
     .write_enable (estimate_write_enable),
+    .read_enable  (estimate_read_enable),
     .addr         (estimate_addr),
     .write_data   (estimate_write_data0),
     .read_data    (estimate_read_data0)
@@ -200,6 +202,7 @@ module mardan_mud #(
     .clk          (clk_core),
     .enable       (estimate_enable),
     .write_enable (estimate_write_enable),
+    .read_enable  (estimate_read_enable),
     .addr         (estimate_addr),
     .write_data   (estimate_write_data1),
     .read_data    (estimate_read_data1)
@@ -295,6 +298,8 @@ module mardan_mud #(
   logic [5:0]  a1_segment;
   logic        estimator_write;
   logic [5:0]  estimator_addr;
+  logic        estimator_write_next;
+  logic [5:0]  estimator_addr_next;
   logic [2:0]  shift;
   logic [3:0]  gain;
   logic        a1_valid;
@@ -342,6 +347,7 @@ module mardan_mud #(
     .apriori_read_data1     (apriori_read_data1),
     .estimate_enable        (estimate_enable),
     .estimate_write_enable  (estimate_write_enable),
+    .estimate_read_enable   (estimate_read_enable),
     .estimate_addr          (estimate_addr),
     .estimate_read_data0    (estimate_read_data0),
     .estimate_read_data1    (estimate_read_data1),
@@ -356,6 +362,8 @@ module mardan_mud #(
     .a1_segment             (a1_segment),
     .estimator_write        (estimator_write),
     .estimator_addr         (estimator_addr),
+    .estimator_write_next   (estimator_write_next),
+    .estimator_addr_next    (estimator_addr_next),
     .shift                  (shift),
     .gain                   (gain),
     .a1_valid               (a1_valid),
@@ -396,6 +404,8 @@ module mardan_mud #(
     .a1_segment       (a1_segment),
     .estimate_write   (estimator_write),
     .estimate_addr    (estimator_addr),
+    .write_next       (estimator_write_next),
+    .addr_next        (estimator_addr_next),
     .estimate0_data   (estimate_write_data0),
     .estimate1_data   (estimate_write_data1)
   );

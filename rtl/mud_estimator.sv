@@ -16,6 +16,8 @@ module mud_estimator (
   input  logic [5:0]  a1_segment,
   output logic        estimate_write,
   output logic [5:0]  estimate_addr,
+  output logic        write_next,        // estimate_write and estimate_addr at the next edge of clk_control
+  output logic [5:0]  addr_next,
   output logic [63:0] estimate0_data,
   output logic [63:0] estimate1_data
 );
@@ -191,6 +193,9 @@ module mud_estimator (
   always_ff @(posedge clk_control) begin
     estimate_addr <= e4_segment;
   end
+
+  assign write_next = e4_done;
+  assign addr_next = e4_segment;
 
   always_ff @(posedge clk_user0) begin
     estimate0_data <= {16'(e4_user0_h_q), 16'(e4_user0_h_i), 16'(user0_v), 16'(user0_u)};

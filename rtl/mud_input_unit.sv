@@ -183,22 +183,40 @@ module mud_input_unit #(
     end
   end
 
-  assign sample_write_enable[0] = sample_store & ~fill_side;
-  assign sample_write_enable[1] = sample_store & fill_side;
-  assign sample_write_addr = word_first ? 9'd0 : burst_length[8:0];
-  assign sample_write_data = word_data;
+  // SAMPLE WRITE PORT
+  // The enables, address and data are registers at the macro pins, because enables formed from flops that a reset
+  // clears could pulse as the reset asserts and write into the buffer that the core is reading.
+  logic [1:0] handoff_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_write_enable <= 2'b00;
+      handoff_written <= 2'b00;
+    end else begin
+      sample_write_enable <= {sample_store & fill_side, sample_store & ~fill_side};
+      handoff_written <= {handoff & fill_side, handoff & ~fill_side};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_store) begin
+      sample_write_addr <= word_first ? 9'd0 : burst_length[8:0];
+      sample_write_data <= word_data;
+    end
+  end
 
   // BUFFER HANDOFF
+  // Full rises with the write of the last sample.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_full <= 2'b00;
     end else begin
-      if (handoff && !fill_side) begin
+      if (handoff_written[0]) begin
         buffer_full[0] <= 1'b1;
       end else if (taken_sync[0]) begin
         buffer_full[0] <= 1'b0;
       end
-      if (handoff && fill_side) begin
+      if (handoff_written[1]) begin
         buffer_full[1] <= 1'b1;
       end else if (taken_sync[1]) begin
         buffer_full[1] <= 1'b0;
@@ -235,15 +253,29 @@ module mud_input_unit #(
   assign local_value = word_address[0] ? {7'd0, passes_m1, gain, shift} : {5'd0, data_len, pilot_code};
   assign request_data = (word_readback && local_address) ? local_value : word_data[15:0];
 
-  // A reset of the core alone drops the request in flight, so that the core never
-  // acts on it a second time after its reset.
+  // A reset of the core alone drops a request that rose three or more clk_fe edges before core_in_reset, since the
+  // core may have acted on it. A younger one rose after rst_core_n fell, so the core has not seen it, and it is kept
+  // until the core has left reset. The age stops while core_in_reset is high.
+  logic [1:0] request_age;
+  logic       request_in_flight;
+
+  assign request_in_flight = (request_age == 2'd2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
-    end else if (request_start) begin
-      request <= 1'b1;
-    end else if (acknowledge_sync || core_in_reset) begin
-      request <= 1'b0;
+      request_age <= 2'd0;
+    end else begin
+      if (request_start) begin
+        request <= 1'b1;
+      end else if (acknowledge_sync || (core_in_reset && request_in_flight)) begin
+        request <= 1'b0;
+      end
+      if (request_start) begin
+        request_age <= 2'd0;
+      end else if (!core_in_reset && !request_in_flight) begin
+        request_age <= request_age + 2'd1;
+      end
     end
   end
 

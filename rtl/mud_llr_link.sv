@@ -68,10 +68,13 @@ module mud_llr_link (
   end
 
   // EXTRINSIC READ
-  // Four places cover the output register, the queue and both read stages. A read is
-  // issued only when its word is sure of a place.
+  // The read enable is a register at the macro pin, set from the next cycle's counts. Five places cover the output
+  // register, the queue and both read stages. A read is issued only when its word is sure of a place, even if the
+  // output register does not move in the cycle before, so that ex_ready stays off this path.
   logic       read_issue;
   logic [9:0] read_count;
+  logic [9:0] read_count_next;
+  logic [9:0] readable_next;
   logic [2:0] held;
   logic       stage1_valid;
   logic       stage1_last;
@@ -79,21 +82,21 @@ module mud_llr_link (
   logic       stage2_last;
   logic [11:0] read_word;
 
-  assign read_issue = (read_count != readable) & ({1'b0, held} + {2'd0, stage1_valid} + {2'd0, stage2_valid} < 4'd4);
+  assign read_count_next = pass_start ? 10'd0 : read_count + {9'd0, read_issue};
+  assign readable_next = pass_start ? 10'd0 : written;
   assign extrinsic_read_enable = read_issue;
   assign extrinsic_read_addr = read_count[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_issue <= 1'b0;
       read_count <= 10'd0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      if (pass_start) begin
-        read_count <= 10'd0;
-      end else if (read_issue) begin
-        read_count <= read_count + 10'd1;
-      end
+      read_issue <= (read_count_next != readable_next)
+                  & ({1'b0, held} + {3'd0, stage2_valid} + {3'd0, read_issue} + {3'd0, stage1_valid} < 4'd5);
+      read_count <= read_count_next;
       stage1_valid <= read_issue;
       stage2_valid <= stage1_valid;
     end
@@ -106,11 +109,11 @@ module mud_llr_link (
   end
 
   // OUTPUT QUEUE
-  logic        queue_last [3];
-  logic [11:0] queue_data [3];
+  logic        queue_last [4];
+  logic [11:0] queue_data [4];
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
-  logic [1:0]  queue_count;
+  logic [2:0]  queue_count;
   logic        pop;
   logic        out_free;
   logic        from_queue;
@@ -119,25 +122,25 @@ module mud_llr_link (
 
   assign pop = ex_valid & ex_ready;
   assign out_free = ~ex_valid | ex_ready;
-  assign from_queue = out_free & (queue_count != 2'd0);
-  assign bypass = out_free & (queue_count == 2'd0) & stage2_valid;
+  assign from_queue = out_free & (queue_count != 3'd0);
+  assign bypass = out_free & (queue_count == 3'd0) & stage2_valid;
   assign push = stage2_valid & ~bypass;
-  assign held = {1'b0, queue_count} + {2'd0, ex_valid};
+  assign held = queue_count + {2'd0, ex_valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
-      queue_count <= 2'd0;
+      queue_count <= 3'd0;
       ex_valid <= 1'b0;
     end else begin
       if (from_queue) begin
-        queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
+        queue_head <= queue_head + 2'd1;
       end
       if (push) begin
-        queue_tail <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
+        queue_tail <= queue_tail + 2'd1;
       end
-      queue_count <= queue_count + {1'b0, push} - {1'b0, from_queue};
+      queue_count <= queue_count + {2'd0, push} - {2'd0, from_queue};
       if (out_free) begin
         ex_valid <= from_queue | bypass;
       end
@@ -152,7 +155,7 @@ module mud_llr_link (
       queue_last[queue_tail] <= stage2_last;
     end
     if (from_queue || bypass) begin
-      ex_data <= (queue_count != 2'd0) ? queue_data[queue_head] : read_word;
+      ex_data <= (queue_count != 3'd0) ? queue_data[queue_head] : read_word;
     end
   end
 

@@ -38,6 +38,7 @@ module mud_sequencer #(
   // estimate buffers
   output logic        estimate_enable,
   output logic        estimate_write_enable,
+  output logic        estimate_read_enable,
   output logic [5:0]  estimate_addr,
   input  logic [63:0] estimate_read_data0,
   input  logic [63:0] estimate_read_data1,
@@ -56,6 +57,8 @@ module mud_sequencer #(
   output logic [5:0]  a1_segment,
   input  logic        estimator_write,
   input  logic [5:0]  estimator_addr,
+  input  logic        estimator_write_next,
+  input  logic [5:0]  estimator_addr_next,
 
   // metric array
   output logic [2:0]  shift,
@@ -231,8 +234,7 @@ module mud_sequencer #(
     end
   end
 
-  // A0 ADDRESS REGISTERS
-  // These counters drive the macro address pins directly and are the A0 registers.
+  // ADDRESS COUNTERS
   logic       a0_pilot_valid;
   logic       a0_symbol_valid;
   logic [8:0] a0_sample_addr;
@@ -316,41 +318,68 @@ module mud_sequencer #(
     end
   end
 
-  // MACRO READ PORTS
+  // MACRO PORTS
+  // Every enable and address is a register at the macro pins, so that no reset can raise an enable through gates.
+  // The reads go out a cycle after the address counters, and their tokens wait a cycle longer. The estimator's writes
+  // keep their cycle, because the port registers take the estimator's next write and address. Its gate closes
+  // only after the last write, when both are low, so the next write needs no term for the gate.
   logic sample_read;
   logic estimate_read;
+  logic apriori_read_next;
+  logic readback_take;
 
   assign sample_read = a0_pilot_valid | a0_symbol_valid;
-  assign sample_read_enable[0] = sample_read & ~side;
-  assign sample_read_enable[1] = sample_read & side;
-  assign sample_read_addr = a0_sample_addr;
 
   // The a priori words are read one cycle ahead of the sample and wait at A1P, which leaves the A1 to A1P stage
   // free for a scaler. The first read goes with pass_go, when the zero of pass 1 is not yet registered.
-  logic apriori_read_next;
-
   assign apriori_read_next = a0_symbol_valid & ~(a0_phase_end & a0_symbol_end) & ~a1_zero_apriori;
-  assign apriori_read_enable = pass_go ? (pass != 3'd0) : apriori_read_next;
-  assign apriori_read_addr = pass_go ? 9'd0 : a0_index + {8'd0, a0_phase_end};
   assign estimate_read = a0_symbol_valid & a0_new_segment;
 
-  // The estimator's writes and the pass's reads come first, readback takes any idle cycle.
-  assign readback_grant = readback_request & ~estimator_write & ~estimate_read;
-  assign estimate_enable = estimator_write | estimate_read | readback_grant;
-  assign estimate_write_enable = estimator_write;
+  // The estimator's writes and the pass's reads come first, readback takes any idle cycle. The request clears a cycle
+  // after its grant, so a grant masks it once.
+  assign readback_take = readback_request & ~readback_grant & ~estimator_write_next & ~estimate_read;
 
-  always_comb begin
-    if (estimator_write) begin
-      estimate_addr = estimator_addr;
-    end else if (estimate_read) begin
-      estimate_addr = a0_segment;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_read_enable <= 2'b00;
+      apriori_read_enable <= 1'b0;
+      estimate_enable <= 1'b0;
+      estimate_write_enable <= 1'b0;
+      estimate_read_enable <= 1'b0;
+      readback_grant <= 1'b0;
     end else begin
-      estimate_addr = readback_segment;
+      sample_read_enable <= {sample_read & side, sample_read & ~side};
+      apriori_read_enable <= pass_go ? (pass != 3'd0) : apriori_read_next;
+      estimate_enable <= estimator_write_next | estimate_read | readback_take;
+      estimate_write_enable <= estimator_write_next;
+      estimate_read_enable <= estimate_read | readback_take;
+      readback_grant <= readback_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_read_addr <= a0_sample_addr;
+    apriori_read_addr <= pass_go ? 9'd0 : a0_index + {8'd0, a0_phase_end};
+    if (estimator_write_next) begin
+      estimate_addr <= estimator_addr_next;
+    end else if (estimate_read) begin
+      estimate_addr <= a0_segment;
+    end else begin
+      estimate_addr <= readback_segment;
     end
   end
 
   // TOKEN PIPELINE
-  // The token waits one cycle beside the macro read so that it meets its data at A1.
+  // The token waits two cycles beside the macro read so that it meets its data at A1.
+  logic       port_pilot_valid;
+  logic       port_symbol_valid;
+  logic       port_segment_first;
+  logic       port_segment_last;
+  logic [5:0] port_segment;
+  logic       port_phase;
+  logic       port_new_segment;
+  logic [8:0] port_index;
+  logic       port_last;
   logic       read_pilot_valid;
   logic       read_symbol_valid;
   logic       read_readback;
@@ -364,6 +393,8 @@ module mud_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      port_pilot_valid <= 1'b0;
+      port_symbol_valid <= 1'b0;
       read_pilot_valid <= 1'b0;
       read_symbol_valid <= 1'b0;
       read_readback <= 1'b0;
@@ -371,8 +402,10 @@ module mud_sequencer #(
       a1_valid <= 1'b0;
       readback_valid <= 1'b0;
     end else begin
-      read_pilot_valid <= a0_pilot_valid;
-      read_symbol_valid <= a0_symbol_valid;
+      port_pilot_valid <= a0_pilot_valid;
+      port_symbol_valid <= a0_symbol_valid;
+      read_pilot_valid <= port_pilot_valid;
+      read_symbol_valid <= port_symbol_valid;
       read_readback <= readback_grant;
       a1_pilot_valid <= read_pilot_valid;
       a1_valid <= read_symbol_valid;
@@ -381,13 +414,20 @@ module mud_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    read_segment_first <= (a0_pilot == 3'd0);
-    read_segment_last <= a0_pilot_end;
-    read_segment <= a0_segment;
-    read_phase <= a0_phase;
-    read_new_segment <= estimate_read;
-    read_index <= a0_index;
-    read_last <= a0_symbol_end;
+    port_segment_first <= (a0_pilot == 3'd0);
+    port_segment_last <= a0_pilot_end;
+    port_segment <= a0_segment;
+    port_phase <= a0_phase;
+    port_new_segment <= estimate_read;
+    port_index <= a0_index;
+    port_last <= a0_symbol_end;
+    read_segment_first <= port_segment_first;
+    read_segment_last <= port_segment_last;
+    read_segment <= port_segment;
+    read_phase <= port_phase;
+    read_new_segment <= port_new_segment;
+    read_index <= port_index;
+    read_last <= port_last;
     a1_segment_first <= read_segment_first;
     a1_segment_last <= read_segment_last;
     a1_segment <= read_segment;

@@ -3,6 +3,7 @@ module mud_sram_estimate (
   input  logic        clk,
   input  logic        enable,
   input  logic        write_enable,
+  input  logic        read_enable,
   input  logic [5:0]  addr,
   input  logic [63:0] write_data,
   output logic [63:0] read_data
@@ -12,7 +13,7 @@ module mud_sram_estimate (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write_enable),
-    .A_REN       (~write_enable),
+    .A_REN       (read_enable),
     .A_ADDR      (addr),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
