@@ -275,10 +275,13 @@ the fix. A row does not say that the run has passed.
        and file every beat under the first by position; the report then names the other.
      - moderate
      - The interface states that the burst in process runs again only if the reset falls within two clk_fe
-       periods of its take, and never after an extrinsic beat. The testbench keeps every candidate that the
-       beats fit and settles by SIDE or by the report's fields, and treats readback responses the same way.
+       periods of its take, and never after an extrinsic beat or its report. The testbench keeps every
+       candidate that the beats fit and settles by SIDE or by the report's fields, and treats readback
+       responses the same way. A request taken after rst_core_n falls, on the edges before chn_ready drops,
+       is kept by the input unit and carried out after the reset, and the testbench requires its response.
      - reset_core_pair (a core reset at the take, in estimation and in each pass of the first of two equal
-       bursts) and reset_both at both grades
+       bursts) and reset_both at both grades, with seeds 8 and 39, which take a readback on the clk_fe edges
+       after rst_core_n falls
    * - C1
      - The decoders could not tell the final pass from the others, so their reply to pass 4 was taken as the
        a priori of the next burst's pass 2.
@@ -296,8 +299,8 @@ the fix. A row does not say that the run has passed.
      - A control write sent between bursts changed a burst that was still being demodulated, because the
        core runs behind the stream.
      - major
-     - Pipeline fields of CONTROL are written only with RUN clear and after the last burst's report, and
-       every burst that the core takes is reported. GEOMETRY and DEMOD travel in the descriptor.
+     - Pipeline fields of CONTROL are written only with RUN clear and once a readback of STATE shows BUSY
+       clear. GEOMETRY and DEMOD travel in the descriptor.
      - registers
    * - C4
      - After a reset of clk_fe alone, the rest of the interrupted burst was processed as a new burst.

@@ -73,8 +73,8 @@ The resets may come alone or together. Their sequence with the neighbours follow
   after it. Resetting the decoders with rst_core_n meets this rule.
 - After a reset of clk_fe alone the input unit discards samples until the next first-marked one, so the
   channelizer need not be reset with it.
-- rst_core_n returns CONTROL, STATE and the counters to their reset values and loses a control write or
-  readback in flight. rst_fe_n returns GEOMETRY and DEMOD to theirs. The host rewrites the registers of
+- rst_core_n returns CONTROL, STATE and the counters to their reset values. A control write or readback in
+  flight can be lost, and one taken after rst_core_n falls is carried out after the reset. rst_fe_n returns GEOMETRY and DEMOD to theirs. The host rewrites the registers of
   the domain that was reset wherever it needs other than their reset values, and repeats a lost request.
 
 Port budgets
@@ -453,8 +453,8 @@ ECO revision
 The ECO revision adds a priori damping under CONTROL bit 1 (DAMPING, address 0x10). With DAMPING set each of
 the four a priori LLRs is scaled by three quarters, rounded toward zero, before the metric lanes. DAMPING
 resets to 0 with rst_core_n and keeps its value across rst_fe_n alone. With it clear the block behaves
-exactly as the base revision. The host changes it in two CONTROL writes around a burst report (the
-Mardan-MUD interface, section ECO revision).
+exactly as the base revision. The host changes it in two CONTROL writes, the first with RUN at 0 and the
+second once STATE shows BUSY clear (the Mardan-MUD interface, section ECO revision).
 
 The layout is a metal-only round on the base's final database (``make eco``), not a new build:
 

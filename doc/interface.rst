@@ -179,8 +179,9 @@ A burst is the samples from a first-marked sample up to and including the next l
 - A sample that opens a burst waits, with chn_ready low once the skid buffer is full, until a sample buffer
   is free.
 - A write to a core register or a readback request waits, with chn_ready low once the skid buffer is full,
-  while an earlier request is in flight to the core. Writes to GEOMETRY and DEMOD are applied in the clk_fe
-  domain as they arrive and never wait for the core.
+  while an earlier request is in flight to the core. How many further words the block takes while a readback
+  response waits at a stalled status port is free, and none is lost. Writes to GEOMETRY and DEMOD are
+  applied in the clk_fe domain as they arrive and never wait for the core.
 
 Each burst runs with the burst configuration registers as they stood when its first sample was accepted.
 Configuration words between two bursts therefore apply to the second one.
@@ -190,7 +191,8 @@ Registers
 
 Addresses 0x00 and 0x01 are the burst configuration registers, held in the clk_fe domain. The others are
 core registers. A write to an address that is not listed, or to a read-only field, is ignored. A readback of
-an address that is not listed returns zero.
+an address that is not listed returns zero. Bits that a register's rows do not list read as zero and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +256,8 @@ an address that is not listed returns zero.
      - [1]
      - ro
      - 0
-     - SIDE: sample buffer of the burst that is taken
+     - SIDE: sample buffer of the burst that is taken, or of the last burst taken while BUSY is clear (0 after
+       a reset of clk_core)
    * - 0x11
      - STATE
      - [4:2]
@@ -266,32 +269,37 @@ an address that is not listed returns zero.
      - [15:0]
      - ro
      - 0
-     - bursts finished after their final pass, modulo 2^16
+     - bursts finished after their final pass, modulo 2^16, counted when the burst's report is ready, which
+       can be before it leaves the port
    * - 0x13
      - REJECT_COUNT
      - [15:0]
      - ro
      - 0
-     - bursts rejected, modulo 2^16
+     - bursts rejected, modulo 2^16, counted in the same way
    * - 0x20
      - ESTIMATE
      - [15:0]
      - ro
-     - 0
+     - undefined until a burst writes the segment
      - one field of a stored channel estimate, selected by the request's argument
 
 The ESTIMATE argument selects the field: [5:0] segment, [6] user, [8:7] field (0 u, 1 v, 2 hI, 3 hQ).
 The value is the estimate word as stored at the cycle of the read, so it belongs to whichever burst last
-wrote that segment. It is reliable only while no estimation pass runs.
+wrote that segment. It is reliable only while no estimation pass runs. The argument is ignored by every
+register but ESTIMATE, which ignores its bits [15:9].
 
 In the base revision the spare CONTROL bit is written by the existing decode and travels in request payload
 bit 1, which the PILOT_CODE readback also uses. Note that GEOMETRY and DEMOD keep their reset values across a
 reset of clk_core alone, and CONTROL, STATE and the counters keep theirs across a reset of clk_fe alone.
 
 Fields that the demodulation pipeline reads in every cycle must be written only while no burst is in
-process. The host sets RUN to zero, waits for the burst report of the last burst that it sent, writes the
-field, and sets RUN again. Fields of GEOMETRY and DEMOD need no such care, because each burst carries its
-own copy.
+process. The host sets RUN to zero, reads STATE until BUSY is clear, writes the field, and sets RUN again. A
+burst still waiting in a sample buffer then runs with the new value. Fields of GEOMETRY and DEMOD need no
+such care, because each burst carries its own copy.
+
+While RUN is clear the host must not send a burst that would find both sample buffers full. Its first
+sample would wait for a buffer, with the CONTROL write that sets RUN again held behind it.
 
 Burst check
 -----------
@@ -318,7 +326,9 @@ decides the burst's result.
      - 0
      - otherwise
 
-A rejected burst is reported on the status port and released unprocessed. An accepted burst of length L
+A rejected burst is reported on the status port and released unprocessed. With the core idle, RUN set and no
+report waiting, its report is ready at the end of its handoff, at most 16 clk_core cycles after its last sample
+is written. An accepted burst of length L
 has L / (P + D) segments, at most 64, and N = D x L / (P + D) data symbols.
 
 Status port
@@ -344,9 +354,11 @@ that the core takes: when the burst is rejected, or after the last extrinsic bea
 accepted on both links. The sequence number counts the bursts that the input unit has handed over since its
 last reset, modulo 256. The first burst after a reset of clk_fe has sequence number zero.
 
-When a readback response and a burst report are both waiting, the burst report goes first. The core works on
-one burst at a time and holds at most one report. While one is waiting, a burst that ends keeps its buffer until its own report is taken, and
-no new burst is taken.
+A burst report is waiting from the first clk_core edge after the last extrinsic beat of its final pass, and a
+readback response already on the port is finished first. When a readback response and a burst report are
+both waiting, the burst report goes first. The core works on one burst at a time and holds at most one
+report. While one is waiting, a burst that ends keeps its buffer until its own report is taken, and no new
+burst is taken.
 
 LLR links
 ---------
@@ -360,9 +372,10 @@ of the burst's final pass.
 After every pass but the final one, each decoder returns exactly N a priori beats on its ap link, in the same
 order and format. A priori values of -32 are accepted. The decoder returns nothing for the final pass, which
 it recognises by ex_final. ap_ready is low while a pass runs and rises once the pass has written its last
-extrinsic word. From then on each beat is accepted in the cycle it is offered, until N have been taken, and
-ready then falls. The next pass starts when both users' a priori sets are complete and both extrinsic links
-have sent the previous pass.
+extrinsic word. This is no later than the clk_core edge of the pass's last extrinsic beat. From then on
+each beat is accepted in the cycle it is offered, until N have been taken, and ready then falls. The next
+pass starts when both users' a priori sets are complete and both extrinsic links have sent the previous
+pass.
 
 Pass 1 uses zero a priori LLRs. The pass count comes from PASSES_M1 in the burst's descriptor.
 
@@ -377,8 +390,9 @@ Requests that meet
    * - control write during a pass
      - applies at the next clk_core edge; RUN cleared lets the current burst finish and stops the next take
    * - readback during a pass
-     - answered without waiting for the pass; an ESTIMATE read waits for a cycle in which the estimate
-       buffers are idle
+     - answered without waiting for the pass. With the status port ready and no packet ahead of it, the
+       response is presented within 16 clk_core cycles of the request's handshake, unless an ESTIMATE read
+       waits for a cycle in which the estimate buffers are idle.
    * - readback response and burst report ready together
      - the burst report is sent first
    * - a priori beats offered during a pass
@@ -404,27 +418,34 @@ synchronizer back, so that no stale request survives the reset.
    * - rst_fe_n alone
      - The open burst is dropped. A buffer that is full and not yet taken is either processed whole or dropped,
        whichever the core's synchronizer saw first. A request not yet acknowledged is either carried out whole
-       or dropped. A burst that the core has taken is finished. GEOMETRY and DEMOD return to their reset
-       values, and the sequence number restarts at zero.
+       or dropped. A burst that the core has taken is finished. At most one burst handed over before the
+       reset is still processed, the one that the core has taken or takes before it sees the reset, and it is
+       reported before any later burst. GEOMETRY and DEMOD return to their reset values, and the sequence
+       number restarts at zero.
    * - rst_core_n alone
      - The burst in process ends without a report. ex0_valid, ex1_valid and sts_valid fall, CONTROL, STATE
        and the counters return to their reset values, and every buffer that the core had taken is released. The
        burst in process runs again from its own buffer, from the start and under its own sequence number, only
        if rst_core_n falls within two clk_fe periods of the core taking it, before the input unit has seen the
-       take. A burst that has sent an extrinsic beat never runs again, and its buffer is free for the next burst.
+       take. With the core idle, RUN set and no report waiting, the core takes a full buffer within three
+       clk_core cycles of the write of its last sample (at the earliest on the second clk_fe edge after that
+       sample's handshake), and the input unit sees the take on the second clk_fe edge after it. A burst that has sent
+       an extrinsic beat or its burst report never runs again, and its buffer is free for the next burst.
        A buffer that is still full and not taken is taken after the reset and processed from the start. A control write
-       or readback request in flight is lost unless its response has already left the status port, so the
-       host repeats it.
+       or readback request taken before rst_core_n falls that the core has not yet carried out is either carried
+       out after the reset or lost, so the host repeats a readback that gets no response and rewrites CONTROL.
    * - both
      - everything returns to its reset state
    * - either, during reset
-     - chn_ready is low while either domain is in reset. ap0_ready and ap1_ready are low while clk_core is.
+     - chn_ready is low while clk_fe is in reset, and while clk_core is in reset from at most three clk_fe
+       edges after rst_core_n falls. ap0_ready and ap1_ready are low while clk_core is in reset.
 
 chn_ready is low on the first five rising edges of clk_fe after rst_fe_n rises. If rst_core_n is already high
 when rst_fe_n rises and stays high, chn_ready rises after the fifth edge, so the sixth edge can take a word.
-After rst_core_n falls alone, chn_ready can stay high for up to three more edges of clk_fe. Words taken then
-are held in the clk_fe domain. A request among them can be lost like a request in flight, because the input
-unit starts it before the core's reset has reached it, and the host then repeats it. ap0_ready and ap1_ready
+After rst_core_n rises, chn_ready stays low on at least the first two edges of clk_fe.
+After rst_core_n falls alone, chn_ready can stay high for up to three more edges of clk_fe, until the input
+unit has seen the core's reset. Words taken then are held in the clk_fe domain, and a control write or
+readback request among them is carried out once the core has left reset, in request order. ap0_ready and ap1_ready
 are low on at least the first four rising edges of clk_core after rst_core_n rises, and in fact until a pass
 that is not a burst's final one has written its last extrinsic word after the reset.
 
@@ -470,7 +491,7 @@ DAMPING is read by the demodulation pipeline in every cycle, so it is written un
 Registers. Because RUN shares the register, the host changes DAMPING in two writes:
 
 #. It writes CONTROL with RUN at 0 and DAMPING at its present value.
-#. After the burst report of the last burst that it sent, it writes CONTROL with RUN at 1 and the new DAMPING.
+#. Once a readback of STATE shows BUSY clear, it writes CONTROL with RUN at 1 and the new DAMPING.
 
 A write that changes DAMPING while a burst is in process applies at the next clk_core edge, so a pass of that
 burst can mix scaled and unscaled a priori LLRs. Its extrinsic LLRs are then not specified. Later bursts are

@@ -261,10 +261,11 @@ A burst takes the sample buffer, runs one estimation pass and then PASSES_M1 + 1
      - N + at most 16 each
      - both users' a priori sets are complete and both extrinsic links have sent the previous pass
 
-At LANES 8 a pass takes 2 N + at most 16. The 16 cycles cover the pipeline from A0 to the extrinsic write
-at A10, the two cycles by which the extrinsic reader trails the writer, and the start condition. A
-decoder's work and its a priori beats are decoder time, within the 6,144 cycles that a 512-symbol burst
-lasts on the air.
+The cycles of a pass are counted from the clk_core edge after the one at which its start condition is met
+to the edge of its last extrinsic beat. At LANES 8 a pass takes 2 N + at most 16. The 16 cycles cover the
+address counters, the pipeline from A0 to the extrinsic write at A10, the two cycles by which the extrinsic reader trails the
+writer, and the start condition. A decoder's work and its a priori beats are decoder time, within the 6,144
+cycles that a 512-symbol burst lasts on the air.
 
 The handoff takes about 5 cycles for the synchronizer and the take, and up to 10 more for the burst check,
 which divides the length by P + D one quotient bit a cycle. The block's own time for a burst is therefore at
@@ -299,7 +300,8 @@ a valid bit travels with the data from A1 to A9.
      - module
    * - A0
      - sample and estimate buffer addresses and read enables, and the a priori address and read enable of
-       the next cycle's symbol
+       the next cycle's symbol, registered at the macro pins a cycle after the address counters. The estimate
+       buffers' write enable and address come from the estimator's next write, so its writes keep their cycle.
      - mud_sequencer
    * - A1
      - read registers on DOUT, with no logic in front of them, and the token (valid, index, last, new
@@ -337,7 +339,7 @@ a valid bit travels with the data from A1 to A9.
 
 The a priori buffers are read one cycle ahead of the sample, so from the a priori read to the extrinsic
 write at A10 is 11 cycles, within the limit of 12, which leaves one stage for timing repair in the RTL. From
-A1 to A9 is 8 cycles, and a pass takes no more cycles than before.
+A1 to A9 is 8 cycles.
 
 - Estimates are read together with the first data symbol of each segment. A0 drives the segment's address
   into both estimate buffers in the cycle in which it reads that symbol's sample, and A1 marks the symbol as
@@ -663,7 +665,8 @@ four crossings.
 
 - Buffer handoff, one for each sample buffer. At a burst's first sample the input unit copies GEOMETRY and
   DEMOD into that buffer's descriptor. At the last sample it adds the length (1 to 513, where 513 stands for
-  any burst above 512) and the sequence number and raises ``full``. The core raises ``taken`` when it starts
+  any burst above 512) and the sequence number, and it raises ``full`` on the clk_fe edge that writes that
+  sample into the buffer, one edge after the sample leaves the skid buffer. The core raises ``taken`` when it starts
   the burst and copies the descriptor at that edge. It drops ``taken`` only when it has finished with the
   buffer (burst reported, or rejected and reported) and sees ``full`` low, and it takes a buffer only while
   its own ``taken`` for that buffer is low. The input unit drops ``full`` on seeing ``taken``, and writes
@@ -714,11 +717,15 @@ rst_core_n and rst_fe_n each clear their own domain. The interface note gives wh
 ports (the Mardan-MUD interface, section Resets). Inside the block:
 
 - A reset of clk_fe clears ``full`` and the request at once. A burst whose buffer the core took before its
-  synchronizer showed the clear is processed whole. Otherwise the burst is dropped.
+  synchronizer showed the clear is processed whole. Otherwise the burst is dropped. The sample buffers' write
+  enables, address and data are registers at the macro pins, and the enables reset to 0, so no reset can
+  raise a write into the buffer that the core is reading.
 - A reset of clk_core clears ``taken`` and the acknowledge. Seeing the core's peer-in-reset level, the input
-  unit drops a request in flight, so a control write or readback caught by a reset of clk_core is lost
-  unless its response left the status port before the reset. The host repeats it, and it must rewrite
-  CONTROL after such a reset anyway.
+  unit drops a request that rose three or more clk_fe edges before, because the core may have acted on it.
+  A control write or readback caught that way is lost unless its response left the status port before the
+  reset. The host repeats it, and it must rewrite CONTROL after such a reset anyway. A request that rose on
+  either of the last two edges rose after rst_core_n fell, so the core has not seen it. The input unit
+  keeps it through the reset, and the core carries it out once it has left reset.
 - While the core's peer-in-reset level is high, the input unit keeps chn_ready low and raises no request.
 
 The minimum length of both resets is 133.4 ns, which is 8 cycles of clk_fe and 16 of clk_core. It is set by
