@@ -60,11 +60,15 @@ $(LANES8_WORK)_tb/mardan_mud_tb.sv: tb/mardan_mud_tb.sv
 ci-lanes8: $(LANES8_WORK)_tb/mardan_mud_tb.sv
 
 # ESTIMATE BUFFER ACCESS
-# Every run of BENCH_DESIGN's bench with the access check bound into both estimate macros.
+# Every run of BENCH_DESIGN's bench with the access check bound into both estimate macros, and one more. Seed 108 of
+# the random run asks for ESTIMATE in a cycle in which the estimator writes, which no sign-off run does, so that a
+# readback granted beside a write shows as a read in a write cycle.
+ACCESS_RUNS = $(BENCH_RUNS) +test=random,+seed=108
+
 ci-estimate-access:
 	$(call bench_build,$(BENCH_WORK)/access,tb/mardan_mud_tb.sv)
 	@status=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(ACCESS_RUNS); do \
 	    log=$(BENCH_WORK)/access/$$(echo $$run | tr -d '+').log; \
 	    $(BENCH_WORK)/access/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    if grep -qx 'BENCH PASS' $$log; then echo "$$run passed"; \
