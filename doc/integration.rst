@@ -238,6 +238,37 @@ moves a cycle ahead to pay for it.
      - the SDC views come for both grades, sdc/mardan_mud_<grade>_<mode>.sdc; the Liberty views are timed with
        the 144 MHz constraints
 
+Changes since release 1.4
+-------------------------
+
+Release 1.5 mends two reset faults at the input unit on a new layout. The outline, the macros and their places,
+the pins and their order, layers and pitch, the supplies, the feed points, the port budgets and the LEF abstract do
+not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - change since release 1.4
+   * - channelizer
+     - a control write or readback taken on the clk_fe edges after rst_core_n falls is carried out once the
+       core has left reset, where release 1.4 could lose it; the core takes a full buffer one clk_fe edge later
+       after the last sample (the Mardan-MUD interface, section Resets)
+   * - both decoders
+     - a pass takes one cycle more (N + 16), and the workload's bursts 1,951 cycles of block time at 144 MHz
+       (1,944 in release 1.4)
+   * - status port
+     - an ESTIMATE readback is answered one cycle later
+   * - chip power
+     - the workload power rises to 31.25 mW at 144 MHz with 12 MBd traffic and 26.27 mW at 120 MHz with 10 MBd
+       in the base, 31.28 and 26.29 mW in the ECO revision (run r50), from the registers in front of the
+       SRAM inputs
+   * - chip test
+     - chains 1 to 7 hold 393 or 394 flops and chain 0 holds 250, with the macro port registers and the sample
+       write port; ports and shift timing are unchanged
+   * - hand-off views
+     - written afresh from the new layout; the LEF abstract is byte for byte release 1.3's
+
 Pin orders
 ----------
 
@@ -328,18 +359,18 @@ height, and each scan_out is driven by a buffer of its own.
 
    * - chain k, from scan_in[k] to scan_out[k]
      - clock
-     - flops in run r44
+     - flops in run r50
    * - 0
      - clk_fe
-     - 211
-   * - 1, 4
+     - 250
+   * - 1, 3, 5
      - clk_core
-     - 384 each
-   * - 2, 3, 5, 6, 7
+     - 393 each
+   * - 2, 4, 6, 7
      - clk_core
-     - 385 each
+     - 394 each
 
-The spare flops are among them. The lengths come from the scan shift simulation on run r44's ECO netlist, which
+The spare flops are among them. The lengths come from the scan shift simulation on run r50's ECO netlist, which
 passed through all eight chains with the base's lengths. No chain ends on a spare flop, whose data input is tied low.
 
 .. list-table::

@@ -1032,7 +1032,7 @@ scan ports stand in the RTL with scan_out tied low until the flow stitches the c
 
 The chains are stitched after global placement, before the tree exists (design review R15). After the tree the
 flow reorders each chain inside itself, before the port-register branches are built: the members and both ends
-stay as stitched, so the chain lengths (211, then 384 or 385 flops with the spare flops in release 1.4) and the
+stay as stitched, so the chain lengths (250, then 393 or 394 flops with the spare flops in release 1.5) and the
 chain-end rules hold. From each flop the chain goes on to the nearest flop on the same leaf, and where none is left, to the
 nearest flop whose clock is no later than its own, unless that is more than 50 um further than the nearest of all.
 A hop inside one leaf has almost no skew, and one from a later clock to an earlier one gains hold. Repair buffers

@@ -462,3 +462,13 @@ run.
      - 0
      - 476,516
      - r49_release_1_4.rst
+   * - r50
+     - 04810e3, ``make signoff SIGNOFF_OPTIONS=--record`` in the working checkout (base_repair, eco)
+     - release 1.5's new layout: four configurations SIGNOFF PASS, runs/signoff.csv renewed
+     - +0.164 at 144 MHz, +1.511 at 120 MHz
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 488,952
+     - r50_r51_release_1_5.rst
