@@ -173,11 +173,67 @@ The new views
 and the base's slow Liberty view gives a clk_core tree of 0.446 to 1.987 ns.
 
 
+r51: the clean run
+------------------
+
+r51 was ``make signoff SIGNOFF_OPTIONS=--record`` of ec68864, started at 11:06:10 in a fresh clone of that commit
+whose build/ was a link to a new, empty folder. The commits after 04810e3 up to ec68864 change the documents and
+the estimate access check's runs, which are not flow inputs. The machine was shared with r50's ECO sign-off until
+11:51 and with a CI run of ec68864 from 11:52 to 12:50, so the times are long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - synthesis to the GDS
+     - 11:46:38
+   * - repair round
+     - 12:02:53
+   * - ECO patch and metal-only round
+     - 13:01:24
+   * - sign-off of base_repair at both grades, with its checks
+     - 13:15
+   * - sign-off of eco at both grades, with its checks, and the views
+     - not finished when the record was written
+
+Every stage stamp but those that hash the synthesized netlist's text (which names the clone's folder) equals
+r50's, and the final DEF files are byte for byte r50's:
+
+.. code-block:: text
+
+   dee83239972085111af00ced2bf817ae90c3250195f26d1a43f1654b75a3c1c1  base/6_final.def
+   c32a520f342c9b37af0b15ffff9ee9089565fc4b98af7e29f87ff00c0666a3ea  base_repair/6_final.def
+   c66ca2b8c00ae2d3303a7529c5a7ae6f04786784827571fb9b24b5545700b029  eco/6_final.def
+
+.. code-block:: text
+
+   SIGNOFF PASS mardan_mud_144: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mardan_mud: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   CHECK CLOCK TREE PASSED
+   CHECK CONGESTION PASSED
+   SCAN PASS
+   MACRO INPUTS PASS
+   CHECK MACROS FROZEN PASSED: 8 macros keep their names, masters, places and orientations
+   CHECK PIN ORDER PASSED: 4 files equal
+
+The ECO revision's sign-off was still running when this record was written.
+
+The base's figures lines equal r50's to the printed digit, and so do the base rows that r51 wrote into
+runs/signoff.csv. ``signoff run --release`` was not run on release 1.5's databases.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ec68864, with an empty HOME and environment but PATH and PDK_ROOT: 14 passed, 0
+failed, in 57 min 30 s, while r51 ran beside it. The new part ``ci-macro-inputs`` passed in the flow group.
+
 .. image:: r50_final.png
 
 What stays open
 ---------------
 
+- ``signoff run --release`` was not run on release 1.5's databases.
 - The workload power is above release 1.4's targets at both grades (above).
 - One control mutant survives the sign-off draw (above).
 - Via4 and Metal5 are not held in the ECO revision.

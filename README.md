@@ -40,15 +40,22 @@ Release 1.4 stays buildable from its own commit, a7f6798.
 
 Release 1.5 is signed off at both grades in both revisions. Run r50 built the new layout from synthesis with
 `make signoff SIGNOFF_OPTIONS=--record` of 04810e3, which renewed runs/signoff.csv: all four configurations ended
-SIGNOFF PASS with every project check passing.
+SIGNOFF PASS with every project check passing. Run r51 was the same command of ec68864, alone but for a CI run,
+in a fresh clone into an empty build folder. It rebuilt every level from the committed files, and its final DEF files
+of the base, the repaired base and the ECO revision are byte for byte r50's. Its base configurations ended SIGNOFF
+PASS with r50's figures and wrote the same rows of runs/signoff.csv; its ECO sign-off was still running when this
+landed, so the ECO revision's sign-off rests on r50 (runs/r50_r51_release_1_5.rst).
+`signoff run --release` was not run on release 1.5's databases. Commits after ec68864 change documents and run
+records only.
 
-Every figure below comes from run r50 (commit 04810e3) unless its row says otherwise.
+Every figure below comes from run r50 (commit 04810e3) unless its row says otherwise, and run r51 rebuilt the
+same databases.
 
 ## Targets and results
 
 | target, base revision | specification | 144 MHz | 120 MHz | run |
 |---|---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (29 passed, record renewed) | SIGNOFF PASS (29 passed, record renewed) | r50 |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (29 passed, record renewed), again in r51 | SIGNOFF PASS (29 passed, record renewed), again in r51 | r50, r51 |
 | clk_core setup, slow corner, OCV, extracted | at least +0.1 ns (144), +0.2 ns (120) | +0.164 ns (1.4: +0.127) | +1.511 ns (1.4: +1.474) | r50 |
 | hold and removal, all corners, both modes | met | +0.065 ns worst (fast) | +0.065 ns | r50 |
 | every SRAM input from a register or a tie, no enable that rises in reset | all | 0 of 1,888 bits failing, synthesized and final | same layout | r50 |
@@ -97,21 +104,25 @@ Closed:
   words taken on those edges, and design review R28 names the runs.
 - the sample buffer write that rst_fe_n could start: the write port and every other SRAM input are registers,
   proved on the synthesized netlist by `make ci-macro-inputs` in CI (it fails on release 1.4's netlist) and on the
-  final databases of both revisions by `make check-macro-inputs` in `make signoff`. The estimator's write enable
-  now reaches the estimate buffers from a register in the sequencer, which release 1.4 listed as the robust fix for
-  its crossing of the strip.
+  final databases of both revisions by `make check-macro-inputs` in `make signoff`. The estimate buffers' write
+  enable, which release 1.4's repair round had to size where it crossed the strip, is now one of those registers.
 - the new layout: run r50 rebuilt the base from synthesis, the repair round and the ECO revision by its metal-only
-  round, and signed off all four configurations (runs/r50_r51_release_1_5.rst).
+  round, and signed off all four configurations (runs/r50_r51_release_1_5.rst). Run r51, the clean run of ec68864,
+  rebuilt the same layout byte for byte and signed the base off again; its ECO sign-off had not finished.
 - the documents' host procedures and open port timing (interface, sections Registers, Burst check, Status port,
   LLR links, Requests that meet and Resets; the specification's pass schedule; review row C3), with the cycle
   figures read in simulation of this RTL.
 - no script or patch of an earlier ECO or metal change is left without use: the repair round and the metal-only
   round are the ones of release 1.4 and run in `make signoff` on the new base.
+- CI: `.ci/run` in an empty environment on a fresh clone of ec68864, 14 passed, 0 failed, in 57 min 30 s with run
+  r51 sharing the machine.
 
 Open:
+- r51's sign-off of the ECO revision had not finished when this landed; r50's passed on the same databases.
+- `signoff run --release` was not run on release 1.5's databases; the sign-off runs of r50 and r51 passed.
 - the workload power is above release 1.4's targets at both grades: 31.25 mW against 30.2 mW at 144 MHz (12 MBd)
-  and 26.27 against 25.2 mW at 120 MHz (10 MBd), in the base (run r50). The targets are the project's own, carried
-  from release 1.0's 25.2 mW and scaled with the clock, and are not among the specification's limits. Of the rise
+  and 26.27 against 25.2 mW at 120 MHz (10 MBd), in the base (run r50). The targets are the project's own, kept in this
+  table from earlier releases, and are not among the specification's limits. Of the rise
   of 1.57 mW at 144 MHz, 1.67 mW is the clock network, which now clocks about 100 more registers in every cycle
   (the macro port registers, the token stage, the LLR links' fourth queue entry and the sample write port).
   Gating those registers with the pass is the fix and is not made in this release.
@@ -135,6 +146,8 @@ Noticed and left alone:
 - the ECO's synth_cells figure counts ABC's buffers; the flow's default-activity power report and the trunk's
   arrival spread are as in release 1.3.
 - the GDS and SPEF views carry their write dates, so two builds of one layout differ in those bytes alone.
+- the synthesized area at floorplan is 47.47% of the frozen core, 0.03 points under the top of its band, so a
+  further RTL addition needs area taken out elsewhere first.
 - synthesis merges the equal low bits of a point sum and difference (point[15] and point[75], point[90] and
   point[30]) one way in the base and the other way in the ECO's synthesis. flow/eco_cones.py now matches such
   pairs by proof; the layout keeps the base's registers.
