@@ -474,7 +474,7 @@ run.
      - r50_r51_release_1_5.rst
    * - r51
      - ec68864, ``make signoff SIGNOFF_OPTIONS=--record`` alone in a fresh clone into an empty build folder
-     - release 1.5: base configurations SIGNOFF PASS, ECO sign-off unfinished; final DEF files byte for byte r50's
+     - release 1.5: four configurations SIGNOFF PASS; final DEF files byte for byte r50's
      - +0.164 at 144 MHz, +1.511 at 120 MHz
      - 0
      - +0.065

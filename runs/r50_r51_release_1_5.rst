@@ -195,7 +195,7 @@ the estimate access check's runs, which are not flow inputs. The machine was sha
    * - sign-off of base_repair at both grades, with its checks
      - 13:15
    * - sign-off of eco at both grades, with its checks, and the views
-     - not finished when the record was written
+     - 14:05 (sign-off); the views followed
 
 Every stage stamp but those that hash the synthesized netlist's text (which names the clone's folder) equals
 r50's, and the final DEF files are byte for byte r50's:
@@ -216,11 +216,11 @@ r50's, and the final DEF files are byte for byte r50's:
    MACRO INPUTS PASS
    CHECK MACROS FROZEN PASSED: 8 macros keep their names, masters, places and orientations
    CHECK PIN ORDER PASSED: 4 files equal
+   SIGNOFF PASS mardan_mud_144_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS mardan_mud_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The ECO revision's sign-off was still running when this record was written.
-
-The base's figures lines equal r50's to the printed digit, and so do the base rows that r51 wrote into
-runs/signoff.csv. ``signoff run --release`` was not run on release 1.5's databases.
+Its figures lines equal r50's to the printed digit, and runs/signoff.csv as r51 wrote it equals the file that r50
+wrote. ``signoff run --release`` was not run on release 1.5's databases.
 
 CI
 --

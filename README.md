@@ -41,10 +41,9 @@ Release 1.4 stays buildable from its own commit, a7f6798.
 Release 1.5 is signed off at both grades in both revisions. Run r50 built the new layout from synthesis with
 `make signoff SIGNOFF_OPTIONS=--record` of 04810e3, which renewed runs/signoff.csv: all four configurations ended
 SIGNOFF PASS with every project check passing. Run r51 was the same command of ec68864, alone but for a CI run,
-in a fresh clone into an empty build folder. It rebuilt every level from the committed files, and its final DEF files
-of the base, the repaired base and the ECO revision are byte for byte r50's. Its base configurations ended SIGNOFF
-PASS with r50's figures and wrote the same rows of runs/signoff.csv; its ECO sign-off was still running when this
-landed, so the ECO revision's sign-off rests on r50 (runs/r50_r51_release_1_5.rst).
+in a fresh clone into an empty build folder. It rebuilt every level from the committed files, its final DEF files
+of the base, the repaired base and the ECO revision are byte for byte r50's, all four configurations ended SIGNOFF
+PASS with r50's figures, and runs/signoff.csv as r51 wrote it equals r50's (runs/r50_r51_release_1_5.rst).
 `signoff run --release` was not run on release 1.5's databases. Commits after ec68864 change documents and run
 records only.
 
@@ -82,7 +81,7 @@ same databases.
 
 | target, ECO revision | specification | 144 MHz | 120 MHz | run |
 |---|---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (30 passed, record renewed) | SIGNOFF PASS (30 passed, record renewed) | r50 |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (30 passed, record renewed), again in r51 | SIGNOFF PASS (30 passed, record renewed), again in r51 | r50, r51 |
 | cells added, removed, resized, moved ([frozen] goals) | 0 each | 0, 0, 0, 0; 171 spares used | same | r50 |
 | frozen base_layers, placement, TopVia1, TopMetal1, ports, pins, pin order, outline, clock tree | unchanged | all pass (9 of 9) | same | r50 |
 | setup, slow corner | at least +0.1 ns (144), +0.2 ns (120) | +0.164 ns (the base's lane path) | +1.511 ns | r50 |
@@ -108,7 +107,7 @@ Closed:
   enable, which release 1.4's repair round had to size where it crossed the strip, is now one of those registers.
 - the new layout: run r50 rebuilt the base from synthesis, the repair round and the ECO revision by its metal-only
   round, and signed off all four configurations (runs/r50_r51_release_1_5.rst). Run r51, the clean run of ec68864,
-  rebuilt the same layout byte for byte and signed the base off again; its ECO sign-off had not finished.
+  rebuilt the same layout byte for byte and signed it off again.
 - the documents' host procedures and open port timing (interface, sections Registers, Burst check, Status port,
   LLR links, Requests that meet and Resets; the specification's pass schedule; review row C3), with the cycle
   figures read in simulation of this RTL.
@@ -118,7 +117,6 @@ Closed:
   r51 sharing the machine.
 
 Open:
-- r51's sign-off of the ECO revision had not finished when this landed; r50's passed on the same databases.
 - `signoff run --release` was not run on release 1.5's databases; the sign-off runs of r50 and r51 passed.
 - the workload power is above release 1.4's targets at both grades: 31.25 mW against 30.2 mW at 144 MHz (12 MBd)
   and 26.27 against 25.2 mW at 120 MHz (10 MBd), in the base (run r50). The targets are the project's own, kept in this
