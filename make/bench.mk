@@ -33,8 +33,8 @@ endef
 # Four 512-symbol bursts of three passes, with every extrinsic LLR checked, the block time of each burst held to
 # the schedule's window at two cycles a symbol, and the largest to the figure below for the bench's clk_core period.
 # The channelizer paces the bursts on clk_fe, so the faster grade counts one cycle more.
-LANES8_BURST_CYCLES_8.333 = 2828
-LANES8_BURST_CYCLES_6.944 = 2829
+LANES8_BURST_CYCLES_8.333 = 2826
+LANES8_BURST_CYCLES_6.944 = 2827
 LANES8_BURST_CYCLES ?= $(LANES8_BURST_CYCLES_$(BENCH_PERIOD))
 
 .PHONY: ci-lanes8-144

@@ -228,6 +228,10 @@ module mud_llr_link (
   );
 
   // A PRIORI WRITE
+  // The set is complete at the handshake of its last beat, as the ports count it. The skid's output register
+  // takes that word at the same edge and the macro writes it at the next one, at which the sequencer's read enable
+  // register takes pass_go at the earliest, so the macro reads the set's first word an edge after its last word
+  // is written, also when N is 1.
   logic [9:0] stored;
 
   assign apriori_write_addr = stored[8:0];
@@ -235,15 +239,20 @@ module mud_llr_link (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= 10'd0;
-      apriori_complete <= 1'b0;
     end else if (pass_start) begin
       stored <= 10'd0;
-      apriori_complete <= 1'b0;
     end else if (apriori_write_enable) begin
       stored <= stored + 10'd1;
-      if (stored[8:0] == symbol_last) begin
-        apriori_complete <= 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apriori_complete <= 1'b0;
+    end else if (pass_start) begin
+      apriori_complete <= 1'b0;
+    end else if (beat && one_left) begin
+      apriori_complete <= 1'b1;
     end
   end
 
