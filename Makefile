@@ -196,7 +196,7 @@ CI_CHECKS_144 ?= lock,design,bench,mutants,coverage
 CI_GROUP_flow = ci-payload ci-macro-inputs ci-early ci-lanes8-144
 CI_GROUP_checks = ci-signoff ci-signoff-eco
 CI_GROUP_grade = ci-signoff-144 ci-signoff-144-eco
-CI_GROUP_benches = ci-model ci-grade-designs ci-four-state ci-four-state-eco ci-lanes8 ci-estimate-access
+CI_GROUP_benches = ci-model ci-grade-designs ci-four-state ci-four-state-eco ci-lanes8 ci-estimate-access ci-estimate-access-eco
 CI_GROUPS = flow checks grade benches
 
 # Every part runs even when an earlier one fails, so that one landing shows all of its faults.

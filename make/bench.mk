@@ -1,7 +1,8 @@
 # OWN BENCH BUILDS
-# Two checks need what the sign-off bench may not do: the design built with LANES 8, and a check bound into the
-# estimate macros. Both builds take the sign-off bench with the RTL of BENCH_DESIGN, so that the ECO revision
-# runs with BENCH_DESIGN=eco/design.json.
+# Two checks need what the sign-off bench may not do: the design built with LANES 8, and checks bound into the
+# estimate macros and the top. Both builds take the sign-off bench with the RTL of BENCH_DESIGN, so that the ECO
+# revision runs with BENCH_DESIGN=eco/design.json, and both bind the pass schedule check
+# (tb/mud_pass_schedule_check.sv), whose final line each run must print.
 BENCH_DESIGN ?= design.json
 BENCH_PERIOD = $(shell python3 -c 'import json, sys; print(*(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"))' $(BENCH_DESIGN))
 BENCH_WORK := $(CURDIR)/build/bench
@@ -10,12 +11,16 @@ BENCH_RUNS = $(shell python3 -c 'import json, sys; print(*(",".join(run.split())
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_BIND := bind RM_IHPSG13_1P_64x64_c2_bm_bist mud_estimate_access_check u_access_check (.clock (A_CLK), \
-    .enable (A_MEN), .write_enable (A_WEN), .read_enable (A_REN), .address (A_ADDR));
+    .enable (A_MEN), .write_enable (A_WEN), .read_enable (A_REN), .address (A_ADDR)); \
+    bind mardan_mud mud_pass_schedule_check u_pass_schedule_check (.clock (clk_core), .reset_n (rst_core_n), \
+    .ap_valid ({ap1_valid, ap0_valid}), .ap_ready ({ap1_ready, ap0_ready}), .ex_valid ({ex1_valid, ex0_valid}), \
+    .ex_ready ({ex1_ready, ex0_ready}), .ex_last ({ex1_last, ex0_last}), .ex_final ({ex1_final, ex0_final}));
+BENCH_CHECKS := tb/mud_pass_schedule_check.sv
 
-.PHONY: ci-lanes8 ci-estimate-access
+.PHONY: ci-lanes8 ci-estimate-access ci-estimate-access-eco
 
-# Bench build in folder $(1) from bench file $(2), with the access check bound. The model's C++ is compiled
-# without optimization, because compiling takes far longer than the runs.
+# Bench build in folder $(1) from bench file $(2), with the access and pass schedule checks bound. The model's C++
+# is compiled without optimization, because compiling takes far longer than the runs.
 define bench_build
 	rm -rf $(1)
 	mkdir -p $(1)
@@ -25,7 +30,7 @@ define bench_build
 	    $(BENCH_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	    $(BENCH_SRAM)/RM_IHPSG13_2P_512x16_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(BENCH_CELLS)/sg13g2_udp.v \
-	    $(BENCH_CELLS)/sg13g2_stdcell.v $(BENCH_FILES) $(2) $(1)/bind.sv > $(1)/build.log 2>&1 \
+	    $(BENCH_CELLS)/sg13g2_stdcell.v $(BENCH_FILES) $(2) $(BENCH_CHECKS) $(1)/bind.sv > $(1)/build.log 2>&1 \
 	    || { grep -A4 '%Error' $(1)/build.log; exit 1; }
 endef
 
@@ -50,6 +55,7 @@ ci-lanes8:
 	    > $(LANES8_WORK)/lanes8.log 2>&1 || true
 	grep -v '^- ' $(LANES8_WORK)/lanes8.log
 	grep -qx 'BENCH PASS' $(LANES8_WORK)/lanes8.log
+	grep -q '^PASS SCHEDULE judged [1-9]' $(LANES8_WORK)/lanes8.log
 
 # The sign-off bench instantiates the design with its default LANES, so its copy here sets 8.
 $(LANES8_WORK)_tb/mardan_mud_tb.sv: tb/mardan_mud_tb.sv
@@ -59,19 +65,28 @@ $(LANES8_WORK)_tb/mardan_mud_tb.sv: tb/mardan_mud_tb.sv
 
 ci-lanes8: $(LANES8_WORK)_tb/mardan_mud_tb.sv
 
-# ESTIMATE BUFFER ACCESS
-# Every run of BENCH_DESIGN's bench with the access check bound into both estimate macros, and one more. Seed 108 of
-# the random run asks for ESTIMATE in a cycle in which the estimator writes, which no sign-off run does, so that a
-# readback granted beside a write shows as a read in a write cycle.
+# ESTIMATE BUFFER ACCESS AND PASS SCHEDULE
+# Every run of BENCH_DESIGN's bench with the access check bound into both estimate macros and the pass schedule
+# check into the top, and one more. Seed 108 of the random run asks for ESTIMATE in a cycle in which the estimator
+# writes, which no sign-off run does, so that a readback granted beside a write shows as a read in a write cycle.
+# The runs together must judge at least one pass.
 ACCESS_RUNS = $(BENCH_RUNS) +test=random,+seed=108
+ACCESS_WORK ?= $(BENCH_WORK)/access
+
+ci-estimate-access-eco:
+	$(MAKE) --no-print-directory ci-estimate-access BENCH_DESIGN=eco/design.json ACCESS_WORK=$(BENCH_WORK)/access_eco
 
 ci-estimate-access:
-	$(call bench_build,$(BENCH_WORK)/access,tb/mardan_mud_tb.sv)
-	@status=0; \
+	$(call bench_build,$(ACCESS_WORK),tb/mardan_mud_tb.sv)
+	@status=0; judged=0; \
 	for run in $(ACCESS_RUNS); do \
-	    log=$(BENCH_WORK)/access/$$(echo $$run | tr -d '+').log; \
-	    $(BENCH_WORK)/access/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	    if grep -qx 'BENCH PASS' $$log; then echo "$$run passed"; \
-	    else echo "$$run FAILED"; grep -m 3 'ERROR' $$log; status=1; fi; \
+	    log=$(ACCESS_WORK)/$$(echo $$run | tr -d '+').log; \
+	    $(ACCESS_WORK)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    passes=$$(sed -n 's/^PASS SCHEDULE judged \([0-9]*\) .*/\1/p' $$log); \
+	    if grep -qx 'BENCH PASS' $$log && test -n "$$passes"; then echo "$$run passed, $$(grep '^PASS SCHEDULE' $$log)"; \
+	    else echo "$$run FAILED"; grep -m 3 'ERROR' $$log; grep '^PASS SCHEDULE' $$log || echo "no pass schedule line"; status=1; fi; \
+	    judged=$$((judged + $${passes:-0})); \
 	done; \
+	echo "pass schedule: $$judged passes judged over the runs"; \
+	test $$judged -gt 0 || status=1; \
 	exit $$status
