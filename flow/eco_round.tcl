@@ -130,8 +130,11 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 # A move on a net whose global route misses one of its pins stops the repair (RSZ-0074, on the status port's enable
-# and on the estimate write enable in r43's rounds), so the repair runs again with fewer kinds of move.
-foreach skipped {{} {-skip_buffering} {-skip_buffering -skip_gate_cloning -skip_buffer_removal}} {
+# and on the estimate write enable in r43's rounds), so the repair runs again with fewer kinds of move. Buffer
+# removal is never tried: on r52's base its slew estimate crashed OpenROAD (signal 11 in Resizer::stitchTrees, from
+# UnbufferMove), which no catch survives.
+foreach skipped {{-skip_buffer_removal} {-skip_buffer_removal -skip_buffering} \
+        {-skip_buffer_removal -skip_buffering -skip_gate_cloning}} {
     if {![catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$skipped -verbose} \
             message]} break
     utl::warn FLW 962 "setup repair with [expr {[llength $skipped] ? $skipped : "every move"}] stopped ($message)"
