@@ -15,7 +15,9 @@ ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 20
 ECO_THREADS ?= 4
 # A patch cell takes a spare of its type within this distance, in um, of the place that its connections ask for.
-ECO_SPARE_REACH ?= 600
+# The CONTROL readback cone of the patch starts at the estimate readback registers at the west end (about x = 540 um),
+# where the west bands hold two a21oi spares each; on r53's base its seventh a21oi has none free within 600 um.
+ECO_SPARE_REACH ?= 800
 
 FLOW_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mardan_mud
 BASE_RESULTS := $(FLOW_RESULTS)/$(BASE_VARIANT)
