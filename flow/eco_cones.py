@@ -442,13 +442,20 @@ class Reuse:
     """Nets of the base that compute what a cone net computes, proved over every value of their common leaves.
 
     A cone that reaches such a net stops there and loads the net in the database, because copying the decode
-    logic of the control unit again would cost more cells than the ECO may add."""
+    logic of the control unit again would cost more cells than the ECO may add. Where several nets qualify and the
+    database's places are known, the one driven nearest the register that the cone feeds (target) is taken, and
+    none farther than reach (um, Manhattan), so that the cone is copied from nearer nets instead. The first in
+    netlist order was an inverted copy of the CONTROL decode 1,350 um from a DAMPING spare on r53's base, which
+    left that spare's data input 1.8 ns short."""
 
     LIMIT = 16
 
-    def __init__(self, base, eco, database_nets):
+    def __init__(self, base, eco, database_nets, places=None, reach=None):
         self.base = base
         self.eco = eco
+        self.places = places or {}
+        self.reach = reach
+        self.target = None
         self.index = defaultdict(list)
         for net in base.driver:
             if base.leaf(net) is None and net in database_nets:
@@ -457,8 +464,19 @@ class Reuse:
                     self.index[word].append(net)
         self.proofs = 0
 
+    def distance(self, candidate):
+        place = self.places.get(self.base.driver[candidate][0])
+        if self.target is None or place is None:
+            return float("inf")
+        return abs(place[0] - self.target[0]) + abs(place[1] - self.target[1])
+
     def __call__(self, net):
-        for candidate in self.index.get(self.eco.word(net), []):
+        candidates = self.index.get(self.eco.word(net), [])
+        if self.target is not None:
+            candidates = sorted(candidates, key=self.distance)
+            if self.reach is not None:
+                candidates = [candidate for candidate in candidates if self.distance(candidate) <= self.reach]
+        for candidate in candidates:
             eco_support = self.eco.support(net, self.LIMIT)
             base_support = self.base.support(candidate, self.LIMIT)
             if eco_support is None or base_support is None:
@@ -480,6 +498,27 @@ class Reuse:
                 self.proofs += 1
                 return candidate
         return None
+
+
+def read_places(path):
+    """Instance origins in um from a DEF's COMPONENTS, by name without escapes."""
+    places = {}
+    units = 1000.0
+    text = open(path).read()
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if match:
+        units = float(match.group(1))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for statement in section.group(1).split(";") if section else []:
+        statement = statement.strip()
+        if statement.startswith("-"):
+            name = statement.split()[1].replace("\\", "")
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            if place:
+                places[name] = (int(place.group(1)) / units, int(place.group(2)) / units)
+    if not places:
+        raise SystemExit(f"no placed components in {path}")
+    return places
 
 
 def compiled(master, pin, function, inputs):
@@ -505,6 +544,9 @@ def main():
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--database-netlist", help="netlist of the start database, whose nets the cones may reuse")
     parser.add_argument("--neighbour", required=True, help="register whose clock leaf and reset a new flop joins")
+    parser.add_argument("--database-def", help="DEF of the start database, whose places choose among reusable nets")
+    parser.add_argument("--reuse-reach", type=float,
+                        help="with --database-def, reuse no net driven farther than this (um) from its register")
     parser.add_argument("--delta", action="store_true",
                         help="patch a changed register by a multiplexer on its old next state where one serves")
     arguments = parser.parse_args()
@@ -610,7 +652,18 @@ def main():
         text = open(arguments.database_netlist).read()
         names = set(name.replace("\\", "") for name in
                     re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?\\?(\S+)\s*;", text, re.M))
-        reuse = Reuse(base, eco, names)
+        places = read_places(arguments.database_def) if arguments.database_def else None
+        reuse = Reuse(base, eco, names, places, arguments.reuse_reach)
+
+    def aim(register):
+        """The cone of a register is reused nearest that register's cell in the start database."""
+        if not reuse or not reuse.places:
+            return
+        for name in (base.registers.get(register), register, register.split("$")[0]):
+            if name and name in reuse.places:
+                reuse.target = reuse.places[name]
+                return
+        reuse.target = None
     delta = {}
     if arguments.delta and reuse:
         for register in sorted(changed, key=natural):
@@ -621,6 +674,7 @@ def main():
             new_word = eco.word(new_net)
             old_word = base.word(old_net)
             diff = new_word ^ old_word
+            aim(register)
             whole_cells, whole_leaves = set(), {}
             eco.cone(new_net, whole_cells, whole_leaves, reuse)
             best = None
@@ -648,9 +702,11 @@ def main():
     for register, (old_net, form, net, inverted, whole) in sorted(delta.items()):
         print(f"  delta {register}: old next state {old_net} {form.upper()} {'!' if inverted else ''}{net}, for "
               f"{whole} cells of its whole cone")
+        aim(register)
         eco.cone(net, cells, leaves, reuse)
     for register in sorted(set(changed) - set(delta)) + new_flops:
         net = eco.resolve(eco.cells[eco.registers[register]][1]["D"])
+        aim(register)
         eco.cone(net, cells, leaves, reuse)
         roots.append((register, net))
     for net, key in leaves.items():

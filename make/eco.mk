@@ -18,6 +18,9 @@ ECO_THREADS ?= 4
 # The CONTROL readback cone of the patch starts at the estimate readback registers at the west end (about x = 540 um),
 # where the west bands hold two a21oi spares each; on r53's base its seventh a21oi has none free within 600 um.
 ECO_SPARE_REACH ?= 800
+# A cone stops at a base net of the same function only if that net is driven within this distance, in um, of the
+# register that the cone feeds; farther ones are copied from spares instead.
+ECO_REUSE_REACH ?= 800
 
 FLOW_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mardan_mud
 BASE_RESULTS := $(FLOW_RESULTS)/$(BASE_VARIANT)
@@ -70,7 +73,7 @@ eco_synth_hash := $(call digest,$(eco_sources),$(eco_sources) flow/config.mk flo
 base_hash := $(call digest,$(BASE_VARIANT),/dev/null $(wildcard $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.v \
 	$(BASE_RESULTS)/1_2_yosys.v))
 parasitics_hash := $(call digest,$(base_hash),signoff/mardan_mud.toml signoff/mardan_mud.limits.toml)
-patch_hash := $(call digest,$(eco_synth_hash) $(base_hash) $(ECO_NEIGHBOUR),flow/eco_cones.py)
+patch_hash := $(call digest,$(eco_synth_hash) $(base_hash) $(ECO_NEIGHBOUR) $(ECO_REUSE_REACH),flow/eco_cones.py)
 round_files := flow/eco_round.tcl flow/config.mk flow/backend.mk flow/fastroute.tcl flow/mardan_mud.sdc \
 	constraints/grade.tcl $(wildcard constraints/func/*.sdc)
 metal_files := flow/eco_metal.tcl flow/eco_spares.tcl flow/eco_extract.tcl flow/config.mk flow/backend.mk \
@@ -100,7 +103,8 @@ $(WORK_HOME)/stamps/$(ECO_VARIANT)/patch.$(patch_hash):
 	mkdir -p $(ECO_WORK)/$(ECO_VARIANT)
 	python3 flow/eco_cones.py $(BASE_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/$(SPARE_SYNTH_VARIANT)/1_2_yosys.v \
 	    $(ECO_WORK)/$(ECO_VARIANT)/patch.tcl --neighbour $(ECO_NEIGHBOUR) \
-	    --database-netlist $(BASE_RESULTS)/6_final.v --delta $(ECO_LIBERTY) | tee $(ECO_WORK)/$(ECO_VARIANT)/patch.log
+	    --database-netlist $(BASE_RESULTS)/6_final.v --database-def $(BASE_RESULTS)/6_final.def \
+	    --reuse-reach $(ECO_REUSE_REACH) --delta $(ECO_LIBERTY) | tee $(ECO_WORK)/$(ECO_VARIANT)/patch.log
 	mkdir -p $(dir $@) && touch $@
 
 # ROUNDS

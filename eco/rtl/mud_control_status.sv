@@ -97,11 +97,18 @@ module mud_control_status (
   assign response_push = (request_state == REQUEST_RESPOND) & request_sync & ~response_waiting;
   assign control_write = request_new & ~request_readback & (request_address == ADDRESS_CONTROL);
 
+  // The CONTROL readback of DAMPING is a net of its own, ORed in at the readback register, so that the metal-only
+  // ECO adds it at that register's input instead of copying the readback multiplexer, whose estimate inputs stand at
+  // the west end (flow/eco_cones.py, delta forms).
+  (* keep *) logic damping_read;
+
+  assign damping_read = request_new & (request_address == ADDRESS_CONTROL) & damping0;
+
   always_comb begin
     case (request_address)
       ADDRESS_GEOMETRY: register_value = request_data;
       ADDRESS_DEMOD: register_value = request_data;
-      ADDRESS_CONTROL: register_value = {14'd0, damping0, run};
+      ADDRESS_CONTROL: register_value = {14'd0, 1'b0, run};
       ADDRESS_STATE: register_value = {11'd0, pass, side, busy};
       ADDRESS_DONE_COUNT: register_value = done_count;
       ADDRESS_REJECT_COUNT: register_value = reject_count;
@@ -216,7 +223,7 @@ module mud_control_status (
 
   always_ff @(posedge clk) begin
     if (request_new) begin
-      value <= register_value;
+      value <= register_value | {14'd0, damping_read, 1'b0};
     end else if ((request_state == REQUEST_ESTIMATE) && readback_valid) begin
       value <= estimate_field;
     end
