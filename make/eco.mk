@@ -15,8 +15,8 @@ ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 20
 ECO_THREADS ?= 4
 # A patch cell takes a spare of its type within this distance, in um, of the place that its connections ask for.
-# The CONTROL readback cone of the patch starts at the estimate readback registers at the west end (about x = 540 um),
-# where the west bands hold two a21oi spares each; on r53's base its seventh a21oi has none free within 600 um.
+# Raised from 600 um when a patch that copied the whole CONTROL readback cone found no a21oi spare within 600 um of
+# the estimate readback registers at the west end. The present patch also fits within 600 um (make eco-spare-check).
 ECO_SPARE_REACH ?= 800
 # A cone stops at a base net of the same function only if that net is driven within this distance, in um, of the
 # register that the cone feeds; farther ones are copied from spares instead.
