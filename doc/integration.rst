@@ -255,14 +255,14 @@ not change.
        core has left reset, where release 1.4 could lose it; the core takes a full buffer one clk_fe edge later
        after the last sample (the Mardan-MUD interface, section Resets)
    * - both decoders
-     - a pass takes one cycle more (N + 16), and the workload's bursts 1,951 cycles of block time at 144 MHz
-       (1,944 in release 1.4)
+     - passes keep their cycle counts at the ports, N + at most 16 (specification, section Pass schedule and
+       throughput); the workload's bursts take 1,948 cycles of block time at 144 MHz, the extra cycles falling
+       before the first pass's last beat
    * - status port
      - an ESTIMATE readback is answered one cycle later
    * - chip power
-     - the workload power rises to 31.25 mW at 144 MHz with 12 MBd traffic and 26.27 mW at 120 MHz with 10 MBd
-       in the base, 31.28 and 26.29 mW in the ECO revision (run r50), from the registers in front of the
-       SRAM inputs
+     - the workload power rises to 30.59 mW at 144 MHz with 12 MBd traffic and 25.73 mW at 120 MHz with 10 MBd
+       in the base, 30.62 and 25.75 mW in the ECO revision (run r54), from the registers in front of the SRAM inputs
    * - chip test
      - chains 1 to 7 hold 393 or 394 flops and chain 0 holds 250, with the macro port registers and the sample
        write port; ports and shift timing are unchanged
@@ -359,7 +359,7 @@ height, and each scan_out is driven by a buffer of its own.
 
    * - chain k, from scan_in[k] to scan_out[k]
      - clock
-     - flops in run r50
+     - flops in run r54
    * - 0
      - clk_fe
      - 250
@@ -370,7 +370,7 @@ height, and each scan_out is driven by a buffer of its own.
      - clk_core
      - 394 each
 
-The spare flops are among them. The lengths come from the scan shift simulation on run r50's ECO netlist, which
+The spare flops are among them. The lengths come from the scan shift simulation on run r54's ECO netlist, which
 passed through all eight chains with the base's lengths. No chain ends on a spare flop, whose data input is tied low.
 
 .. list-table::
@@ -396,9 +396,9 @@ The chip must hold scan_en and test_mode low in operation, because the functiona
 (constraints/func/mode.sdc). The block's constraints have two modes, func and shift. Capture is not
 constrained as a mode of its own.
 
-In the ECO revision the DAMPING register is the spare flop u_control_status.damping, which the base's chains
-already hold, so every chain keeps the base's length. ``make eco-scan-sim`` shifts through every chain of the ECO
-netlist with those lengths.
+In the ECO revision the DAMPING register is the two spare flops u_control_status.damping0 and damping1, which
+the same write loads and the base's chains already hold, so every chain keeps the base's length. ``make
+eco-scan-sim`` shifts through every chain of the ECO netlist with those lengths.
 
 SRAM BIST and delay pins
 ------------------------
@@ -489,8 +489,9 @@ second once STATE shows BUSY clear (the Mardan-MUD interface, section ECO revisi
 
 The layout is a metal-only round on the base's final database (``make eco``), not a new build:
 
-- The DAMPING register is the spare flop u_control_status.damping, which stands at the CONTROL register on a
-  free leaf of the tree and in a scan chain in the base. The round connects its data input and reset.
+- The DAMPING register is the two spare flops u_control_status.damping0 and damping1, which the same write
+  loads. Each stands on a free leaf of the tree and in a scan chain in the base. The round connects their data
+  inputs and resets.
 - The scaling and the CONTROL readback are made of the base's spare cells by rewiring (specification, section
   Spare cells). Base cells that the old logic leaves unused are disconnected and stay in place.
 - No cell is added, removed, resized or moved, and the fill and the power grid stay as they are; the ECO

@@ -261,10 +261,11 @@ A burst takes the sample buffer, runs one estimation pass and then PASSES_M1 + 1
      - N + at most 16 each
      - both users' a priori sets are complete and both extrinsic links have sent the previous pass
 
-The cycles of a pass are counted from the clk_core edge after the one at which its start condition is met
-to the edge of its last extrinsic beat. At LANES 8 a pass takes 2 N + at most 16. The 16 cycles cover the
-address counters, the pipeline from A0 to the extrinsic write at A10, the two cycles by which the extrinsic reader trails the
-writer, and the start condition. A decoder's work and its a priori beats are decoder time, within the 6,144
+The cycles of a pass are counted from the clk_core edge after the a priori handshake that completes both sets,
+or after the previous pass's last extrinsic beat if that comes later, to the edge of the pass's last extrinsic
+beat. At LANES 8 a pass takes 2 N + at most 16. The 16 cycles cover the address counters, the pipeline from
+A0 to the extrinsic write at A10, the two cycles by which the extrinsic reader trails the writer, and the
+start condition. A decoder's work and its a priori beats are decoder time, within the 6,144
 cycles that a 512-symbol burst lasts on the air.
 
 The handoff takes about 5 cycles for the synchronizer and the take, and up to 10 more for the burst check,
@@ -1154,9 +1155,10 @@ clock gates and tie cells left free, so that each DAMPING copy maps to the plain
 (design review, R23; ``make eco-spare-synth``). The cone report of that netlist against the base's gives the patch by
 type (``make spare-reserve``, which writes flow/spare_reserve.tcl). Where a changed register's new next state is its
 old one ORed or ANDed with a small function, the patch keeps the old next state and adds that function and one
-multiplexer (a delta form). The CONTROL readback's bit 1 so takes its old next state, a cone of 10 cells in the
-control unit and one multiplexer, instead of a whole cone of 28 cells that reaches the estimate readback registers
-across the die. Each user's scalers take 73 or 75 cells between its A1 read registers and its A1P registers, at most
+multiplexer (a delta form). The CONTROL readback's bit 1 so takes its old next state ORed with ``damping_read``, a
+net that the ECO's RTL keeps for the purpose, instead of a whole cone that reaches the estimate readback registers
+across the die. A cone stops at a net of the base's final database that computes the same function only where that
+net is driven within 800 um of the register that the cone feeds, the nearest first (``ECO_REUSE_REACH``). Each user's scalers take 73 or 75 cells between its A1 read registers and its A1P registers, at most
 15 cells deep. The cones come without their buffers, so a patch net of more than seven loads counts one buffer for
 each seven. The damping reserve holds every type at one and a half times the patch's count, and at least twelve
 buffers, eight delay cells and four diodes for the damping nets, the CONTROL readback, hold and antennas. It stands

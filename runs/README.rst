@@ -482,3 +482,34 @@ run.
      - 0
      - 488,952
      - r50_r51_release_1_5.rst
+   * - r52
+     - 4727729, ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone into an empty build folder
+     - base GDS; the repair round crashed in OpenROAD's buffer removal (signal 11)
+     - -0.498 at 144 MHz on sign-off's parasitics, before repair
+     -
+     -
+     - 0
+     - 0
+     -
+     - r52_r54_release_1_5.rst
+   * - r53
+     - ef4bff4, ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone into an empty build folder; ECO trials
+     - base and repair round signed off at both grades; the metal-only round stopped (FLW-0976), then missed setup by
+       1.8 ns in two trials, and met it in a third with cc4b722's files
+     - +0.041 at 144 MHz, +1.388 at 120 MHz
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 484,744
+     - r52_r54_release_1_5.rst
+   * - r54
+     - 83a31aa, ``make signoff SIGNOFF_OPTIONS=--record`` in a clean checkout on r53's stages
+     - release 1.5: four configurations SIGNOFF PASS, runs/signoff.csv renewed; base ``--release`` passes at both grades
+     - +0.041 at 144 MHz, +1.388 at 120 MHz
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 484,744
+     - r52_r54_release_1_5.rst

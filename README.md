@@ -8,149 +8,162 @@ return a priori LLRs, and a burst of up to 512 symbols is demodulated up to four
 hardened level in IHP SG13G2, one layout for a 144 MHz and a 120 MHz grade, with eight SRAM macros. It is delivered in two revisions: the base,
 and an ECO revision that adds a priori damping under a new CONTROL bit (doc/interface.rst, section ECO revision).
 
-![Routed base revision of release 1.5, built by run r50](runs/r50_final.png)
+![Routed base revision of release 1.5, built by run r54](runs/r54_final.png)
 
 ## Release 1.5
 
 This is release 1.5 of both revisions, on a new layout signed off at both grades. It mends two reset faults at the
-input unit, and the ECO revision is rebuilt on the new base by its own metal-only round. The outline, the macros
-and their places, the pins, the port budgets and the LEF abstract are release 1.4's, and the limits are unchanged.
-Release 1.4 stays buildable from its own commit, a7f6798.
+input unit, and every demodulation pass keeps within the pass schedule as the ports count it. The ECO revision is
+rebuilt on the new base by its own metal-only round. The outline, the macros and their places, the pins, the port
+budgets and the LEF abstract are release 1.4's, and the limits are unchanged. Release 1.4 stays buildable from its
+own commit, a7f6798.
 
 - A control write or readback taken on the clk_fe edges after rst_core_n falls, before the input unit has seen
-  the core's reset, used to be started and then dropped, so it was lost. The input unit now keeps a request that
-  rose on either of the two clk_fe edges before it saw the reset, since the core cannot have seen it, and the core
-  carries it out once it has left reset. chn_ready still changes only on clk_fe edges (the Mardan-MUD interface, section
-  Resets; design review R28). The locked testbench requires such a request to be carried out, and its runs
-  reset_both with seeds 8 and 39, which fail on release 1.4 at 144 and 120 MHz, pass.
-- The sample buffers' write enables were gates on flops that rst_fe_n clears, so a reset of clk_fe alone could
-  pulse a write into the buffer that the core reads. Every SRAM input is now a register at the macro pins or a
-  tie: the sample write port in the input unit, and the read ports and the estimate buffers' enables and
-  address in the sequencer and the LLR links. The reads go out a cycle after the address counters, so a pass takes
-  N + 16 cycles (N + 15 before) and the workload's burst 1,951 cycles at 144 MHz (1,944 before). `make
-  ci-macro-inputs` proves on the synthesized netlist that every SRAM input comes straight from a register or a
-  tie, and that no enable comes from a register output that rises in reset. It fails on 68 bits of release 1.4's
-  netlist. `make check-macro-inputs` judges the final databases through their hold buffers in `make signoff`.
-- The registers cost power: 1.57 mW more at 144 MHz and 1.33 mW more at 120 MHz, most of it in the clock
-  network. Both grades are now above the power targets that release 1.4 set (row below, and the open list).
-- The documents state the host's procedures and the port timing that they left open: RUN is cleared and STATE
-  read until BUSY is clear before a pipeline field changes, no burst is sent while RUN is clear that would find
-  both sample buffers full, ESTIMATE is undefined until written, and the counting edges of a pass, a take, a
-  report and a response are given.
+  the core's reset, is kept by the input unit, since the core cannot have seen it, and carried out once the core
+  has left reset. chn_ready still changes only on clk_fe edges (the Mardan-MUD interface, section Resets; design
+  review R28). The locked testbench requires such a request to be carried out, in its runs reset_both with seeds
+  8 and 39.
+- Every SRAM input is a register at the macro pins or a tie: the sample write port in the input unit, and the read
+  ports and the estimate buffers' enables and address in the sequencer and the LLR links, so that no reset of one
+  domain can pulse a write into a buffer that the other reads. `make ci-macro-inputs` proves on the synthesized
+  netlist that every SRAM input comes straight from a register or a tie, and that no enable comes from a register
+  output that rises in reset. `make check-macro-inputs` judges the final databases through their hold buffers in
+  `make signoff`.
+- An a priori set is complete at the handshake of its last beat, so a pass takes N + 16 cycles at most (2 N + 16
+  at LANES 8), counted as the specification's pass schedule counts it, and the workload's bursts take 1,948 cycles
+  at 144 MHz. The pass schedule check (tb/mud_pass_schedule_check.sv), bound into the project's own bench builds,
+  times every pass after an a priori set at the ports in every bench run of both revisions and in the LANES 8 run.
+- The ECO revision keeps the DAMPING readback term as a net of its own (damping_read), so that the metal-only round
+  ORs it in at the CONTROL readback register, and the round reuses only base nets driven near the register that a
+  patch cone feeds.
+- The documents state the host's procedures and the port timing: RUN is cleared and STATE read until BUSY is clear
+  before a pipeline field changes, no burst is sent while RUN is clear that would find both sample buffers full,
+  ESTIMATE is undefined until written, and the counting edges of a pass, a take, a report and a response are given.
 
-Release 1.5 is signed off at both grades in both revisions. Run r50 built the new layout from synthesis with
-`make signoff SIGNOFF_OPTIONS=--record` of 04810e3, which renewed runs/signoff.csv: all four configurations ended
-SIGNOFF PASS with every project check passing. Run r51 was the same command of ec68864, alone but for a CI run,
-in a fresh clone into an empty build folder. It rebuilt every level from the committed files, its final DEF files
-of the base, the repaired base and the ECO revision are byte for byte r50's, all four configurations ended SIGNOFF
-PASS with r50's figures, and runs/signoff.csv as r51 wrote it equals r50's (runs/r50_r51_release_1_5.rst).
-`signoff run --release` was not run on release 1.5's databases. Commits after ec68864 change documents and run
-records only.
+Release 1.5 is signed off at both grades in both revisions from commit 83a31aa. Run r54 was `make signoff
+SIGNOFF_OPTIONS=--record` of 83a31aa in a clean checkout whose build folder held the stages that run r53 had built
+from ef4bff4 in an empty folder, each reused only where the content of its inputs was unchanged: the base and its
+repair round from r53, the ECO patch and round from the trial of cc4b722's files on r53's base. All four
+configurations ended SIGNOFF PASS with every project check passing, and runs/signoff.csv holds r54's figures
+(runs/r52_r54_release_1_5.rst). `signoff run --release` on r54's databases, each with its own output folder, passed for the base at both grades
+(30 passed each, the record check included); the ECO configurations' release runs had not finished when this was
+written. Commits after 83a31aa change documents and run records only.
 
-Every figure below comes from run r50 (commit 04810e3) unless its row says otherwise, and run r51 rebuilt the
-same databases.
+Every figure below comes from run r54 (commit 83a31aa) unless its row says otherwise.
 
 ## Targets and results
 
 | target, base revision | specification | 144 MHz | 120 MHz | run |
 |---|---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (29 passed, record renewed), again in r51 | SIGNOFF PASS (29 passed, record renewed), again in r51 | r50, r51 |
-| clk_core setup, slow corner, OCV, extracted | at least +0.1 ns (144), +0.2 ns (120) | +0.164 ns (1.4: +0.127) | +1.511 ns (1.4: +1.474) | r50 |
-| hold and removal, all corners, both modes | met | +0.065 ns worst (fast) | +0.065 ns | r50 |
-| every SRAM input from a register or a tie, no enable that rises in reset | all | 0 of 1,888 bits failing, synthesized and final | same layout | r50 |
-| mean clk_core arrival over every register, slow, sign-off's parasitics | at most 2.4 ns | 1.648 ns, latest 2.094 ns | same layout | r50 |
-| slow Liberty view's clk_core tree maximum | at most 2.9 ns | 1.987 ns (from 0.446 ns) | same layout | views of r50 |
-| port-register clock skew, off the clock's mean, func, slow | at most 0.5 ns | 0.130 ns, 0 of 133 over | same layout | r50 |
-| SRAM read lead over the read registers | derived least lead | 0.742 to 1.109 ns against 0.65 and 0.85 ns | same layout | r50 |
-| DAMPING spares on free leaves, within fanout and slew | both | damping0 3 sinks, damping1 7 sinks | same layout | r50 |
-| hold cells by class (SRAM, scan, functional) | at most 1,100 | 327 (216, 78, 33); 1.4: 276 | same layout | r50 |
-| power at the workload (sign-off, each grade's symbol rate) | at most 30.2 mW (144), 25.2 mW (120), release 1.4's targets | 31.25 mW at 12 MBd, not met (1.4: 29.68) | 26.27 mW at 10 MBd, not met (1.4: 24.94) | r50 |
-| gcell use beside macros after global route | at most 90%, aim 88% | 86.7% (beside u_sample1) | same layout | r50 |
-| A1 to A1P a priori slack, slow corner | at least 2 ns | not read on this layout (r44: 5.452 ns) | same layout | |
-| delay buffers from the tree builder's balancer | none | not read on this layout | same layout | |
-| every SRAM pin reached after global route | all | all (2,140 pins on nets) | all | r50 |
-| synthesized area at floorplan, frozen core | 47% within half a point | 47.47% (1.4: 47.16%) | same netlist | r50, `make check-floorplan` |
-| burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,951 | 1,950 | r50, bench test=workload |
-| burst cycles at LANES 8, 3 passes | schedule window | 2,829 | 2,828 | `make ci-lanes8` |
-| placed cells (buffers and ties aside) | limit 64,000 | 22,839 | same layout | r50 |
-| die area (frozen outline) | 2,356,000 to 2,356,500 um2 | 2,356,242 um2 | same | r50 |
-| static IR drop per rail | 3% | 0.086% (VSS) | 0.072% | r50 |
-| DRC, LVS, antennas, routing, equivalence | clean | clean | clean | r50 |
-| mutants; coverage, lines and branches | 26 of 30 and 14 of 20; 90% | 30 of 30, 19 of 20; 100% | 30 of 30, 19 of 20; 100% | r50 |
-| pins/ and the LEF abstract | unchanged | pin orders equal to pins/, LEF byte for byte 1.3's | same layout | r50 |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (29 passed, record renewed) | SIGNOFF PASS (29 passed, record renewed) | r54 |
+| clk_core setup, slow corner, OCV, extracted | at least +0.1 ns (144), +0.2 ns (120) | +0.041 ns, not met (limit 0 met) | +1.388 ns | r54 |
+| hold and removal, all corners, both modes | met | +0.081 ns worst (fast) | +0.081 ns | r54 |
+| pass cycles at the ports, passes 2 to 4 | N + at most 16 (2 N + 16 at LANES 8) | N + 16, 268 passes judged | N + 16, 269 passes judged; 2 N + 16 at LANES 8 | `make ci-estimate-access`, `make ci-lanes8` |
+| every SRAM input from a register or a tie, no enable that rises in reset | all | 0 of 1,888 bits failing, synthesized and final | same layout | r54 |
+| mean clk_core arrival over every register, slow, sign-off's parasitics | at most 2.4 ns | 1.614 ns, latest 2.050 ns | same layout | r54, `make clock-arrivals` |
+| port-register clock skew, off the clock's mean, func, slow | at most 0.5 ns | 0.325 ns, 0 of 135 over | same layout | r54 |
+| slow Liberty view's clk_core tree maximum | at most 2.9 ns | 1.950 ns (from 0.432 ns) | same layout | views of r54 |
+| SRAM read lead over the read registers | derived least lead | 0.713 to 1.087 ns against 0.65 and 0.85 ns | same layout | r54 |
+| DAMPING spares on free leaves, within fanout and slew | both | damping0 4 sinks, damping1 5 sinks | same layout | r54 |
+| hold cells by class (SRAM, scan, functional) | at most 1,100 | 314 (217, 63, 34) | same layout | r54, `make count-hold-cells` |
+| power at the workload (sign-off, each grade's symbol rate) | at most 30.2 mW (144), 25.2 mW (120), release 1.4's targets | 30.59 mW at 12 MBd, not met | 25.73 mW at 10 MBd, not met | r54 |
+| gcell use beside macros after global route | at most 90%, aim 88% | 80.0% (beside u_sample1) | same layout | r54 |
+| every SRAM pin reached after global route | all | all (2,140 pins on nets) | all | r54 |
+| synthesized area at floorplan, frozen core | 47% within half a point | 47.47% | same netlist | `make check-floorplan` in CI of 83a31aa |
+| burst cycles, 512 symbols, 4 passes | at most 2,700 | 1,948 | 1,947 | r54, bench test=workload |
+| burst cycles at LANES 8, 3 passes | schedule window | 2,827 | 2,826 | `make ci-lanes8` |
+| placed cells (buffers and ties aside) | limit 64,000 | 22,758 | same layout | r54 |
+| die area (frozen outline) | 2,356,000 to 2,356,500 um2 | 2,356,242 um2 | same | r54 |
+| static IR drop per rail | 3% | 0.074% (VSS) | 0.062% | r54 |
+| DRC, LVS, antennas, routing, equivalence | clean | clean | clean | r54 |
+| mutants; coverage, lines and branches | 26 of 30 and 14 of 20; 90% | 30 of 30, 19 of 20; 100% | 30 of 30, 19 of 20; 100% | r54 |
+| pins/ and the LEF abstract | unchanged | pin orders equal to pins/, LEF byte for byte 1.3's | same layout | r54 |
 
 | target, ECO revision | specification | 144 MHz | 120 MHz | run |
 |---|---|---|---|---|
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (30 passed, record renewed), again in r51 | SIGNOFF PASS (30 passed, record renewed), again in r51 | r50, r51 |
-| cells added, removed, resized, moved ([frozen] goals) | 0 each | 0, 0, 0, 0; 171 spares used | same | r50 |
-| frozen base_layers, placement, TopVia1, TopMetal1, ports, pins, pin order, outline, clock tree | unchanged | all pass (9 of 9) | same | r50 |
-| setup, slow corner | at least +0.1 ns (144), +0.2 ns (120) | +0.164 ns (the base's lane path) | +1.511 ns | r50 |
-| hold, all corners, both modes | met | +0.066 ns worst (fast) | same | r50 |
-| A1 to A1P slack, slow corner, the round's routing over sign-off's extraction | given | 2.247 ns | not read | r50 |
-| power at the workload | at most 30.2 mW (144), 25.2 mW (120), release 1.4's targets | 31.28 mW at 12 MBd, not met (1.4: 29.71) | 26.29 mW, not met (1.4: 24.96) | r50 |
-| gcell use beside macros after the ECO's incremental route | at most 90% | 83.3% | same | r50 |
-| scan chains | the base's lengths | all eight shift (250, then 393 or 394 flops) | same | r50 |
-| both DAMPING copies on free leaves | free, within limits | 3 and 7 sinks, 0.040 and 0.035 ns | same | r50 |
-| macros, pin orders, SRAM inputs from registers | frozen, equal to pins/, all | all pass | same | r50 |
-| bench, gate-level simulation, mutants and the damping cases | pass | all pass, reset_both seeds 8 and 39 and the damping runs included; mutants 30 of 30, 19 of 20; coverage 100% | same | r50 |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (30 passed, record renewed) | SIGNOFF PASS (30 passed, record renewed) | r54 |
+| cells added, removed, resized, moved ([frozen] goals) | 0 each | 0, 0, 0, 0; 166 spares used | same | r54 |
+| frozen base_layers, placement, TopVia1, TopMetal1, ports, pins, pin order, outline, clock tree | unchanged | all pass (9 of 9) | same | r54 |
+| setup, slow corner | at least +0.1 ns (144), +0.2 ns (120) | +0.036 ns, not met (limit 0 met), CONTROL write to the damping0 spare | +1.383 ns | r54 |
+| hold, all corners, both modes | met | +0.081 ns worst (fast) | same | r54 |
+| power at the workload | at most 30.2 mW (144), 25.2 mW (120), release 1.4's targets | 30.62 mW at 12 MBd, not met | 25.75 mW, not met | r54 |
+| gcell use beside macros after the ECO's incremental route | at most 90% | 80.0% | same | r54 |
+| scan chains | the base's lengths | all eight shift (250, then 393 or 394 flops) | same | r54 |
+| macros, pin orders, SRAM inputs from registers | frozen, equal to pins/, all | all pass | same | r54 |
+| bench, gate-level simulation, mutants and the damping cases | pass | all pass, reset_both seeds 8 and 39 and the damping runs included; mutants 29 of 30, 19 of 20; coverage 100% | same | r54 |
 
 ## What is closed and what is open
 
 Closed:
+- the pass schedule at the ports: an a priori set completes at its last handshake, and every pass 2 to 4 takes N
+  + 16 cycles at most (2 N + 16 at LANES 8) in both revisions, judged at the ports by the pass schedule check in the
+  bench runs of CI (`make ci-estimate-access`, `make ci-estimate-access-eco`, `make ci-lanes8`, `make
+  ci-lanes8-144`), and the LANES 8 burst figures at both grades are set to the new counts.
 - the request lost as rst_core_n falls: kept by the input unit and carried out after the reset; reset_both with
-  seeds 8 (fails release 1.4 at 144 MHz) and 39 (fails it at 120 MHz) are in the bench's runs at both grades in
-  both revisions and pass. The interface's reset paragraph and its row for both resets say what the block does with
-  words taken on those edges, and design review R28 names the runs.
+  seeds 8 and 39 are in the bench's runs at both grades in both revisions and pass. The interface's reset paragraph
+  and its row for both resets say what the block does with words taken on those edges, and design review R28 names
+  the runs.
 - the sample buffer write that rst_fe_n could start: the write port and every other SRAM input are registers,
-  proved on the synthesized netlist by `make ci-macro-inputs` in CI (it fails on release 1.4's netlist) and on the
-  final databases of both revisions by `make check-macro-inputs` in `make signoff`. The estimate buffers' write
-  enable, which release 1.4's repair round had to size where it crossed the strip, is now one of those registers.
-- the new layout: run r50 rebuilt the base from synthesis, the repair round and the ECO revision by its metal-only
-  round, and signed off all four configurations (runs/r50_r51_release_1_5.rst). Run r51, the clean run of ec68864,
-  rebuilt the same layout byte for byte and signed it off again.
-- the documents' host procedures and open port timing (interface, sections Registers, Burst check, Status port,
-  LLR links, Requests that meet and Resets; the specification's pass schedule; review row C3), with the cycle
-  figures read in simulation of this RTL.
+  proved on the synthesized netlist by `make ci-macro-inputs` in CI and on the final databases of both revisions by
+  `make check-macro-inputs` in `make signoff`.
+- the new layout: r54 signed off all four configurations of the base built from synthesis in r53, its repair round
+  and the ECO revision's metal-only round (runs/r52_r54_release_1_5.rst).
+- the documents: the specification's pass schedule counts a pass from the a priori handshake, and the integration
+  notes name both DAMPING flops, u_control_status.damping0 and damping1, in sections Scan and ECO revision.
 - no script or patch of an earlier ECO or metal change is left without use: the repair round and the metal-only
-  round are the ones of release 1.4 and run in `make signoff` on the new base.
-- CI: `.ci/run` in an empty environment on a fresh clone of ec68864, 14 passed, 0 failed, in 57 min 30 s with run
-  r51 sharing the machine.
+  round run in `make signoff` on the new base.
+- CI: `.ci/run` in an empty environment on a fresh clone of 83a31aa, 15 passed, 0 failed, in 39 min with run r54
+  sharing the machine.
 
 Open:
-- `signoff run --release` was not run on release 1.5's databases; the sign-off runs of r50 and r51 passed.
-- the workload power is above release 1.4's targets at both grades: 31.25 mW against 30.2 mW at 144 MHz (12 MBd)
-  and 26.27 against 25.2 mW at 120 MHz (10 MBd), in the base (run r50). The targets are the project's own, kept in this
-  table from earlier releases, and are not among the specification's limits. Of the rise
-  of 1.57 mW at 144 MHz, 1.67 mW is the clock network, which now clocks about 100 more registers in every cycle
-  (the macro port registers, the token stage, the LLR links' fourth queue entry and the sample write port).
-  Gating those registers with the pass is the fix and is not made in this release.
+- setup at 144 MHz is +0.041 ns in the base, under the +0.1 ns target though over sign-off's limit of 0. The path
+  is the CONTROL readback from u_control_status.readback_select[1], beside the estimate buffers at the west end, to
+  value[11] at the east end, 2.5 mm with 11 repeaters. The repair round sizes it to +0.157 ns on its own estimate,
+  and sign-off's extraction of the rerouted nets reads 0.116 ns less; a round at a 0.30 ns margin gave +0.066 ns
+  (r53). A register stage in the readback path, which has cycles to spare against its bound of 16, is the fix.
+- setup at 144 MHz in the ECO revision is +0.036 ns, at the damping0 spare's data input from the CONTROL write
+  (about 600 um), where the metal-only round's moves do not help against its 0.15 ns margin.
+- the ECO revision's mutant draw has a survivor that the base's draw does not hold: rtl/mud_sync2.sv line 14,
+  u_sync_fe_in_reset.sync_stage2 stuck at 0, which removes the hold-off of a take while the clk_fe domain is in
+  reset. No bench run makes that visible at the ports; the case was not analysed further. The logic is the same in
+  both revisions, and a run that reaches it is the fix, which this release does not add.
+- `signoff run --release` of the ECO configurations on r54's databases had not finished when this was written; the
+  base's passed at both grades, and the ECO revision's sign-off runs of r54 passed.
+- the workload power is above release 1.4's targets at both grades: 30.59 mW against 30.2 mW at 144 MHz (12 MBd)
+  and 25.73 against 25.2 mW at 120 MHz (10 MBd), in the base. The targets are the project's own, kept in this table
+  from earlier releases, and are not among the specification's limits. The clock network draws 16.18 mW of the 30.59
+  mW, and it clocks the macro port registers, the token stage, the LLR links' fourth queue entry and the sample
+  write port in every cycle. Gating those registers with the pass is the fix and is not made in this release.
 - one control mutant survives the draw (19 of 20): the readback arbitration's write exclusion stuck at 1, which
   grants an ESTIMATE readback in a cycle in which the estimator writes. None of the sign-off runs asks for ESTIMATE
-  in such a cycle. The project's own access check (`make ci-estimate-access`) now runs seed 108 of the random test
-  as well, which meets such a cycle and fails that mutant in a scratch copy of the RTL at both grades.
+  in such a cycle. The project's own access check (`make ci-estimate-access`) runs seed 108 of the random test as
+  well, which meets such a cycle and fails that mutant in a scratch copy of the RTL at both grades.
+- flow/spare_reserve.tcl was written by `make spare-reserve` at 4727729 from the patch before the ECO revision kept
+  damping_read, so the reserve holds more than the present patch needs; written again, it would change the base
+  layout.
 - Via4 and Metal5 are not held in the ECO revision.
 - the testbench's listed weaknesses: a request that waits in the input unit's skid buffer through a whole core
   reset and is then lost passes, since no port shows when it starts; bursts equal in every beat and every report
   field cannot be told apart at the ports, and the testbench files the report under the earliest; readback
   histories still open when the testbench settles keep the one that answered the latest requests.
-- the round's setup repair made no move on this layout at the released 0.15 ns margin; its moves were exercised
-  at raised margins only in trial r48, on release 1.4's layout.
+- the pass schedule check judges only passes during which both decoders take every beat, so the random runs, whose
+  decoders hold ex_ready low at times, judge none.
 
 Noticed and left alone:
 - the status port's registers are clocked before the clock's mean, which the port budget pays for.
 - the SRAM leads are derived at the 0.15 ns clock-slew limit and a 2.4 ns branch, so they are conservative.
-- the spares draw 0.62% of the workload power in the base at 144 MHz (0.194 of 31.25 mW, `make spare-power` on
-  r50's sign-off run).
 - the ECO's synth_cells figure counts ABC's buffers; the flow's default-activity power report and the trunk's
   arrival spread are as in release 1.3.
 - the GDS and SPEF views carry their write dates, so two builds of one layout differ in those bytes alone.
 - the synthesized area at floorplan is 47.47% of the frozen core, 0.03 points under the top of its band, so a
   further RTL addition needs area taken out elsewhere first.
 - synthesis merges the equal low bits of a point sum and difference (point[15] and point[75], point[90] and
-  point[30]) one way in the base and the other way in the ECO's synthesis. flow/eco_cones.py now matches such
-  pairs by proof; the layout keeps the base's registers.
-- the integration notes name the ECO revision's DAMPING register as one spare flop, u_control_status.damping,
-  where the layout holds two copies, damping0 and damping1.
+  point[30]) one way in the base and the other way in the ECO's synthesis. flow/eco_cones.py matches such pairs by
+  proof; the layout keeps the base's registers.
+- the specification's table of spare cells by type and design review R21 give figures and names of earlier
+  releases (a single DAMPING spare in R21).
+- the specification's new counting sentence names the a priori handshake, which pass 1 does not have; pass 1 is
+  counted from its start condition as its row of the table gives it.
 
 ## Tests
 
@@ -162,7 +175,9 @@ It runs the model's tests and the macro-input check's tests (pytest), `signoff r
 configurations, the check that the 144 MHz design files match their generator, the four-state reset simulation
 of both revisions in Icarus, the check that the ECO's payload flop survives synthesis, the check that every SRAM input
 of the synthesized netlist comes straight from a register or a tie (`make ci-macro-inputs`), the LANES 8 bench run
-at both grades, the estimate access check (the bench's runs and seed 108 of the random test), and the flow through global placement with its checks (the SRAM leads
+at both grades, the bench's runs and seed 108 of the random test in both revisions with the estimate access check
+and the pass schedule check bound in (`make ci-estimate-access`, `make ci-estimate-access-eco`; the LANES 8 run
+binds both too), and the flow through global placement with its checks (the SRAM leads
 file current, unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and
 the floorplan and scan targets) and sign-off's early run on the placed database (`make ci-early`). The parts
 run in four groups side by side, and it ends with a line `N passed, N failed`. CI runs it through `.ci/run`,
@@ -180,7 +195,8 @@ by the registers at both ends.
 hold-margin and hold-cell figures of the specification and the run records, and `make spare-power` and
 `make spare-picture` the spares' share of the workload power and their picture (make/handoff.mk).
 scripts/wire_changes.py counts the nets whose wires differ between two DEF files by layer, and
-scripts/mask_changes.py the GDS layers that differ between two layouts.
+scripts/mask_changes.py the GDS layers that differ between two layouts. `make eco-spare-check` tries the ECO patch's
+assignment to the base's spares alone.
 
 ## Tools
 
@@ -195,7 +211,7 @@ and the IHP SG13G2 PDK in `$PDK_ROOT` with its SRAM macros.
 | rtl/ | SystemVerilog, one module per file; top `mardan_mud` (base revision) |
 | design.json, design_144.json | the design files at 120 and 144 MHz; the second, and eco/design_144.json, written by scripts/grade_design.py (`make grade-designs`) |
 | eco/ | the ECO revision's changed modules and its design file |
-| tb/ | self-checking testbench (locked), the four-state bench and the scan bench |
+| tb/ | self-checking testbench (locked), the four-state bench, the scan bench, and the pass schedule check that the project's own bench builds bind in |
 | model/ | bit-exact Python model and the case generator |
 | tests/ | the model's tests and the generated case files (tests/cases/) |
 | constraints/ | SDC by mode (func, shift), by clock and interface, and the speed grades' figures (grade.tcl) |
