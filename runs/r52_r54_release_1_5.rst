@@ -182,8 +182,10 @@ The release runs of the ECO configurations started at 19:50 and had not finished
      - 0.432 to 1.950
 
 The ECO draw's new survivor is rtl/mud_sync2.sv line 14, u_sync_fe_in_reset.sync_stage2 stuck at 0, which removes
-the hold-off of a take while clk_fe is in reset. The base's draw of the same logic does not hold it, and no bench
-run shows it at the ports. It is not analysed further here. The other survivor is the readback arbitration's write
+the hold-off of a take while clk_fe is in reset. The base's draw of the same logic does not hold it. A scratch copy
+of the RTL with fe_in_reset tied to 0 passed the bench's runs with both project checks bound, and seeds 1 to 30 of
+each of reset_fe, reset_both and random (90 runs) at 120 MHz, so no run found shows it at the ports. Whether it can
+be seen at all was not analysed. The other survivor is the readback arbitration's write
 exclusion, as in r50, which ``make ci-estimate-access`` kills with seed 108.
 
 The LEF abstract is byte for byte release 1.3's (sha256 cb50b0bb...), and the base's slow Liberty view gives a

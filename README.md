@@ -125,8 +125,9 @@ Open:
   (about 600 um), where the metal-only round's moves do not help against its 0.15 ns margin.
 - the ECO revision's mutant draw has a survivor that the base's draw does not hold: rtl/mud_sync2.sv line 14,
   u_sync_fe_in_reset.sync_stage2 stuck at 0, which removes the hold-off of a take while the clk_fe domain is in
-  reset. No bench run makes that visible at the ports; the case was not analysed further. The logic is the same in
-  both revisions, and a run that reaches it is the fix, which this release does not add.
+  reset. In a scratch copy of the RTL with fe_in_reset tied to 0, seeds 1 to 30 of each of reset_fe, reset_both and
+  random passed (90 runs), so no run found makes it visible at the ports; whether it can be seen at all was not
+  analysed. The logic is the same in both revisions.
 - `signoff run --release` of the ECO configurations on r54's databases had not finished when this was written; the
   base's passed at both grades, and the ECO revision's sign-off runs of r54 passed.
 - the workload power is above release 1.4's targets at both grades: 30.59 mW against 30.2 mW at 144 MHz (12 MBd)
