@@ -58,7 +58,7 @@ Every figure below comes from run r54 (commit 83a31aa) unless its row says other
 | sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS (29 passed, record renewed) | SIGNOFF PASS (29 passed, record renewed) | r54 |
 | clk_core setup, slow corner, OCV, extracted | at least +0.1 ns (144), +0.2 ns (120) | +0.041 ns, not met (limit 0 met) | +1.388 ns | r54 |
 | hold and removal, all corners, both modes | met | +0.081 ns worst (fast) | +0.081 ns | r54 |
-| pass cycles at the ports, passes 2 to 4 | N + at most 16 (2 N + 16 at LANES 8) | N + 16, 268 passes judged | N + 16, 269 passes judged; 2 N + 16 at LANES 8 | `make ci-estimate-access`, `make ci-lanes8` |
+| pass cycles at the ports, passes 2 to 4 | the pass schedule | every pass at its bound, 268 passes judged | every pass at its bound, 269 passes judged; LANES 8 too | `make ci-estimate-access` and `make ci-lanes8` in CI of 83a31aa; 144 MHz passes on 4727729 |
 | every SRAM input from a register or a tie, no enable that rises in reset | all | 0 of 1,888 bits failing, synthesized and final | same layout | r54 |
 | mean clk_core arrival over every register, slow, sign-off's parasitics | at most 2.4 ns | 1.614 ns, latest 2.050 ns | same layout | r54, `make clock-arrivals` |
 | port-register clock skew, off the clock's mean, func, slow | at most 0.5 ns | 0.325 ns, 0 of 135 over | same layout | r54 |
@@ -95,10 +95,10 @@ Every figure below comes from run r54 (commit 83a31aa) unless its row says other
 ## What is closed and what is open
 
 Closed:
-- the pass schedule at the ports: an a priori set completes at its last handshake, and every pass 2 to 4 takes N
-  + 16 cycles at most (2 N + 16 at LANES 8) in both revisions, judged at the ports by the pass schedule check in the
-  bench runs of CI (`make ci-estimate-access`, `make ci-estimate-access-eco`, `make ci-lanes8`, `make
-  ci-lanes8-144`), and the LANES 8 burst figures at both grades are set to the new counts.
+- the pass schedule at the ports: an a priori set completes at its last handshake, and every pass 2 to 4 keeps
+  within the pass schedule in both revisions, judged at the ports by the pass schedule check in the bench runs of CI
+  (`make ci-estimate-access`, `make ci-estimate-access-eco`, `make ci-lanes8`, `make ci-lanes8-144`), and the LANES 8
+  burst figures at both grades are set to the new counts.
 - the request lost as rst_core_n falls: kept by the input unit and carried out after the reset; reset_both with
   seeds 8 and 39 are in the bench's runs at both grades in both revisions and pass. The interface's reset paragraph
   and its row for both resets say what the block does with words taken on those edges, and design review R28 names
