@@ -505,7 +505,7 @@ run.
      - r52_r54_release_1_5.rst
    * - r54
      - 83a31aa, ``make signoff SIGNOFF_OPTIONS=--record`` in a clean checkout on r53's stages
-     - release 1.5: four configurations SIGNOFF PASS, runs/signoff.csv renewed; base ``--release`` passes at both grades
+     - release 1.5: four configurations SIGNOFF PASS, runs/signoff.csv renewed; ``--release`` passes for all four
      - +0.041 at 144 MHz, +1.388 at 120 MHz
      - 0
      - +0.081

@@ -127,7 +127,15 @@ at 18:53 beside r54's ECO sign-off:
    SIGNOFF PASS mardan_mud_144: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS mardan_mud: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The release runs of the ECO configurations started at 19:50 and had not finished when this record was written.
+The release runs of the ECO configurations started at 19:50, once r54 had ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS mardan_mud_144_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS mardan_mud_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``make ci-lanes8 BENCH_DESIGN=eco/design.json`` and its 144 MHz twin passed on 0404e52's ECO RTL (2,826 and 2,827
+cycles, 8 passes judged, each at its bound).
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +213,6 @@ What stays open
 
 - Setup at 144 MHz is under the +0.1 ns target in both revisions (+0.041 ns base, +0.036 ns ECO), over sign-off's
   limit of 0. The base's path is the CONTROL readback across the die, the ECO's the damping0 spare's data input.
-- ``signoff run --release`` of the ECO configurations (running when this was written).
 - The workload power is above release 1.4's targets at both grades.
 - Two mutants survive the ECO revision's draw, one the base's.
 - The pass schedule check judges no pass in the random runs, whose decoders hold ex_ready low at times.

@@ -45,9 +45,8 @@ SIGNOFF_OPTIONS=--record` of 83a31aa in a clean checkout whose build folder held
 from ef4bff4 in an empty folder, each reused only where the content of its inputs was unchanged: the base and its
 repair round from r53, the ECO patch and round from the trial of cc4b722's files on r53's base. All four
 configurations ended SIGNOFF PASS with every project check passing, and runs/signoff.csv holds r54's figures
-(runs/r52_r54_release_1_5.rst). `signoff run --release` on r54's databases, each with its own output folder, passed for the base at both grades
-(30 passed each, the record check included); the ECO configurations' release runs had not finished when this was
-written. Commits after 83a31aa change documents and run records only.
+(runs/r52_r54_release_1_5.rst). `signoff run --release` on r54's databases, each with its own output folder, passed for all four configurations
+(30 passed in the base, 31 in the ECO revision, the record check included). Commits after 83a31aa change documents and run records only.
 
 Every figure below comes from run r54 (commit 83a31aa) unless its row says otherwise.
 
@@ -98,7 +97,8 @@ Closed:
 - the pass schedule at the ports: an a priori set completes at its last handshake, and every pass 2 to 4 keeps
   within the pass schedule in both revisions, judged at the ports by the pass schedule check in the bench runs of CI
   (`make ci-estimate-access`, `make ci-estimate-access-eco`, `make ci-lanes8`, `make ci-lanes8-144`), and the LANES 8
-  burst figures at both grades are set to the new counts.
+  burst figures at both grades are set to the new counts. The ECO revision's LANES 8 run passed at both grades too
+  (outside CI).
 - the request lost as rst_core_n falls: kept by the input unit and carried out after the reset; reset_both with
   seeds 8 and 39 are in the bench's runs at both grades in both revisions and pass. The interface's reset paragraph
   and its row for both resets say what the block does with words taken on those edges, and design review R28 names
@@ -128,8 +128,6 @@ Open:
   reset. In a scratch copy of the RTL with fe_in_reset tied to 0, seeds 1 to 30 of each of reset_fe, reset_both and
   random passed (90 runs), so no run found makes it visible at the ports; whether it can be seen at all was not
   analysed. The logic is the same in both revisions.
-- `signoff run --release` of the ECO configurations on r54's databases had not finished when this was written; the
-  base's passed at both grades, and the ECO revision's sign-off runs of r54 passed.
 - the workload power is above release 1.4's targets at both grades: 30.59 mW against 30.2 mW at 144 MHz (12 MBd)
   and 25.73 against 25.2 mW at 120 MHz (10 MBd), in the base. The targets are the project's own, kept in this table
   from earlier releases, and are not among the specification's limits. The clock network draws 16.18 mW of the 30.59
