@@ -112,8 +112,8 @@ Closed:
   notes name both DAMPING flops, u_control_status.damping0 and damping1, in sections Scan and ECO revision.
 - no script or patch of an earlier ECO or metal change is left without use: the repair round and the metal-only
   round run in `make signoff` on the new base.
-- CI: `.ci/run` in an empty environment on a fresh clone of 83a31aa, 15 passed, 0 failed, in 39 min with run r54
-  sharing the machine.
+- CI: `.ci/run` in an empty environment on a fresh clone of e33c0f9, 15 passed, 0 failed, in 28 min 1 s on an
+  otherwise idle machine (83a31aa: 15 passed, 0 failed, in 39 min beside run r54).
 
 Open:
 - setup at 144 MHz is +0.041 ns in the base, under the +0.1 ns target though over sign-off's limit of 0. The path
